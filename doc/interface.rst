@@ -207,8 +207,9 @@ affects grants that arrive after it, while queued grants and an open window
 keep the conversion they were given. A ``map_sync`` and a ``map_valid`` in the
 same cycle are both accepted, and the grant is converted with the new offset.
 
-After a core reset, a slice has no time base until the first ``map_sync``. It
-drops every grant until then and counts each one in ``DROPPED_GRANTS``.
+After a core reset, a slice has no time base until the first ``map_sync``. Until
+then it drops every grant that matches an armed entry and counts each one in
+``DROPPED_GRANTS``.
 
 Grant word
 ----------
@@ -302,7 +303,8 @@ one beat (two words) every eight cycles. At that share a window of up to 1,472
 samples never overruns if it opens with its first sample at most 0 samples old,
 which is the case for a grant that arrives before ``first`` and finds no window
 open. A window that opens with its first sample ``a`` samples old never
-overruns if ``CAPTURE_LENGTH + a <= 1472``. The derivation is in the plan.
+overruns if ``CAPTURE_LENGTH + a <= 1472``. The derivation is in the section
+Capture, trigger and readback.
 
 Packets
 -------

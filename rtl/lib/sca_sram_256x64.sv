@@ -1,0 +1,26 @@
+// Single-port 256x64 capture bank, held idle in test mode.
+module sca_sram_256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Shift and capture must never write the array
+  logic chip_enable;
+
+  assign chip_enable = enable & ~test_mode;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule
