@@ -280,7 +280,9 @@ as behind, and dropped by the second rule.
 The queue head opens as a window when no window is open and the sample index
 has reached or passed its ``first``. In that cycle the age rule is checked
 again: if ``first`` is more than 1,792 samples behind the newest sample, the
-grant is dropped and counted, and the next head is considered. Only one window
+grant is dropped and counted, and the next head is considered. A window whose
+first sample lies before sample index 0, which can happen only before the ring
+has been filled once after reset, is dropped and counted in the same way. Only one window
 is open at a time. The window holds the ``CAPTURE_LENGTH`` samples from
 ``first`` on, with the length sampled when the window opens.
 

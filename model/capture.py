@@ -248,6 +248,8 @@ class SliceModel:
         self.head_first = 0
         self.age_valid = False
         self.age = 0
+        self.age_borrow = False
+        self.ring_filled = False
         self.open_valid = False
         self.open_window = None
         self.drop_count = 0
@@ -388,7 +390,8 @@ class SliceModel:
             busy = self._busy(cycle)
             pop = (self.age_valid and not busy and not self.open_valid
                    and signed32(self.age) >= 0)
-            open_now = pop and signed32(self.age) <= self.reach
+            open_now = (pop and signed32(self.age) <= self.reach
+                        and not (self.age_borrow and not self.ring_filled))
             drop_open = int(pop and not open_now)
             if drop_open:
                 self.drops.append((self.queue[0]["grant_cycle"], "too old at open"))
@@ -435,11 +438,14 @@ class SliceModel:
 
             head = self.queue[0] if self.queue else None
             new_age = (self.reference - self.head_first) & MASK32
+            new_borrow = self.head_first > self.reference
+            self.ring_filled = self.ring_filled or self.reference >= 2048
             new_age_valid = self.head_loaded and not pop
             if not self.head_loaded and head is not None:
                 self.head_first = head["first"]
             self.head_loaded = False if pop else (self.head_loaded or bool(self.queue))
             self.age = new_age
+            self.age_borrow = new_borrow
             self.age_valid = new_age_valid
 
             self.open_valid = open_now

@@ -85,6 +85,8 @@ module sca_trigger_queue (
   logic [31:0] head_first;
   logic        age_valid;
   logic [31:0] age;
+  logic        age_borrow;
+  logic        ring_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +102,17 @@ module sca_trigger_queue (
     if (!head_loaded) begin
       head_first <= head_slot[31:0];
     end
-    age <= reference_count - head_first;
+    {age_borrow, age} <= {1'b0, reference_count} - {1'b0, head_first};
+  end
+
+  // Until the ring has been filled once, a first index above the count lies
+  // before sample 0, in words that were never written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_filled <= 1'b0;
+    end else begin
+      ring_filled <= ring_filled | (reference_count[31:11] != 21'd0);
+    end
   end
 
   // OPEN
@@ -109,7 +121,7 @@ module sca_trigger_queue (
   logic open;
 
   assign reached = ~age[31];
-  assign too_old = reached & (age > 32'd1792);
+  assign too_old = reached & ((age > 32'd1792) | (age_borrow & ~ring_filled));
   assign pop = age_valid & ~window_busy & ~open_valid & reached;
   assign open = pop & ~too_old;
   assign drop_at_open = pop & too_old;

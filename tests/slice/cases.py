@@ -266,9 +266,20 @@ def case_queue_full():
     return case
 
 
+def case_before_start():
+    case = Case("before_start", "a window that begins before sample 0 is dropped at open", 1200)
+    case.setup()
+    case.sync(SYNC_CYCLE)
+    case.grant(110, -100)
+    case.grant(130, -110)
+    case.counters(1000)
+    return case
+
+
 CASES = [case_on_time, case_early, case_late, case_out_of_reach, case_ring_edge,
          case_queued_gone, case_odd_first, case_overrun, case_throughput,
-         case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full]
+         case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full,
+         case_before_start]
 
 
 def build_all():

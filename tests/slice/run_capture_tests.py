@@ -245,6 +245,8 @@ def claims(wrong):
                                       + [(3100 + n, index(3100 + n) - 50, {"sent": 8}) for n in range(8)]),
                        expect_drops([(3108, "queue full")]),
                        expect_reads([0b100011, 1, 0, 1])],
+        "before_start": [expect_windows([(130, index(130) - 110, {"sent": 32})]),
+                         expect_drops([(110, "too old at open")])],
     }
     if not wrong:
         return right
@@ -272,6 +274,7 @@ def claims(wrong):
                                       (3200, index(3200) + 50, {}),
                                       (3300, new_base, {})])],
         "queue_full": [expect_drops([])],
+        "before_start": [expect_drops([])],
     }
 
 
