@@ -174,7 +174,10 @@ Each port's samples pass two register stations at the top (south strip, then
 spine), the slice input register, the packing register and the write register,
 and are stored by the bank's clock edge. Counting the edge that samples the pin
 as the first, a sample is stored in its bank at the sixth edge if it is the
-first sample of a 64-bit ring word and at the fifth if it is the second. The
+first sample of a 64-bit ring word and at the fifth if it is the second. This
+holds when the second sample of a word follows the first in the next cycle, as
+it does at one sample per cycle. If ``smpN_valid`` is low between the two, the
+first sample waits in the packing register and is stored with the second. The
 latency is the same for every port and every slice placement. It is shown by a
 project test that watches every bank's write port.
 
