@@ -251,18 +251,33 @@ while a busy core side has yet to take them.
 Core in reset
 ~~~~~~~~~~~~~
 
-``u_core_flag_sync`` synchronizes the raw ``rst_n`` pin into ``pclk``. It asserts
-at once with the pin, and ``u_apb`` registers it once so that its whole state
-machine sees one value. The APB side therefore acts on a core reset at the
-second ``pclk`` edge after the pin, well inside the minimum assertion of four
-``pclk`` periods.
+``u_core_flag_sync`` synchronizes the raw ``rst_n`` pin into ``pclk``. The flag
+asserts at once with the pin and releases at the second ``pclk`` edge after the
+pin rises. ``u_apb`` keeps a registered copy of it, so that the flip-flops of
+its state machine all see one value when the flag asserts between two edges.
+The copy follows the flag one edge late.
 
-- An access phase that finds the flag set completes at once with
+- An access phase that finds the copy set completes at once with
   ``apb_pslverr``, without a request.
-- A request that is up when the flag sets is dropped, and its access completes
+- A request that is up when the copy sets is dropped, and its access completes
   with ``apb_pslverr``.
+- An answer loaded at an edge where the flag itself shows reset gets
+  ``apb_pslverr``, whatever the core answered. ``apb_pslverr`` is the only
+  flip-flop of the state machine that reads the flag directly.
 
-The flag releases at the third ``pclk`` edge after the pin rises, so at least
+The third rule covers the first edge after the pin, where the copy is still
+clear. Without it, an answer loaded at that edge would reach the master
+without error up to two ``pclk`` periods after the pin. With it, an access
+that is in flight when the pin falls ends without ``apb_pslverr`` only if its
+``apb_pready`` was loaded before the pin fell, so the master takes the answer
+within one ``pclk`` period of the pin.
+
+The copy has no reset. It loads the flag at every edge, also during an APB
+reset, so an APB reset alone never makes the core look as if it were in reset.
+At power-up both pins are low, and the copy is known from the first ``pclk``
+edge.
+
+The copy releases at the third ``pclk`` edge after the pin rises, so at least
 20 ns later. By then the core side has left reset, at the fourth ``clk`` edge
 after the pin, and passed its drain state three edges later, so a new request
 always finds it ready.
@@ -273,6 +288,13 @@ two edges after its reset and the acknowledge is seen low. The core side waits
 in its drain state until two edges after its reset and then for the request to
 be seen low, so a request left over from before the reset is never carried out
 again.
+
+A master may start an access in the ``pclk`` cycle in which ``presetn`` rises,
+while ``u_apb_reset_sync`` still holds the APB side in reset, so the slave can
+miss the setup phase. The slave needs only ``apb_psel`` and ``apb_penable``,
+which APB4 holds stable until ``apb_pready``, and keeps ``apb_pready`` low
+until it has raised the request and received the answer. The access is
+carried out once and answered normally, only later than an undisturbed one.
 
 An APB reset can drop ``request`` while the core side is still running the
 access. The core side then finishes the access, since the slice is already
@@ -320,7 +342,11 @@ In every case the access after the reset is carried out exactly once with its
 own data. The run ``apb`` of ``python3 tests/top/run.py`` (log
 ``build/top/tests/apb.log``) writes one value to slice 2 in each phase, asserts
 the reset at the phase, then writes and reads back a second value, and counts
-the writes the slice stand-in receives.
+the writes the slice stand-in receives. In the cases marked "at the release",
+the second write starts its setup phase in the cycle in which ``presetn``
+rises. Each idle case of these is followed by a second APB reset and a read in
+the cycle of its release, which must return the value and reach the slice
+once.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +371,32 @@ the writes the slice stand-in receives.
      - busy
      - at most 1
      - 1
+   * - APB, at the release, ``presetn`` rising 0.3, 2.3, 4.9, 5.1 and 9.7 ns after a ``pclk`` edge
+     - idle
+     - 0
+     - 1
+   * - APB, at the release, rising 2.3 ns after a ``pclk`` edge
+     - request, busy, acknowledge, answered
+     - 1, 1, 1, 1
+     - 1 in each
 
 The run with the held answer keeps the core side busy past the APB reset, so
 the second request rises before the first access is finished. A core side
 that answered the abandoned access failed this run: the second write took the
 first answer and was never done.
+
+The same run sweeps the ``rst_n`` pin across a write to slice 2, in 48 steps
+of 1.7 ns from the ``pclk`` edge ahead of the setup phase. At each step the
+write must be carried out at most once, a write still in flight at the pin
+must end with ``apb_pslverr`` unless the master takes its answer within one
+``pclk`` period of the pin, and the next write must be carried out once. In
+the run, 8 writes ended before the pin, 8 ended within one period after it
+without ``apb_pslverr``, and 32 ended with ``apb_pslverr``.
+
+The release cases fail on a slave whose copy is reset to "in reset" by
+``presetn``: the access at the release ends with ``apb_pslverr`` and is not
+carried out. The sweep fails on a slave whose ``apb_pslverr`` ignores the live
+flag.
 
 Register fabric
 ---------------
@@ -620,6 +667,10 @@ stand-in's own checks have no such run.
      - ``map_ready`` stays low for two cycles after the slices leave reset
    * - ``wrong_slice_inputs``
      - the slice inputs equal the pins one edge earlier
+   * - ``wrong_release_error``
+     - the access in the cycle of an APB reset release ends with ``apb_pslverr``
+   * - ``wrong_reset_window``
+     - a write in flight at the core reset pin never ends without ``apb_pslverr``
    * - ``wrong_beat``
      - one data bit of one expected beat of port 5 is flipped
    * - ``wrong_full_rate``

@@ -34,13 +34,10 @@ module sca_top_apb (
 
   // CORE RESET FLAG
   // Registered once so that the whole state machine sees one value when the
-  // flag asserts asynchronously.
+  // flag asserts asynchronously. The copy has no reset: an APB reset alone
+  // must not make the core look as if it were in reset.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      core_down <= 1'b1;
-    end else begin
-      core_down <= ~core_rst_n;
-    end
+    core_down <= ~core_rst_n;
   end
 
   // ACKNOWLEDGE
@@ -66,6 +63,10 @@ module sca_top_apb (
   assign start = access & ~request & ~core_down & settled[1] & ~acknowledge_seen;
   assign answered = request & acknowledge_seen & ~core_down;
 
+  // An answer loaded after the rst_n pin fell takes apb_pslverr from the
+  // live flag, since the copy is one edge late and the master would see an
+  // answer without error more than a pclk period after the pin. No other
+  // flip-flop of the state machine reads the live flag.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       request <= 1'b0;
@@ -82,7 +83,7 @@ module sca_top_apb (
         end else if (acknowledge_seen) begin
           request <= 1'b0;
           apb_pready <= 1'b1;
-          apb_pslverr <= answer_error;
+          apb_pslverr <= answer_error | ~core_rst_n;
         end
       end else if (access && core_down) begin
         apb_pready <= 1'b1;

@@ -55,6 +55,8 @@ RUNS = [
     ("wrong_passthrough", ["+test=apb", "+wrong=passthrough"], None, "passthrough"),
     ("wrong_map_ready", ["+test=apb", "+wrong=map_ready"], None, "map_ready"),
     ("wrong_slice_inputs", ["+test=apb", "+wrong=slice_inputs"], None, "slice_inputs"),
+    ("wrong_release_error", ["+test=apb", "+wrong=release_error"], None, "release_error"),
+    ("wrong_reset_window", ["+test=apb", "+wrong=reset_window"], None, "reset_window"),
     ("wrong_beat", ["+ready_mode=always"], "two_ports", "beat"),
     ("wrong_full_rate", ["+ready_mode=always", "+full_rate_ports=1"], "one_port", "full_rate"),
     ("wrong_share", ["+ready_mode=always", "+share_window=7"], "eight_ports", "share"),

@@ -394,6 +394,7 @@ module tb_top;
   bit measuring = 1'b1;
   int clk_edges_in_request = 0;
   bit counting = 1'b0;
+  longint access_end = 0;     // pclk edge at which the master took the answer
 
   always @(posedge clk) begin
     if (u_dut.request === 1'b1 && u_dut.acknowledge === 1'b0 && counting) begin
@@ -418,11 +419,16 @@ module tb_top;
     counting = 1'b0;
   end
 
+  // With start_now the setup phase is driven at once, for an access in the
+  // cycle a reset pin rises.
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                            input logic [3:0] strobe, output logic [31:0] rdata, output int outcome);
+                            input logic [3:0] strobe, output logic [31:0] rdata, output int outcome,
+                            input bit start_now = 1'b0);
     int waited;
-    @(posedge pclk);
-    #100;
+    if (!start_now) begin
+      @(posedge pclk);
+      #100;
+    end
     access_kind = (address[15:12] != 4'h0 && address[15:12] <= 4'h8) ? 1 : 0;
     apb_paddr = address;
     apb_pwrite = write;
@@ -446,6 +452,7 @@ module tb_top;
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         outcome = (apb_pslverr === 1'b1) ? ERROR : OKAY;
+        access_end = $time;
         break;
       end
       if (waited > 200) begin
@@ -467,17 +474,18 @@ module tb_top;
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata, input logic [3:0] strobe,
-                           input int expected);
+                           input int expected, input bit start_now = 1'b0);
     logic [31:0] rdata;
     int outcome;
-    apb_access(1'b1, address, wdata, strobe, rdata, outcome);
+    apb_access(1'b1, address, wdata, strobe, rdata, outcome, start_now);
     check(outcome == expected, $sformatf("write 0x%04h: outcome %0d, expected %0d", address, outcome, expected));
   endtask
 
-  task automatic apb_read(input logic [15:0] address, input logic [31:0] expected_data, input int expected);
+  task automatic apb_read(input logic [15:0] address, input logic [31:0] expected_data, input int expected,
+                          input bit start_now = 1'b0);
     logic [31:0] rdata;
     int outcome;
-    apb_access(1'b0, address, '0, '0, rdata, outcome);
+    apb_access(1'b0, address, '0, '0, rdata, outcome, start_now);
     check(outcome == expected, $sformatf("read 0x%04h: outcome %0d, expected %0d", address, outcome, expected));
     if (expected == OKAY) begin
       check(rdata === expected_data,
@@ -505,16 +513,17 @@ module tb_top;
     rst_n = 1'b1;
   endtask
 
-  task automatic apb_reset_pulse();
+  task automatic apb_reset_pulse(input int release_delay = 2300);
     #1;
     presetn = 1'b0;
     repeat (5) @(posedge pclk);
-    #2300;
+    #release_delay;
     presetn = 1'b1;
   endtask
 
   // APB TEST
   localparam logic [15:0] SLICE_SCRATCH = 16'h0028;   // word 0x00a
+  int release_delays [5] = '{300, 2300, 4900, 5100, 9700};   // ps after a pclk edge
 
   typedef enum int {
     PHASE_IDLE,
@@ -535,9 +544,11 @@ module tb_top;
   endtask
 
   // One write is hit by a reset of one domain; the next write must then be
-  // carried out exactly once with its own data.
+  // carried out exactly once with its own data. With at_release it starts in
+  // the pclk cycle in which presetn rises.
   task automatic reset_case(input bit core_domain, input phase_t phase, input logic [31:0] first_value,
-                            input logic [31:0] second_value);
+                            input logic [31:0] second_value, input bit at_release = 1'b0,
+                            input int release_delay = 2300);
     logic [31:0] rdata;
     int outcome;
     int writes_before;
@@ -547,6 +558,9 @@ module tb_top;
     string name;
     if (core_domain) begin
       name = $sformatf("core reset in phase %s", phase.name());
+    end else if (at_release) begin
+      name = $sformatf("APB reset in phase %s, next access at %0d ps after a pclk edge", phase.name(),
+                       release_delay);
     end else begin
       name = $sformatf("APB reset in phase %s", phase.name());
     end
@@ -557,7 +571,7 @@ module tb_top;
       if (core_domain) begin
         core_reset_pulse();
       end else begin
-        apb_reset_pulse();
+        apb_reset_pulse(release_delay);
       end
     end else begin
       fork
@@ -567,7 +581,7 @@ module tb_top;
           if (core_domain) begin
             core_reset_pulse();
           end else begin
-            apb_reset_pulse();
+            apb_reset_pulse(release_delay);
           end
         end
       join
@@ -587,10 +601,15 @@ module tb_top;
     check(outcome == expected_outcome,
           $sformatf("%s: first access outcome %0d, expected %0d", name, outcome, expected_outcome));
 
-    // The core reset reaches the APB side a few pclk cycles after the pin
-    repeat (core_domain ? 5 : 3) @(posedge pclk);
-
-    apb_write(16'h3000 | SLICE_SCRATCH, second_value, 4'hf, OKAY);
+    // The core reset reaches the APB side a few pclk cycles after the pin.
+    // An access at the APB release meets a slave still held by its reset
+    // synchronizer, which must keep apb_pready low until it can serve it.
+    if (at_release) begin
+      apb_write(16'h3000 | SLICE_SCRATCH, second_value, 4'hf, (wrong == "release_error") ? ERROR : OKAY, 1'b1);
+    end else begin
+      repeat (core_domain ? 5 : 3) @(posedge pclk);
+      apb_write(16'h3000 | SLICE_SCRATCH, second_value, 4'hf, OKAY);
+    end
     apb_read(16'h3000 | SLICE_SCRATCH, second_value, OKAY);
 
     first_count = writes_of(first_value);
@@ -604,6 +623,78 @@ module tb_top;
           $sformatf("%s: next write carried out %0d times", name, second_count));
     check(slice_writes(2) - writes_before == first_count + second_count,
           $sformatf("%s: slice 2 saw other writes", name));
+  endtask
+
+  // The first access after an APB reset alone is a read in the cycle of the
+  // release, and must be carried out once.
+  task automatic release_read_case(input int release_delay, input logic [31:0] expected_data);
+    int requests_before;
+    requests_before = slice_requests(2);
+    apb_reset_pulse(release_delay);
+    apb_read(16'h3000 | SLICE_SCRATCH, expected_data, (wrong == "release_error") ? ERROR : OKAY, 1'b1);
+    check(slice_requests(2) - requests_before == 1,
+          $sformatf("read at an APB release %0d ps after a pclk edge: slice 2 saw %0d requests", release_delay,
+                    slice_requests(2) - requests_before));
+  endtask
+
+  // A write to slice 2 with the rst_n pin falling delay ps after the pclk
+  // edge ahead of its setup phase. If the write is still in flight at the
+  // pin, it may end without apb_pslverr only when the master takes the answer
+  // within one pclk period, so the answer was loaded before the pin fell.
+  int sweep_before = 0;       // points whose write ended before the pin
+  int sweep_okay = 0;         // ended after the pin, without apb_pslverr
+  int sweep_error = 0;        // ended after the pin, with apb_pslverr
+
+  task automatic core_reset_point(input int delay, input logic [31:0] first_value, input logic [31:0] second_value);
+    logic [31:0] rdata;
+    int outcome;
+    int writes_before;
+    int first_count;
+    longint pin_time;
+    longint window;
+    string name;
+    name = $sformatf("core reset %0d ps into a write", delay);
+    window = (wrong == "reset_window") ? 0 : 2 * PCLK_HALF;
+    writes_before = slice_writes(2);
+    pin_time = 0;
+
+    fork
+      apb_access(1'b1, 16'h3000 | SLICE_SCRATCH, first_value, 4'hf, rdata, outcome);
+      begin
+        @(posedge pclk);
+        #delay;
+        rst_n = 1'b0;
+        pin_time = $time;
+        repeat (80) @(posedge clk);
+        #137;
+        rst_n = 1'b1;
+      end
+    join
+
+    first_count = writes_of(first_value);
+    if (outcome == TIMEOUT) begin
+      check(1'b0, $sformatf("%s: no answer", name));
+    end else if (access_end <= pin_time) begin
+      sweep_before++;
+      check(outcome == OKAY, $sformatf("%s: write ended before the pin with outcome %0d", name, outcome));
+      check(first_count == 1, $sformatf("%s: write ended before the pin, carried out %0d times", name,
+                                        first_count));
+    end else if (outcome == OKAY) begin
+      sweep_okay++;
+      check(access_end - pin_time <= window,
+            $sformatf("%s: write ended without apb_pslverr %0d ps after the pin", name, access_end - pin_time));
+    end else begin
+      sweep_error++;
+      check(outcome == ERROR, $sformatf("%s: write in flight ended with outcome %0d", name, outcome));
+    end
+    check(first_count <= 1, $sformatf("%s: write carried out %0d times", name, first_count));
+
+    repeat (5) @(posedge pclk);
+    apb_write(16'h3000 | SLICE_SCRATCH, second_value, 4'hf, OKAY);
+    apb_read(16'h3000 | SLICE_SCRATCH, second_value, OKAY);
+    check(writes_of(second_value) == 1, $sformatf("%s: next write carried out %0d times", name,
+                                                  writes_of(second_value)));
+    check(slice_writes(2) - writes_before == first_count + 1, $sformatf("%s: slice 2 saw other writes", name));
   endtask
 
   task automatic run_apb_test();
@@ -711,6 +802,26 @@ module tb_top;
     u_dut.u_slice2.answer_delay = 150;
     reset_case(1'b0, PHASE_BUSY, 32'ha5000001, 32'ha5000002);
     u_dut.u_slice2.answer_delay = 0;
+
+    // ACCESS IN THE CYCLE OF THE APB RESET RELEASE
+    // presetn rises at five points of the pclk period, then with an access
+    // in flight in each phase when it asserted.
+    foreach (release_delays[point]) begin
+      reset_case(1'b0, PHASE_IDLE, 32'h0, 32'hd0000000 | 32'(point), 1'b1, release_delays[point]);
+      release_read_case(release_delays[point], 32'hd0000000 | 32'(point));
+    end
+    reset_case(1'b0, PHASE_REQUEST, 32'hd1000001, 32'hd1000002, 1'b1);
+    reset_case(1'b0, PHASE_BUSY, 32'hd2000001, 32'hd2000002, 1'b1);
+    reset_case(1'b0, PHASE_ANSWER, 32'hd3000001, 32'hd3000002, 1'b1);
+    reset_case(1'b0, PHASE_RELEASE, 32'hd4000001, 32'hd4000002, 1'b1);
+
+    // CORE RESET ACROSS A WRITE
+    for (int delay = 0; delay <= 80000; delay += 1700) begin
+      core_reset_point(delay, 32'he0000000 | 32'(delay), 32'hf0000000 | 32'(delay));
+    end
+    $display("core reset across a write: %0d points, %0d ended before the pin, %0d after it without apb_pslverr, %0d with apb_pslverr",
+             sweep_before + sweep_okay + sweep_error, sweep_before, sweep_okay, sweep_error);
+    check(sweep_before > 0 && sweep_okay > 0 && sweep_error > 0, "the core reset sweep missed a kind of point");
     measuring = 1'b1;
 
     // BOTH AT ONCE
