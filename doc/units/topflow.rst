@@ -1,0 +1,432 @@
+Physical design of the top
+==========================
+
+The top ``verden_sca`` is one level over eight placed copies of the hardened
+slice. The slices stand in two rows of four, with their pin edges facing a
+horizontal spine between the rows. The top's own cells sit in the spine and in
+two thin strips along the south and north edges of the die. The channels
+between the slice columns hold no cells and are left to routing and the clock.
+
+Every size of the floorplan follows from the slice. The flow reads the slice's
+width and height from the master of its placed copies, so a new slice abstract
+gives a new die without any edit. The top routes signals on M1 to M7 and uses
+M8 and M9 for power alone.
+
+Floorplan
+---------
+
+From south to north the die holds the south strip, the south row of slices
+(placed R0), the spine, the north row (placed MX) and the north strip. Column k,
+counted from the west, carries port 2k in the south row and port 2k + 1 in the
+north row, so ``u_slice2k`` and ``u_slice2k+1`` stand one above the other.
+
+The sizes are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Placement grid
+     - x on multiples of 0.432 um (the site width 0.054 um and the M5 pitch 0.048 um), y on the 0.27 um rows
+   * - Edge margins
+     - 1.296 um on the west and east, 1.08 um on the south and north
+   * - Column pitch
+     - slice width plus 12 um, rounded down to the x grid
+   * - Channel
+     - column pitch less the slice width, at most 12 um
+   * - Die width
+     - both margins, three column pitches and one slice width, rounded up to the x grid
+   * - Die height
+     - half the die width, rounded to whole rows
+   * - Strips
+     - 16 rows (4.32 um) between the core edge and the row of slices
+   * - Spine
+     - what the two rows and strips leave of the height, at least 20 um
+
+For the plan's slice of 126 x 112 um, ``flow/verden_sca/setup.tcl`` in
+``make floorplan-top`` gives a die of 542.160 x 271.080 um, channels of
+11.808 um and a spine of 36.230 um. A slice that is too tall for a 2:1 die
+leaves a spine under 20 um and stops the floorplan with an error, as does a
+channel wider than 12 um.
+
+The copies are found as the block instances of the netlist and placed by their
+index, so the order follows the RTL. They are fixed before the macro placer
+runs, which then has nothing left to place.
+
+Rows stop 6 um short of each slice on the west and east sides, so the channels
+have no rows at all. On the north and south sides the rows keep two rows
+(0.54 um) away from the slices.
+
+Station regions
+~~~~~~~~~~~~~~~
+
+The stations are held in place by inclusive regions, one group of instances
+each. A region is sized for its cells at 35% of its area. The placer keeps all
+other cells out of the regions, so the regions take only what they need and
+leave the rest of each strip and of the spine to the port buffers, the APB
+crossing, the merge and later repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Instances
+     - Place
+   * - ``passthrough_south``, ``_spine``, ``_north``
+     - ``u_passthrough_south``, ``_spine``, ``_north``
+     - middle of each strip and of the spine, at least a channel wide
+   * - ``south_station_k``
+     - ``u_south_station_k``
+     - south strip, centred on the pins of column k, clear of the pass-through region
+   * - ``spine_column_k``
+     - ``u_spine_station_k``, ``u_grant_column_k``, ``u_register_column_k``, ``u_reset_column_k``, ``u_gather_2k``, ``u_gather_2k+1``
+     - a band across column k in the middle of the spine, as tall as its cells need
+
+The instances are matched by name, so the synthesis keeps the hierarchy of the
+top. ``u_grant_input``, ``u_apb``, ``u_apb_core``, ``u_reg_fabric``,
+``u_merge``, ``u_axis_out`` and the reset pipeline have no region yet, and the
+placer puts them by their connections.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Order
+   * - South
+     - ``smpN_*`` and ``symN_*`` of ports 2k and 2k + 1 under column k
+     - M5
+     - port order from west to east, names in order within a port and bits from 0 up, spread over the column's width
+   * - South, middle
+     - ``pt_in[127:0]``, ``rst_n``, ``clk``, ``pt_in[256:128]``
+     - M5
+     - about 0.192 um apart, with ``clk`` at the middle of the die
+   * - North
+     - ``pt_out``
+     - M5
+     - each bit straight above the same bit of ``pt_in``
+   * - West
+     - ``map_*``, then ``pclk``, ``presetn`` and ``apb_*``, then ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - groups from south to north, names in order within a group, centred on the spine
+   * - East
+     - ``axis_*``
+     - M4
+     - centred on the spine
+
+The side pins are 0.192 um apart, or closer if the spine is short (its height
+divided by 180). Every pin is placed by the floorplan script on a track of its
+layer, so the flow's pin placer finds nothing left to place. The script stops
+if a port is left without a pin.
+
+Bus plan
+--------
+
+This is the first draft. The north-row buses cross their column's south slice
+on M7, above the slice's M1 to M5. In the spine, the buses that run east and
+west use M6 and M4, and the short drops into the slice pins use M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Stations
+     - Route
+     - Cycles
+   * - Samples and symbols of port 2k
+     - 86
+     - ``u_south_station_k``, ``u_spine_station_k``
+     - south pins into the strip, north over ``u_slice2k`` on M7, then down into the slice's pins at the spine's south side
+     - 2 to the slice input register
+   * - Samples and symbols of port 2k + 1
+     - 86
+     - ``u_south_station_k``, ``u_spine_station_k``
+     - as for port 2k, then across the spine into ``u_slice2k+1`` at its north side
+     - 2
+   * - Pass-through
+     - 257
+     - ``u_passthrough_south``, ``_spine``, ``_north``
+     - through the middle channels on M3, M5 and M7, south pins to north pins
+     - 3
+   * - MAP grants
+     - 66 in, 1 out
+     - ``u_grant_input``, ``u_grant_column_k``
+     - west pins, then east along the spine
+     - 2 to the slice input register
+   * - Register requests and answers
+     - 48 out and 33 back for each slice
+     - ``u_apb``, ``u_apb_core``, ``u_reg_fabric``, ``u_register_column_k``
+     - west end of the spine, then along it to each column
+     - as in the Top level section
+   * - Readback
+     - 70 and a ready for each slice
+     - ``u_gather_j``, ``u_merge``, ``u_axis_out``
+     - from each slice into the spine band of its column, along the spine to the middle and to the east pins
+     - as in the Top level section
+   * - Scan chains 0 to 3
+     - 4
+     - none
+     - through the slices in order 0 to 7, hop by hop along the spine
+     - not timed in functional mode
+
+Two stages of the core reset pipeline carry ``rst_n`` from the middle of the
+spine to every column, as the Top level section describes.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the south edge and runs up the middle channel
+to the root at the middle of the spine. No sink is more than about 400 um from
+the pin. The tree runs a trunk each way along the spine with one tap per
+column. Each tap drives the clock pins of the column's two slices, its spine
+band and its south station, whose branch runs down beside the column. The
+pass-through stations hang on the middle taps.
+
+The slice clocks its own registers through its own tree, so the top must clock
+the registers next to each slice at about the slice's insertion delay. The
+first abstract comes from a slice database without a tree and has an ideal
+clock. The top's tree is therefore balanced once the slice's views after its
+clock tree exist.
+
+``pclk`` enters on the west edge beside the APB pins and clocks only the APB
+half of the crossing at the west end of the spine.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, spacing, pitch (um)
+   * - M1, M2
+     - rails on every row of the strips and the spine
+     - 0.018, pitch 0.54
+   * - M5
+     - straps over the rows
+     - 0.12, 0.072, 5.4
+   * - M8
+     - one pair in the middle of each strip, and pairs over each row of slices and over the spine, at most 10.8 apart
+     - 1.6, 0.8 (strips 1.2, 0.6)
+   * - M9
+     - straps over the whole die, the top's supply pins
+     - 1.6, 0.8, 10.8
+
+Via stacks join M2 to M5, M5 to M8 and M8 to M9. The stacks from M8 land both
+on the top's own M5 straps and on each slice's M5 supply straps, which are the
+slice's supply pins. M6 and M7 carry signals apart from these stacks. The
+default via arrays above M6 break the cut spacing, so the M5 to M8 stacks use a
+cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um. The platform gives
+M8 and M9 no resistance, which stops the drop analysis, so every stage of the
+flow sets it to 8.4e-3 and 8.9e-3, in the units of the platform's other layers.
+
+The die is fed from a bump array. VDD and VSS bumps each lie on a square
+pitch of 50 um, with the VSS array offset by 25 um in x and y, and every bump
+has a 16 um pad. Each bump feeds the M9 straps of its net under its pad.
+
+The IR drop share of the top is 2% of the supply. With the slice's own 1% the
+drop from the bumps to any cell stays within 3%.
+
+Budgets at the slice ports
+--------------------------
+
+The slice registers every input and drives every output from a register. Its
+constraints give each port a budget against the mean clock arrival at the
+slice's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slice budget
+     - Top side
+   * - ``smp_*``, ``sym_*``
+     - input, 300 ps latest, 0 ps earliest
+     - ``u_spine_station_k`` in the band of the column
+   * - ``grant_*``
+     - input, 300 ps latest, 0 ps earliest
+     - ``u_grant_column_k``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_strb``
+     - input, 300 ps latest, 0 ps earliest
+     - ``u_register_column_k``
+   * - ``reg_ack``, ``reg_rdata``
+     - output, 300 ps left to the top
+     - ``u_register_column_k``
+   * - ``rb_valid``, ``rb_data``, ``rb_last``, ``rb_user``
+     - output, 300 ps left to the top
+     - ``u_gather_j``
+   * - ``rb_ready``
+     - input, 300 ps latest, 0 ps earliest
+     - ``u_gather_j``
+   * - ``rst_n``
+     - input, 300 ps latest, 0 ps earliest
+     - ``u_reset_column_k``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 300 ps each way
+     - port buffers and the previous slice's chain
+
+Each top register on these paths sits in its column's spine band, at most
+about half the spine height from the slice pins. The top reads the budgets
+through the slice's Liberty view, whose arcs at each pin carry the slice's own
+share, so the top's timing checks them directly.
+
+Constraints
+-----------
+
+The constraints are in ps and fF. There are two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 941 ps
+     - 10 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+Both modes use 28 ps of setup and 8 ps of hold uncertainty, a BUFx4 as the
+driver of every input, 5 fF on every output and 5% derates, early and late, on
+cells and nets. The top holds no cell with only a typical view, so it needs no
+further derate. Every port budget counts from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` budget (ps)
+   * - ``smp*``
+     - ``clk``
+     - input 380
+   * - ``sym*``
+     - ``clk``
+     - input 420
+   * - ``pt_in``, ``pt_out``
+     - ``clk``
+     - input 330, output 330
+   * - ``map_*``
+     - ``clk``
+     - input 470, output 470
+   * - ``axis_*``
+     - ``clk``
+     - input 470, output 470
+   * - ``apb_*``
+     - ``pclk``
+     - input 4,000, output 4,000
+   * - ``scan_en``, ``test_mode``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - ``clk``
+     - input 470, output 470
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``pclk``
+     - input 4,000, output 4,000
+
+In ``shift`` every input and output has 4,000 ps on its own clock. The
+earliest arrival of every budget is 0 ps.
+
+The exceptions are few:
+
+- ``rst_n`` and ``presetn`` assert asynchronously. In ``func`` their paths to
+  the reset synchronizers are bounded to one ``clk`` period, without a hold
+  check. In ``shift`` the synchronizers pass the pins through and the pins are
+  timed as inputs.
+- Every path between ``clk`` and ``pclk`` is bounded to one ``clk`` period,
+  without a hold check, in both modes. This keeps the held data of the APB
+  crossing ahead of its synchronized request and acknowledge.
+- The flow reads the ``func`` constraints with ``scan_en`` live (the variable
+  ``SCAN_EN_FREE``), so that the scan paths are timed and get hold repair.
+
+Flow
+----
+
+The top runs in ORFS with the platform asap7, from the project's makefile
+fragment ``flow/verden_sca/verden_sca.mk``. Each stage keeps its database, and
+a stage runs again only when the hash of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``slice-views``
+     - the slice's LEF and its Liberty at the slow, typical and fast corners, from its placed database
+   * - ``synth-top``
+     - synthesis with the slice as a black box
+   * - ``floorplan-top``
+     - die, slices, scan flops, pins, regions, taps and grid
+   * - ``place-top``
+     - global placement and the scan chains
+   * - ``report-top``
+     - cells, utilization of the strips, the spine and each region, scan hops, and slack at both corners
+   * - ``early-top``
+     - sign-off's early checks on the placed database
+
+The slice views are written in one session for each corner, so that no corner
+takes another's delays. They are written from the slice's constraints read
+without their driving cell, which would otherwise count into every arc.
+Synthesis takes the slice's ports from its slow Liberty view, so none of the
+slice's RTL is read at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Stage
+     - Content
+   * - ``setup.tcl``
+     - before the floorplan
+     - slice size from its master, die, core, channels, strips and spine
+   * - ``floorplan.tcl``
+     - after the floorplan
+     - slice placement, scan flops, pins, station regions
+   * - ``pdn.tcl``
+     - grid
+     - the power grid above
+   * - ``place.tcl``
+     - after global placement
+     - buffers of the ports that the flow leaves out, scan chains 4 and 5
+   * - ``rc.tcl``
+     - every stage
+     - the platform's layer resistance and capacitance, with M8 and M9
+   * - ``abstract.tcl``
+     - ``slice-views``
+     - one corner's slice views
+   * - ``report.tcl``
+     - ``report-top``
+     - the report of the placed top
+   * - ``libraries.tcl``
+     - ``slice-views``, ``report-top``
+     - the kit's Liberty of one corner
+
+Every flop becomes a scan flop except the reset synchronizers and the first
+stages of the clock-domain synchronizers. After global placement the flops are
+stitched by place into one chain on ``clk`` (``scan_in[4]``) and one on
+``pclk`` (``scan_in[5]``). A chain starts and ends at the west pins. It runs east
+along the south strip and back west through the spine, with a detour through
+the north strip where the spine passes below its flops. The hops between these
+parts are about a slice's height long and are left to the repair after
+placement.
+
+Open items
+----------
+
+- The views come from a placed slice without a clock tree. The top's clock
+  balance and hold wait for views from the slice after its tree.
+- The bump array still has to be turned into the feed points that the drop
+  analysis reads.
+- The flow stops at global placement. Repair, detailed placement and the clock
+  tree come next.

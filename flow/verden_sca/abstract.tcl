@@ -1,0 +1,44 @@
+# Views of the slice for the top, from a placed or floorplanned slice database.
+# One session writes one corner's Liberty, so that no corner's delays leak into
+# another's view. The slow session also writes the LEF.
+set corner $::env(SLICE_VIEW_CORNER)
+set views $::env(SLICE_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+read_db $::env(SLICE_DB)
+
+# LIBERTY OF THIS CORNER
+source $::env(PROJECT_ROOT)/flow/verden_sca/libraries.tcl
+read_kit_liberty $corner_tag
+
+# The SRAMs have a typical view only, which every corner reads.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [[$inst getMaster] getName]
+  }
+}
+foreach macro [lsort -unique $macros] {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# CONSTRAINTS
+# The views are written without the ports' driving cell, which would otherwise
+# count into every arc. The slice's own SDC is read with it set aside.
+source $platform/setRC.tcl
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+source $::env(SLICE_SDC)
+rename set_driving_cell {}
+rename set_driving_cell_unused set_driving_cell
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+file mkdir $views
+write_timing_model -library_name sca_slice_$corner $views/sca_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/sca_slice.lef
+}

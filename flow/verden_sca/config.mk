@@ -1,0 +1,48 @@
+export DESIGN_NAME = verden_sca
+export DESIGN_NICKNAME = verden_sca
+export PLATFORM = asap7
+
+# SOURCES
+# The slice is a black box here. Synthesis takes its ports from its Liberty
+# view, so none of its RTL is read.
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+  $(addprefix $(PROJECT_ROOT)/rtl/lib/,sca_clock_gate.sv sca_reset_sync.sv sca_sync.sv)
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/verden_sca_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# The functional constraints leave scan_en live for the flow
+export SCAN_EN_FREE = 1
+
+# SLICE VIEWS
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/verden_sca/slice_views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/sca_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sca_slice_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/verden_sca/rc.tcl
+
+# SYNTHESIS
+# Hierarchy is kept so that every station's cells carry its instance name.
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/verden_sca/setup.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/verden_sca/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/verden_sca/pdn.tcl
+# The row halo is half the widest channel, so that the channels keep no rows.
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 0.54
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/verden_sca/place.tcl

@@ -1,0 +1,218 @@
+# Sourced after initialize_floorplan, in the session that read setup.tcl.
+set block [ord::get_db_block]
+set die_width [lindex $::die_box 2]
+set die_height [lindex $::die_box 3]
+set centre_x [expr {$die_width / 2}]
+
+# SLICES
+# Column k holds slice 2k in the south row (R0) and slice 2k+1 in the north row
+# (MX), so that every copy has its pin edge on the spine.
+foreach inst $::slice_insts {
+  regexp {(\d+)$} [$inst getName] -> index
+  set x [expr {$::edge_x + ($index / 2) * $::column_pitch}]
+  if {$index % 2 == 0} {
+    sca_place_macro $inst $x $::south_y R0
+  } else {
+    sca_place_macro $inst $x $::north_y MX
+  }
+}
+
+set column_x {}
+foreach inst $::slice_insts {
+  set box [$inst getBBox]
+  puts [format "%-10s %-3s x %8.3f to %8.3f  y %8.3f to %8.3f" [$inst getName] [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+    [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  regexp {(\d+)$} [$inst getName] -> index
+  if {$index % 2 == 0} {
+    lappend column_x [ord::dbu_to_microns [$box xMin]]
+  }
+}
+set column_x [lsort -real $column_x]
+for {set k 1} {$k < 4} {incr k} {
+  set gap [expr {[lindex $column_x $k] - [lindex $column_x [expr {$k - 1}]] - $::slice_width}]
+  if {$gap > 12.0 + 1e-6} {
+    utl::error FLW 953 "Channel [expr {$k - 1}] is [format %.3f $gap] um wide, above 12 um."
+  }
+}
+
+# CHANNELS
+# The channels are left to routing and the clock trunk: the row halo of the
+# slices removes every row in them.
+if {2 * $::env(MACRO_ROWS_HALO_X) < $::channel_width} {
+  utl::error FLW 954 "MACRO_ROWS_HALO_X leaves rows in the [format %.3f $::channel_width] um channels."
+}
+
+# SCAN FLOPS
+# Every flop becomes a scan flop but those of the reset synchronizers and the
+# first stages of the clock-domain synchronizers.
+source $::env(PROJECT_ROOT)/flow/lib/scan.tcl
+sca_scan_swap scan_en {*/first_stage$* */second_stage$*}
+
+# PINS
+# South: the ports of column k below it, in port order, with pt_in, rst_n and
+# clk in the middle. North: pt_out above pt_in. West: grants, APB and scan.
+# East: the readback stream. The side pins face the spine.
+
+# Side pins in the order given, from first on at pitch, on M4 tracks
+proc place_side_pins {names side first pitch} {
+  set x [expr {$side eq "west" ? 0.096 : [lindex $::die_box 2] - 0.096}]
+  set y $first
+  foreach name $names {
+    set y_track [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M4 -location [list $x $y_track] -pin_size {0.192 0.024} \
+      -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+}
+
+set middle [sca_port_names {pt_in}]
+set middle [concat [lrange $middle 0 127] rst_n clk [lrange $middle 128 end]]
+set middle_first [expr {$centre_x - [lsearch $middle clk] * 0.192}]
+set middle_last [expr {$middle_first + ([llength $middle] - 1) * 0.192}]
+set middle_tracks [sca_pin_tracks $middle_first $middle_last 0.012 0.048 {}]
+sca_place_pin_row $middle $middle_tracks M5 0.096 {0.024 0.192}
+sca_place_pin_row [sca_port_names {pt_out}] $middle_tracks M5 [expr {$die_height - 0.096}] {0.024 0.192}
+
+for {set k 0} {$k < 4} {incr k} {
+  set names [sca_port_names [list smp[expr {2 * $k}]_* sym[expr {2 * $k}]_* \
+    smp[expr {2 * $k + 1}]_* sym[expr {2 * $k + 1}]_*]]
+  set left [expr {[lindex $column_x $k] + 1.0}]
+  set right [expr {[lindex $column_x $k] + $::slice_width - 1.0}]
+  if {$k == 1} {
+    set right [expr {min($right, $middle_first - 1.0)}]
+  }
+  if {$k == 2} {
+    set left [expr {max($left, $middle_last + 1.0)}]
+  }
+  set pin_centre($k) [expr {($left + $right) / 2}]
+  sca_place_pin_row $names [sca_pin_tracks $left $right 0.012 0.048 {}] M5 0.096 {0.024 0.192}
+}
+
+set side_pitch [expr {min(0.192, $::spine_height / 180.0)}]
+set spine_middle [expr {$::spine_bottom + $::spine_height / 2}]
+set west [sca_port_names {map_* pclk presetn apb_* scan_en test_mode scan_in scan_out}]
+place_side_pins $west west [expr {$spine_middle - ([llength $west] - 1) * $side_pitch / 2}] $side_pitch
+set east [sca_port_names {axis_*}]
+place_side_pins $east east [expr {$spine_middle - ([llength $east] - 1) * $side_pitch / 2}] $side_pitch
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 955 "Ports without a place: $unplaced"
+}
+
+# STATION REGIONS
+# Each region holds the cells of its instances at about a third of its area,
+# which leaves room for repair buffers. Cells outside every region can't be
+# placed in one, so the regions take only what they need of the strips and the
+# spine, and the port buffers find room beside them.
+set region_density 0.35
+
+proc instances_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc snap_rows {value} {
+  return [expr {$::edge_y + round(($value - $::edge_y) / $::row_height) * $::row_height}]
+}
+
+proc make_region {name insts x1 y1 x2 y2} {
+  if {![llength $insts]} {
+    utl::error FLW 956 "Region $name has no instances."
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+set strip_bottom $::edge_y
+set strip_top [expr {$die_height - $::edge_y}]
+set north_strip_bottom [expr {$::north_y + $::slice_height}]
+
+# The pass-through stations sit in the middle of each strip and of the spine.
+foreach {place bottom top} [list south $strip_bottom $::south_y spine $::spine_bottom $::north_y \
+    north $north_strip_bottom $strip_top] {
+  set insts [instances_matching u_passthrough_$place/*]
+  set half [expr {max($::channel_width, [cell_area $insts] / $region_density / ($top - $bottom)) / 2}]
+  set half [expr {ceil($half / $::x_grid) * $::x_grid}]
+  set pass_left($place) [expr {$centre_x - $half}]
+  set pass_right($place) [expr {$centre_x + $half}]
+  make_region passthrough_$place $insts $pass_left($place) $bottom $pass_right($place) $top
+}
+
+# A south station is centred on its column's pins, and the spine stations of a
+# column fill a band in the middle of the spine, each as large as it needs.
+for {set k 0} {$k < 4} {incr k} {
+  set left [lindex $column_x $k]
+  set right [expr {$left + $::slice_width}]
+  if {$k == 1} {
+    set right [expr {min($right, $pass_left(south))}]
+  }
+  if {$k == 2} {
+    set left [expr {max($left, $pass_right(south))}]
+  }
+  set insts [instances_matching u_south_station_$k/*]
+  set half [expr {[cell_area $insts] / $region_density / ($::south_y - $strip_bottom) / 2}]
+  set x1 [expr {max($left, floor(($pin_centre($k) - $half) / $::x_grid) * $::x_grid)}]
+  set x2 [expr {min($right, ceil(($pin_centre($k) + $half) / $::x_grid) * $::x_grid)}]
+  make_region south_station_$k $insts $x1 $strip_bottom $x2 $::south_y
+
+  set left [lindex $column_x $k]
+  set right [expr {$left + $::slice_width}]
+  if {$k == 1} {
+    set right [expr {min($right, $pass_left(spine))}]
+  }
+  if {$k == 2} {
+    set left [expr {max($left, $pass_right(spine))}]
+  }
+  set insts {}
+  foreach pattern [list u_spine_station_$k/* u_grant_column_$k/* u_register_column_$k/* \
+      u_reset_column_$k/* u_gather_[expr {2 * $k}]/* u_gather_[expr {2 * $k + 1}]/*] {
+    lappend insts {*}[instances_matching $pattern]
+  }
+  set band [expr {min($::spine_height, [cell_area $insts] / $region_density / ($right - $left))}]
+  set y1 [expr {max($::spine_bottom, [snap_rows [expr {$spine_middle - $band / 2}]])}]
+  set y2 [expr {min($::north_y, [snap_rows [expr {$spine_middle + $band / 2}]])}]
+  make_region spine_column_$k $insts $left $y1 $right $y2
+}
+
+foreach group [$block getGroups] {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set y2 [ord::dbu_to_microns [$box yMax]]
+  set area [cell_area [$group getInsts]]
+  puts [format "Region %-18s %5d cells %7.1f um2  x %8.3f to %8.3f  y %8.3f to %8.3f  %5.1f%%" \
+    [$group getName] [llength [$group getInsts]] $area $x1 $x2 $y1 $y2 \
+    [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
