@@ -459,8 +459,8 @@ Spectrum
 The spectrum unit reads frames of 256 consecutive samples from the ring. A
 frame starts at a sample index that is a multiple of 256. When
 ``CONTROL.spectrum_enable`` is set, every frame from the next frame start on is
-processed, one every 256 cycles. The arithmetic is given in the plan, under
-Spectrum arithmetic, and in the reference model. The output of each frame is
+processed, one every 256 cycles. The arithmetic is given in the section Spectrum
+arithmetic and in the reference model. The output of each frame is
 the power of each bin, ``P[k]`` for k = 0 to 255, a 32-bit unsigned number.
 
 The average and the peak are updated once per frame:
