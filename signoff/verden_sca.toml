@@ -22,3 +22,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[files]
+synth = "build/verden_sca/results/asap7/verden_sca/base/1_2_yosys.v"
+odb = "build/verden_sca/results/asap7/verden_sca/base/6_final.odb"
+gds = "build/verden_sca/results/asap7/verden_sca/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/verden_sca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/verden_sca_shift.sdc"]
+
+[[macro]]
+name = "sca_slice"
+lef = "build/verden_sca/slice_views/sca_slice.lef"
+lib = { slow = "build/verden_sca/slice_views/sca_slice_slow.lib", typical = "build/verden_sca/slice_views/sca_slice_typical.lib", fast = "build/verden_sca/slice_views/sca_slice_fast.lib" }
+
+# The specification gives scan ports a budget in shift only; in func they
+# carry the core clock's output budget so that nothing is left unconstrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]

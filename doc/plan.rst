@@ -1,0 +1,193 @@
+VERDEN-SCA design plan
+======================
+
+VERDEN-SCA is the upstream spectrum capture and burst analyzer of a cable
+headend receiver. It watches all eight upstream RF ports at once. For each port
+it keeps the last 2,048 samples in a ring, captures windows of that ring when a
+MAP grant that software has armed comes due, computes an averaged and a
+peak-held 256-point power spectrum of every frame, and measures the modulation
+error ratio of every burst from the demodulator's equalized symbols. Software
+reaches the block over APB, and the results leave on one 128-bit AXI4-Stream to
+the chip's DMA.
+
+The block is built in ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C). One
+port slice, ``sca_slice``, is hardened once and placed eight times under the
+top level ``verden_sca``.
+
+The ports, registers, packets and latencies are specified in the Interface
+specification. The units are specified in their own sections:
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units/capture
+   units/spectrum
+   units/burst
+   units/top
+   units/flow
+   design_review
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Own cells (plan)
+     - Macros
+     - Signal layers
+   * - Slice
+     - ``sca_slice``
+     - 30,000 as placed
+     - 4 ``fakeram_256x64``, 2 ``fakeregfile_64x64``, 2 ``fakeregfile_128x64``, 1 ``fakeram7_256x32``
+     - M1 to M5
+   * - Top
+     - ``verden_sca``
+     - 14,000 as placed
+     - 8 slices
+     - M1 to M7, with M8 and M9 for power
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Domain
+   * - Core
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - the slices and most of the top
+   * - APB
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB slave and its half of the register crossing
+
+In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0, and in
+``shift`` at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both modes.
+Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets
+and extracted parasitics. The SRAM views are typical only, so their arcs carry
+a further 10% derate at sign-off. We plan the SRAM paths with the kit's own SS
+to TT ratio of about 1.5 instead (325 ps access and 75 ps setup at SS), since a
+10% derate understates them. All figures that rest on these abstract SRAM views
+are estimates.
+
+The only crossing between the clocks is the APB register access. It is a
+four-phase request and acknowledge with held data, so only the request and the
+acknowledge are synchronized. Each reset pin is asynchronous at the pin and is
+synchronized on entry.
+
+Stage budget
+------------
+
+At SS a RVT gate level costs about 42 ps with its wire. A flip-flop's
+clock-to-output is about 60 ps and its setup about 25 ps, and the budget keeps
+28 ps of uncertainty and 5% derate. That leaves about 780 ps of logic, so a
+stage holds about 16 RVT levels (20 levels would need about 1,035 ps). Deeper
+stages get LVT cells, and SLVT stays under 25% of the cells at each level.
+Multipliers and 64-bit adders are pipelined to this budget.
+
+The bank read path is fixed to one cycle: the SRAM access (about 325 ps at SS),
+the 4:1 bank select and the wire to the register after it. With 75 ps of
+register setup and margin this leaves about 400 ps for the select and the wire,
+which is why the banks sit close to the capture logic.
+
+Sample path
+-----------
+
+A sample passes five registers and is stored by the bank's clock edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - south station
+     - south strip, below the sample's column
+   * - 2
+     - spine station
+     - spine, beside the slice
+   * - 3
+     - slice input register
+     - slice, at its spine-facing edge
+   * - 4
+     - packing register (first sample of a word)
+     - slice
+   * - 5
+     - write register
+     - slice
+   * - 6
+     - bank write (first sample of a word)
+     - slice
+
+The second sample of a word goes from the input register straight into the
+write register, so it is stored at edge 5. The bound of 7 cycles therefore
+keeps one cycle of margin. Both rows pass the same two stations, because each
+port bus is registered in the south strip, runs north over the south-row slice
+on M7, and is registered again in the spine before it enters its slice from the
+spine side.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. From south to north it holds a south strip of top
+rows, the south row of four slices (placed R0), the spine, the north row of four
+slices (placed MX) and a north strip. Every slice therefore has its pins on the
+edge that faces the spine. Column k carries ports 2k (south row) and 2k + 1
+(north row), so the south pins stay in port order.
+
+First sizes, to be replaced by the trial synthesis in Physical design of the
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Slice macro area
+     - 4 x 702.2 + 2 x 234.1 + 2 x 280.9 + 351.1 = 4,190 um2
+   * - Slice standard cells
+     - about 3,300 um2 (30,000 cells at 0.11 um2)
+   * - Slice core at 53%
+     - about 14,100 um2, for example 126 x 112 um
+   * - Die
+     - about 542 x 271 um, spine about 39 um, strips about 4 um
+
+The die width is four slices and three channels of 12 um, and its height is
+two slices, the spine and the two strips. Inside the slice the four capture
+banks sit along the edge away from the spine in two mirrored pairs, with their
+pin edges facing the logic between them. The FFT delay memories sit beside the
+window and the first FFT stages, the average and peak memories beside the FFT
+output, and the burst-quality SRAM near the spine edge with the readback logic.
+
+The ``clk`` pin enters at the middle of the south edge and runs up the centre
+channel to the root at the middle of the spine, so no sink is more than about
+400 um from the pin. The top builds a trunk each way along the spine with one
+tap per column. Each tap drives the two slices' clock pins and the spine, strip
+and channel flip-flops of that column. The SRAM clock pins hang on the register
+tree.
+
+The slice grid has M1 and M2 rails and M5 straps over the macros, which join
+the macros' M4 supply stripes. The slice's supply pins are its M5 straps. The
+top grid is M8 and M9, with via stacks down to the slice straps and to the
+rails in the spine and the strips. M6 and M7 carry signals apart from those
+stacks. The 3% IR-drop bar is split into 1% inside the slice and 2% at the top.
+
+Sizing parameter
+----------------
+
+The FFT length is 256 points. A 512-point FFT would need 256-word average and
+peak memories, and the kit's deepest 1R1W macro has 128 words, so 512 would
+break the count of nine macros per slice. The trial synthesis decides between
+128 and 256 by the slice's placed cell count.
