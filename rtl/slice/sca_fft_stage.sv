@@ -67,13 +67,15 @@ module sca_fft_stage #(
   end
 
   // BUTTERFLY
-  // The -j rotation swaps the input parts and moves the negation into the adders.
+  // The -j rotation swaps the input parts and puts its negation into the
+  // operand and carry of the imaginary adders, so no select follows them.
   logic [WIDTH:0] held_real;
   logic [WIDTH:0] held_imag;
+  logic [WIDTH:0] input_real;
+  logic [WIDTH:0] input_imag;
   logic [WIDTH:0] operand_real;
-  logic [WIDTH:0] operand_imag;
-  logic [WIDTH:0] plus_imag;
-  logic [WIDTH:0] minus_imag;
+  logic [WIDTH:0] sum_operand_imag;
+  logic [WIDTH:0] difference_operand_imag;
   logic [WIDTH:0] sum_real;
   logic [WIDTH:0] sum_imag;
   logic [WIDTH:0] difference_real;
@@ -81,8 +83,12 @@ module sca_fft_stage #(
   logic [WIDTH:0] push_real;
   logic [WIDTH:0] push_imag;
 
-  assign operand_real = rotate ? {in_imag[WIDTH-1], in_imag} : {in_real[WIDTH-1], in_real};
-  assign operand_imag = rotate ? {in_real[WIDTH-1], in_real} : {in_imag[WIDTH-1], in_imag};
+  assign input_real = {in_real[WIDTH-1], in_real};
+  assign input_imag = {in_imag[WIDTH-1], in_imag};
+  assign operand_real = rotate ? input_imag : input_real;
+  assign sum_operand_imag = rotate ? ~input_real : input_imag;
+  assign difference_operand_imag = rotate ? input_real : ~input_imag;
+
   sca_fft_adder #(.WIDTH(WIDTH + 1)) u_sum_real (
     .a     (held_real),
     .b     (operand_real),
@@ -97,25 +103,22 @@ module sca_fft_stage #(
     .sum   (difference_real)
   );
 
-  sca_fft_adder #(.WIDTH(WIDTH + 1)) u_plus_imag (
+  sca_fft_adder #(.WIDTH(WIDTH + 1)) u_sum_imag (
     .a     (held_imag),
-    .b     (operand_imag),
-    .carry (1'b0),
-    .sum   (plus_imag)
+    .b     (sum_operand_imag),
+    .carry (rotate),
+    .sum   (sum_imag)
   );
 
-  sca_fft_adder #(.WIDTH(WIDTH + 1)) u_minus_imag (
+  sca_fft_adder #(.WIDTH(WIDTH + 1)) u_difference_imag (
     .a     (held_imag),
-    .b     (~operand_imag),
-    .carry (1'b1),
-    .sum   (minus_imag)
+    .b     (difference_operand_imag),
+    .carry (~rotate),
+    .sum   (difference_imag)
   );
 
-  assign sum_imag = rotate ? minus_imag : plus_imag;
-  assign difference_imag = rotate ? plus_imag : minus_imag;
-
-  assign push_real = second_half ? difference_real : {in_real[WIDTH-1], in_real};
-  assign push_imag = second_half ? difference_imag : {in_imag[WIDTH-1], in_imag};
+  assign push_real = second_half ? difference_real : input_real;
+  assign push_imag = second_half ? difference_imag : input_imag;
 
   // DELAY LINE
   if (STORAGE == 1) begin : g_pair

@@ -111,9 +111,13 @@ module sca_spectrum_update (
   logic        average_read;
   logic        peak_read;
 
-  // The snapshot takes a read slot the update leaves free, never the word in writing
+  // The snapshot takes a read slot the update leaves free, never the word in
+  // writing, and word 127 only once no word it has read holds an open frame.
+  logic snapshot_ahead;
+
   assign snapshot_grant = snapshot_request & ~update_read
-                        & ~(write_enable & (write_address == snapshot_address));
+                        & ~(write_enable & (write_address == snapshot_address))
+                        & ~(snapshot_ahead & (snapshot_address == 7'd127));
   assign read_address = update_read ? update_address : snapshot_address;
   assign average_read = update_read | (snapshot_grant & ~snapshot_peak);
   assign peak_read = update_read | (snapshot_grant & snapshot_peak);
@@ -325,6 +329,37 @@ module sca_spectrum_update (
   logic frame_done;
 
   assign frame_done = write_enable & write_last;
+
+  // SNAPSHOT AHEAD OF THE FRAME COUNT
+  // A frame writes its words in bit-reversed order, so the snapshot can read a
+  // word that holds a frame frame_count does not include yet. The read of word
+  // 127, which takes the trailer, then waits until that frame is complete.
+  // After reset write_address is word 0 until the first write, so a read of
+  // word 0 in that time can delay the trailer by one frame without need.
+  logic [6:0] snapshot_order;
+  logic [6:0] write_order;
+  logic       frame_open;
+  logic       snapshot_newer;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      snapshot_order[bit_index] = snapshot_address[6 - bit_index];
+      write_order[bit_index] = write_address[6 - bit_index];
+    end
+  end
+
+  assign frame_open = (record_update != record_done) & ~(write_last & ~write_enable);
+  assign snapshot_newer = frame_open & (snapshot_order <= write_order);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_ahead <= 1'b0;
+    end else if (frame_done) begin
+      snapshot_ahead <= 1'b0;
+    end else if (snapshot_grant & snapshot_newer) begin
+      snapshot_ahead <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

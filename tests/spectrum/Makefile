@@ -3,7 +3,7 @@ ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/spectrum/tests
 FLOW_HOME ?= /opt/orfs/flow
 KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CASES := impulse tone noise average peak snapshot random
+CASES := impulse tone noise average peak snapshot random live
 
 RTL := $(addprefix $(ROOT)/rtl/slice/, \
   sca_spectrum.sv sca_spectrum_window.sv sca_spectrum_window_rom.sv sca_spectrum_power.sv \

@@ -134,6 +134,17 @@ def cases():
             flush=bool(rng.random() < 0.15)))
     table["random"] = (frames, controls, {"gap": 30, "ready": 50})
 
+    # Frames back to back from the first sample after reset, as the ring feeds
+    # them, with a snapshot every third frame while the words are rewritten
+    frames = [mix(tone(37, 9000, 0.3), tone(200, 1500, 1.1 + 0.2 * k), noise(rng, 600 + 150 * k))
+              for k in range(12)]
+    controls = [control(2) for _ in range(12)]
+    controls[2] = control(2, average_at=60)
+    controls[5] = control(2, peak_at=60)
+    controls[8] = control(2, average_at=60)
+    controls[11] = control(2, peak_at=60)
+    table["live"] = (frames, controls, {"gap": 0, "ready": 50})
+
     return table
 
 

@@ -208,7 +208,7 @@ module tb_spectrum;
         end
         if (position == 129) begin
           for (word = 0; word < 128; word = word + 1) begin
-            if (read_frames[word] > trailer_frames + 1) fail("snapshot word newer than its trailer allows");
+            if (read_frames[word] > trailer_frames) fail("snapshot word holds a frame its trailer does not count");
           end
           position = 0;
           if (packet_is_peak) begin
