@@ -22,3 +22,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[files]
+synth = "build/sca_slice/results/asap7/sca_slice/base/1_2_yosys.v"
+odb = "build/sca_slice/results/asap7/sca_slice/base/6_final.odb"
+gds = "build/sca_slice/results/asap7/sca_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sca_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sca_slice_shift.sdc"]
+
+# Slice port budgets: every port meets a register in the spine, and the
+# outside share holds in all eight placements (Physical design of the slice).
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,149 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+.PHONY: all ci-flow
+all: place-slice
+
+# ORFS decides by file dates, and the build folder outlives the checkout.
+# Each stage therefore reruns only when the hash of its inputs changes: the
+# stamp is rewritten only then, and the stage depends on the stamp.
+# A stage hashes its configuration only up to the next stage's section.
+define config_until
+	@mkdir -p $(@D)
+	sed -n '1,/^# $(2)/p' $(1) > $(@D)/$(basename $(@F)).config
+endef
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; cat $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SLICE
+SLICE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
+SLICE_WORK ?= $(PROJECT_ROOT)/build/sca_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/sca_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/sca_slice/base
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/sca_slice/base
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_CONFIG = $(PROJECT_ROOT)/flow/sca_slice/config.mk
+FLOW_LIB = $(sort $(wildcard $(PROJECT_ROOT)/flow/lib/*.tcl))
+
+# The platform's list is replaced, so it is repeated here. DFFHQx4 has no scan
+# twin, and the scan flops and clock gates are allowed.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  WORK_HOME=$(SLICE_WORK) \
+  SLICE_RTL='$(SLICE_RTL)' \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_STAMPS)/synth.config \
+  $(PROJECT_ROOT)/constraints/sca_slice_common.sdc
+SLICE_FLOORPLAN_INPUTS = $(SLICE_STAMPS)/synth.hash $(SLICE_STAMPS)/floorplan.config \
+  $(PROJECT_ROOT)/flow/lib/floorplan.tcl $(PROJECT_ROOT)/flow/lib/scan.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/setup.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/floorplan.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/pdn.tcl
+SLICE_PLACE_INPUTS = $(SLICE_STAMPS)/floorplan.hash $(SLICE_STAMPS)/place.config \
+  $(PROJECT_ROOT)/flow/lib/scan.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/setup.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/place.tcl
+
+.PHONY: synth-slice floorplan-slice place-slice check-slice clean-slice
+synth-slice: $(SLICE_STAMPS)/synth.done
+floorplan-slice: $(SLICE_STAMPS)/floorplan.done
+place-slice: $(SLICE_STAMPS)/place.done
+
+$(SLICE_STAMPS)/synth.hash: FORCE
+	$(call config_until,$(SLICE_CONFIG),FLOORPLAN)
+	$(call write_stamp,$(SLICE_DONT_USE) $(shell yosys -V),$(SLICE_SYNTH_INPUTS))
+
+$(SLICE_STAMPS)/floorplan.hash: $(SLICE_STAMPS)/synth.hash FORCE
+	$(call config_until,$(SLICE_CONFIG),PLACEMENT)
+	$(call write_stamp,$(shell $(OPENROAD) -version),$(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE_STAMPS)/place.hash: $(SLICE_STAMPS)/floorplan.hash FORCE
+	$(call config_until,$(SLICE_CONFIG),CLOCK TREE)
+	$(call write_stamp,,$(SLICE_PLACE_INPUTS))
+
+$(SLICE_STAMPS)/synth.done: $(SLICE_STAMPS)/synth.hash
+	rm -f $(SLICE_RESULTS)/clock_period.txt
+	$(SLICE_ORFS) $(SLICE_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(SLICE_STAMPS)/floorplan.done: $(SLICE_STAMPS)/floorplan.hash $(SLICE_STAMPS)/synth.done
+	$(SLICE_ORFS) do-floorplan
+	cp $< $@
+
+$(SLICE_STAMPS)/place.done: $(SLICE_STAMPS)/place.hash $(SLICE_STAMPS)/floorplan.done
+	$(SLICE_ORFS) do-place
+	cp $< $@
+
+# REPORTS
+SLICE_TIMING_STAGES = 3_3_place_gp 3_place
+
+.PHONY: timing-slice budget-slice
+timing-slice: $(SLICE_STAMPS)/place.done
+	@mkdir -p $(SLICE_REPORTS)
+	for stage in $(SLICE_TIMING_STAGES); do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/sca_slice/timing.tcl RUN_LOG_NAME_STEM=timing_$$stage \
+	    SCA_STAGE=$$stage SCA_TIMING_REPORT=$(SLICE_REPORTS)/timing_$$stage.txt || exit 1; \
+	done
+
+budget-slice:
+	@mkdir -p $(SLICE_REPORTS)
+	SCA_BUDGET_DIR=$(SLICE_WORK)/objects/budget sta -no_init -no_splash -exit \
+	  $(PROJECT_ROOT)/flow/sca_slice/budget.tcl > $(SLICE_REPORTS)/port_budget.log
+	grep -E "^(station|capture|wire_um)" $(SLICE_REPORTS)/port_budget.log | tee $(SLICE_REPORTS)/port_budget.txt
+	test "$$(wc -l < $(SLICE_REPORTS)/port_budget.txt)" -eq 5
+
+# CHECKS
+SLICE_CHECK_REPORT = $(SLICE_REPORTS)/floorplan_check.txt
+
+check-slice: $(SLICE_STAMPS)/place.done
+	@mkdir -p $(SLICE_REPORTS)
+	PROJECT_ROOT=$(PROJECT_ROOT) SCA_DB=$(SLICE_RESULTS)/3_place.odb SCA_REPORT=$(SLICE_CHECK_REPORT) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  $(PROJECT_ROOT)/flow/sca_slice/report.tcl
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py \
+	  --report $(SLICE_CHECK_REPORT) --config $(SLICE_CONFIG)
+
+# The check must fail on each prepared bad report
+CHECK_CASES = $(PROJECT_ROOT)/tests/cases
+
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(SLICE_REPORTS)
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	  --report $(CHECK_CASES)/check_floorplan_truncated.txt > $(SLICE_REPORTS)/check_truncated.txt
+	grep -q "^FAIL report: the report has no end record" $(SLICE_REPORTS)/check_truncated.txt
+	! $(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	  --report $(CHECK_CASES)/check_floorplan_faults.txt > $(SLICE_REPORTS)/check_faults.txt
+	test "$$(grep -c '^FAIL' $(SLICE_REPORTS)/check_faults.txt)" -eq 9
+	@echo "check_floorplan.py failed on both bad reports as expected"
+
+ci-flow: check-slice test-check-floorplan
+
+# SIGN-OFF
+.PHONY: early-slice
+early-slice: $(SLICE_STAMPS)/place.done
+	signoff run signoff/sca_slice.toml --early $(SLICE_RESULTS)/3_place.odb \
+	  --out build/signoff-early-slice
+
+clean-slice:
+	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports \
+	  $(SLICE_WORK)/objects $(SLICE_STAMPS)
+
+-include $(PROJECT_ROOT)/flow/verden_sca/verden_sca.mk
+-include $(PROJECT_ROOT)/tests/tests.mk
+-include $(PROJECT_ROOT)/ci.mk

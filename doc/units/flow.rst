@@ -1,0 +1,374 @@
+Physical design of the slice
+============================
+
+The port slice ``sca_slice`` is hardened once and placed eight times under
+``verden_sca``. We build it with the ORFS flow for the asap7 platform, driven
+by the project's ``Makefile``, and this section covers it from RTL through
+placement. The clock tree and routing come later and are only prepared here.
+
+The design is a block of about 60,000 cells with nine SRAM macros, all its
+pins on the north edge, a grid that ends in M5 straps, and four scan chains.
+Its outline, the macro places and the port budgets below are what the top
+level builds on.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth-slice``
+     - ``1_synth.odb`` and ``1_2_yosys.v``
+   * - ``make floorplan-slice``
+     - outline, macros, pins, scan flops, taps and grid (``2_floorplan.odb``)
+   * - ``make place-slice``
+     - scan chains, global and detailed placement (``3_place.odb``)
+   * - ``make check-slice``
+     - ``scripts/check_floorplan.py`` on the placed database
+   * - ``make ci-flow``
+     - all of the above, and the check on its two bad reports
+   * - ``make timing-slice``
+     - setup and hold at global placement and after placement
+   * - ``make budget-slice``
+     - the outside share of the port budgets
+   * - ``make early-slice``
+     - the early sign-off run on the placed database
+
+Results, logs and reports go to ``build/sca_slice/{results,logs,reports}/asap7/sca_slice/base``,
+and ORFS keeps a database for every step. Every run uses four threads
+(``NUM_CORES``).
+
+ORFS decides by file dates, but the build folder outlives the checkout. Each
+stage therefore has a stamp in ``build/sca_slice/stamps`` that holds a hash of
+its inputs and is rewritten only when that hash changes. A stage reruns when
+its stamp is newer than its result. The hash covers the RTL, the SDC, the Tcl
+scripts that the stage sources, the tool version, and ``config.mk`` up to the
+next stage's section, so that a change to the placement settings does not
+resynthesize the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Role
+   * - ``flow/sca_slice/config.mk``
+     - ORFS settings, arranged by stage
+   * - ``flow/sca_slice/setup.tcl``
+     - the slice's own parameters, and the flow library
+   * - ``flow/sca_slice/floorplan.tcl``
+     - macros, pins and the scan swap (``FOOTPRINT_TCL``)
+   * - ``flow/sca_slice/pdn.tcl``
+     - the power grid (``PDN_TCL``)
+   * - ``flow/sca_slice/place.tcl``
+     - first placement and scan stitching (``POST_GLOBAL_PLACE_SKIP_IO_TCL``)
+   * - ``flow/lib/*.tcl``
+     - procedures: scan swap and stitching, macro and pin placement, SRAM clock pins, reports
+
+The floorplan script runs as ORFS's footprint script because ORFS then leaves
+the pins where the script put them. Since every pin is placed, ORFS also skips
+its first placement, so ``place.tcl`` places the cells once itself before it
+stitches the chains.
+
+Synthesis
+---------
+
+Synthesis uses the ORFS Yosys script with the slang frontend at the slow
+corner (``CORNER = WC``).
+
+* Vt: ``ASAP7_USE_VT = RVT LVT``. RVT comes first, so the flops, ties and
+  clock buffers are RVT, and ABC takes LVT where it is faster. SLVT is not
+  loaded. It is the next step if a stage misses, and it must then stay at or
+  below 25% of the cells of each hierarchy level.
+* Adders: ``ADDER_MAP_FILE`` is empty and ``SYNTH_ARGS = -noabc``, which the
+  kit notes recommend for designs of 20,000 cells and more.
+* Hierarchy: ``SYNTH_HIERARCHICAL = 1`` with ``SYNTH_MINIMUM_KEEP_SIZE = 0``,
+  so every cell keeps its module's name. ``SYNTH_OPT_HIER = 1`` lets constants
+  cross the module boundaries. Without it the sign bits of the FFT adder trees
+  stayed as tie cells and full adders (run 1 in ``runs/slice-r1.rst``).
+* Flops: ``DFFHQx4`` is in ``DONT_USE_CELLS``, so Yosys maps every flop to a
+  ``DFFHQNx*`` that has a scan twin. The list is given on make's command line
+  because the platform replaces it.
+* Clock gates: they are explicit in the RTL (``sca_clock_gate`` around
+  ``ICGx2_ASAP7_75t_R``). ``ICG*`` and ``SDF*`` are taken off the platform's
+  dont-use list, so the instantiated gates and the scan flops stay sizable.
+  Nothing in the flow infers a clock gate.
+* SRAMs: the four macros are black boxes with the kit's LEF and Liberty.
+  ``GDS_ALLOW_EMPTY = fake.*`` lets the regfiles, which have no layout, pass
+  the GDS merge later.
+
+Outline
+-------
+
+The outline follows from the synthesized cell area at a utilization of 53%,
+measured as standard cells with taps and macros over the core area. Run 1
+showed that placement adds 12.6% to the synthesized cell area (scan flops,
+buffers, split ties, taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells in synthesis, run 2
+     - RUN2_SYNTH_STD um2
+   * - Expected after placement (x 1.126)
+     - RUN2_EXPECTED um2
+   * - Macros (4 x 702.24 + 2 x 234.08 + 2 x 280.90 + 351.12 um2)
+     - 4,190.03 um2
+   * - Core at 53%
+     - RUN2_CORE_TARGET um2
+   * - Core chosen
+     - 170.208 x 150.660 um = 25,643.5 um2
+   * - Die
+     - 170.640 x 151.200 um
+
+The die width is a multiple of 0.432 um, so that the slice stays on both the
+site grid (0.054 um) and the M5 pitch (0.048 um) wherever the top places it.
+The die height is a multiple of 2.16 um, which is both a row pitch multiple
+and an M4 pitch multiple. The core is inset by 0.216 um at the sides and by
+one row (0.27 um) at the top and bottom. The inset keeps the M1 and M2 rails
+off the die edge, where the grid generator would otherwise make them pins.
+The aspect ratio stays near the plan's 1.13.
+
+Macro placement
+---------------
+
+Macros are found by their master's name and sorted by instance name, so the
+order follows the RTL's indices. Every macro is upright (R0) or mirrored
+about the vertical axis (MY), since the kit's SRAM pins all lie on the left
+edge on M4. Each macro's lower edge is on a multiple of 0.048 um, so its pins
+meet the M4 tracks. The macros are fixed, and the tap step cuts the rows
+1 um around each one (``MACRO_ROWS_HALO_X`` and ``_Y``), which is the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Place
+     - Orientation
+   * - 4 x ``fakeram_256x64``
+     - ``u_capture/u_banks/g_bank[0..3].u_bank/u_macro``
+     - south edge, two pairs
+     - MY, R0, MY, R0
+   * - 2 x ``fakeregfile_64x64``
+     - FFT delay memories of ``u_stage1`` and ``u_stage2``
+     - west edge, stacked above bank 0
+     - MY
+   * - 2 x ``fakeregfile_128x64``
+     - ``u_update/u_average`` and ``u_update/u_peak``
+     - east edge, stacked above bank 3
+     - R0
+   * - ``fakeram7_256x32``
+     - ``u_burst/u_points/u_memory/u_macro``
+     - north edge, at three quarters of the width
+     - R0
+
+The reasons are these.
+
+* The capture banks are the largest macros and the ring logic reads all four
+  each cycle. They sit along the edge away from the spine in two mirrored
+  pairs, and each pair's pins face the channel between them (51.7 um wide),
+  where the bank access logic and the hold buffers on their inputs go. The
+  backs of the two inner banks meet, so no short rows are left between them.
+* The FFT delay memories of the first stages sit beside the banks that feed
+  the window, and the average and peak memories at the other side, beside the
+  FFT output and the snapshot logic. Both pairs face the middle of the core.
+* The burst point memory sits against the north edge near the readback pins.
+* Every macro is flush with the core edge or at least 14 um from it, and from
+  any macro beside it, so that no row beside a macro is too short for a tap.
+
+Pins
+----
+
+All pins are on the north edge, which faces the spine when the slice is
+placed R0 in the south row and MX in the north row. They are on M5, 0.024 x
+0.192 um, on M5 tracks. The top routes to them from M7 and M6.
+
+* Pins keep 0.1 um clear of the M5 supply straps and 1 um clear of the burst
+  point memory.
+* ``clk`` is in the middle of the edge, where the top's column tap reaches it.
+* West of the clock, in this order: ``scan_en``, ``test_mode``, ``scan_in``,
+  ``scan_out``, ``rst_n``, the grant ports, and the register access ports.
+* East of the clock: the sample ports, the symbol ports and the readback
+  ports.
+* Each group is spread evenly over the free tracks of its half, buses from
+  bit 0 upwards. That keeps the pins of one interface together, and the top
+  sees the same order in all eight copies.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - M1, M2
+     - rails on every row, 0.018 um
+   * - M5
+     - strap pairs (VDD, then VSS), 0.12 um wide, 0.072 um apart, 5.4 um pitch, from 1.2 um
+   * - M2 to M5
+     - via stacks at every rail and strap crossing
+   * - M4 to M5
+     - vias where the straps cross the macros' M4 supply stripes
+
+The M5 straps run over the macros and are the slice's supply pins. The top
+reaches them with via stacks from its M8 and M9 grid. The slice routes
+signals on M1 to M5 only (``MAX_ROUTING_LAYER = M5``), so M6 and above stay
+free for the top. The slice's share of the IR drop is 1%. The drop has not
+been analysed yet, and will be once the slice is routed.
+
+Scan
+----
+
+Every flop is a scan flop and the slice has four chains.
+
+* After the floorplan, ``sca_scan_swap`` rebuilds each ``DFFHQNx*`` as the
+  ``SDFHx*`` of the same drive and ties its SE pin to ``scan_en``. odb cannot
+  swap masters with different pin counts, so each flop is recreated under its
+  own name with the same connections.
+* After the first placement, ``sca_scan_stitch`` cuts the core into four
+  vertical stripes with equal flop counts. Each chain starts at the north
+  edge, runs down the west half of its stripe and back up the east half, in a
+  serpentine over 2.16 um bands. Chain c runs from ``scan_in[c]`` to
+  ``scan_out[c]``, and the tie cell behind ``scan_out[c]`` is removed.
+* SDFH has only a QN output, so every stage inverts. The chains' length and
+  polarity are for the test patterns to follow.
+* The slice has no synchronizer, so no chain can end on one. The procedures
+  take a list of instances to leave out, which the top uses for its
+  synchronizers.
+* The full placement then runs with the chains in place, and the resizer
+  buffers ``scan_in`` and ``scan_out`` like any other port.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``constraints/sca_slice_common.sdc``
+     - clock, derates, drivers, loads and port budgets. Read alone, it is the flow's SDC, with ``scan_en`` and ``test_mode`` free and the functional period.
+   * - ``constraints/sca_slice_func.sdc``
+     - functional mode: 941 ps, ``scan_en`` and ``test_mode`` held at 0
+   * - ``constraints/sca_slice_shift.sdc``
+     - scan shift: 10 ns, ``scan_en`` and ``test_mode`` held at 1
+
+Both modes have 28 ps of setup and 8 ps of hold uncertainty, 5% early and
+late derates on cell and net delays, and 10% on the SRAMs' cell delays, since
+their Liberty has only a typical view. Setup is judged at SS and hold at SS
+and FF (``CORNERS = slow fast``, each with the SRAM views).
+
+The flow times the shift paths at the functional period, which is stricter
+than shift, so the flow's repairs hold for both modes. The modes' case
+analysis stands only in the mode files.
+
+Port budgets
+------------
+
+Every slice input comes from a station register in the spine beside the
+slice, and every output goes to one. Budgets count from the mean clock
+arrival at the slice's registers (``at_mean_arrival clk``), and hold in all
+eight placements, because every copy has its pins on the spine-facing edge at
+the same distance from its stations.
+
+We model a station as an ``SDFHx2`` that drives a ``BUFx4``, then 150 um of M5
+to the slice pin and the slice's ``BUFx4`` port buffer. 150 um covers the
+width of half a slice along the spine and the depth of the spine. The figures
+come from ``make budget-slice`` (``flow/sca_slice/budget.tcl`` in ``sta``),
+with 5% derates and an Elmore wire delay from the platform's M5 resistance and
+capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Station clock to slice pin, SS, late
+     - 171.7 ps in cells, 40.7 ps in the wire, 212.4 ps in all
+   * - Station clock to slice pin, FF, early
+     - 69.4 ps (wire left out)
+   * - Station setup at SS
+     - 36.4 ps
+   * - Station hold at FF
+     - 2.2 ps
+   * - Registers on port paths against the mean arrival
+     - within 47 ps (5% of the period), on both sides
+
+From these:
+
+* Input, late: 212.4 + 47 = 259.4 ps, so a budget of 300 ps leaves 40 ps for
+  the top's routing. The slice keeps 941 - 300 - 28 = 613 ps from the pin to
+  its input register, which lies one buffer behind the pin.
+* Input, early: 69.4 - 47 = 22.4 ps, so a budget of 0 ps holds without hold
+  buffers at the top.
+* Output, late: the top needs 40.7 + 36.4 + 47 = 124 ps after the pin, so a
+  budget of 300 ps leaves the top 176 ps. The slice keeps 613 ps from its
+  output register to the pin.
+* Output, early: with a budget of 0 ps the slice holds each output until 8 ps
+  after the mean edge. A station clocked up to 47 ps after the mean needs
+  49 ps, so the top clocks its capturing stations no later than the mean
+  arrival, or repairs hold on its side of the pins. RUN2_OUTPUT_EARLIEST
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (min, max)
+     - Output (min, max)
+     - Driver
+     - Load
+   * - all but ``clk``, both modes
+     - 0, 300 ps
+     - 0, 300 ps
+     - ``BUFx4_ASAP7_75t_R``
+     - 5 fF
+
+Timing at placement
+-------------------
+
+RUN2_TIMING
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the record file that
+``sca_write_floorplan_report`` writes from the placed database, and the
+slice's ``config.mk``. It fails if a line does not parse, if a record is
+missing, or if the file has no end record. It checks:
+
+* utilization, 53% within 1.5 points
+* the macro count of each master, that each macro is fixed, on the
+  manufacturing grid, inside the core and apart from the others, and flush or
+  14 um clear beside
+* the macro orientation, that at least 10 um is free in front of every pin
+  edge, that the banks form two facing pairs on the south edge, and that the
+  point memory is within 1 um of the north edge
+* the keep-out, that no cell lies within the row halo of a macro
+* that every signal pin is placed once, on the north edge, on M4 or M5
+* that ``MAX_ROUTING_LAYER`` is M5, that no supply wire lies above M5, and
+  that the supply pins are M5 alone
+* that no plain flop is left, that every SE pin is on ``scan_en``, and that
+  four chains run from each ``scan_in`` to its ``scan_out``, through buffers,
+  with every scan flop on exactly one chain and lengths within one flop
+
+``make test-check-floorplan`` runs it on ``tests/cases/check_floorplan_truncated.txt``,
+which it rejects as cut short, and on ``tests/cases/check_floorplan_faults.txt``,
+where all nine checks but the macro count fail.
+
+For the clock stage
+-------------------
+
+* The SRAM clock pins go on the register tree, not on a macro tree of their
+  own. ``sca_sram_clock_detach`` takes them off the clock net before
+  ``clock_tree_synthesis`` and keeps the net's name on the instance, and
+  ``sca_sram_clock_attach`` hangs each pin on the nearest leaf net after the
+  tree. The procedures are written but not yet used by any stage.
+* The port budgets use ``at_mean_arrival``, so the SDC must be read again
+  after the tree: ``SKIP_CTS_REPAIR_TIMING = 1`` and a ``POST_CTS_TCL`` that
+  sets ``::clock_tree_built``, sources the SDC, and repairs timing.
+* Hold at FF is RUN2_HOLD before the tree. ``HOLD_SLACK_MARGIN`` is 10 ps.

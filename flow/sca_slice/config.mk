@@ -1,0 +1,53 @@
+export DESIGN_NAME = sca_slice
+export DESIGN_NICKNAME = sca_slice
+export PLATFORM = asap7
+
+# SOURCES
+SLICE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv))
+export VERILOG_FILES = $(SLICE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sca_slice_common.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# MACROS
+SLICE_MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+# The regfiles have no layout in the kit
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# The SRAM views are typical only, so both corners read the same file.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Constants cross the kept module boundaries, so that sign bits of the FFT
+# adder trees do not stay as tie cells and full adders
+export SYNTH_OPT_HIER = 1
+
+# FLOORPLAN
+export DIE_AREA = 0 0 170.64 146.88
+export CORE_AREA = 0.216 0.27 170.424 146.61
+# Macros, pins and the scan swap. As a footprint script it also stops the
+# flow from placing the pins again.
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/sca_slice/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/sca_slice/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/sca_slice/place.tcl
+
+# CLOCK TREE AND ROUTING
+export HOLD_SLACK_MARGIN = 10

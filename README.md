@@ -1,0 +1,69 @@
+# VERDEN-SCA
+
+VERDEN-SCA is the upstream spectrum capture and burst analyzer of a cable
+headend receiver chip. It watches the eight upstream RF ports at once: each
+port keeps the last 2,048 samples in an SRAM ring, captures windows of it when
+an armed MAP grant comes due, folds every 256-sample frame into an averaged
+and a peak-held power spectrum, and measures the modulation error of every
+burst from the demodulator's symbols. Software reaches it over APB, and all
+results leave on one 128-bit AXI4-Stream. It is built in ASAP7 at 1.0625 GHz:
+one port slice (`sca_slice`, nine SRAM macros) is hardened once and placed
+eight times under the top level (`verden_sca`).
+
+![Placed top level](runs/verden_sca_place.png)
+
+**Status: not signed off.** Both levels have been placed at full size. The
+clock trees, routing, GDS and the full sign-off runs have not been made yet,
+and the open items stand in `tb/pending` and `signoff/pending`.
+
+## Targets and results
+
+Figures are from the commit that last changed this table (see `git log
+README.md`) and name the run that made them. Figures that rest on the
+typical-only SRAM views are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice placed: WNS RESULT_SLICE_WNS ps | `make place-slice timing-slice`, runs/RESULT_SLICE_RUN.rst |
+| | | top placed: WNS RESULT_TOP_WNS ps | `make place-top report-top`, runs/verden_sca_place.rst |
+| Slice utilization | 53% | RESULT_SLICE_UTIL | `make check-slice` |
+| Slice cells | about 30,000 (plan) | RESULT_SLICE_CELLS placed | runs/RESULT_SLICE_RUN.rst |
+| SLVT share | at most 25% per level | 0% (SLVT not loaded) | flow/sca_slice/config.mk |
+| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports | `python3 tests/latency/run.py` |
+| Pass-through | exactly 3 cycles | 3 cycles | `python3 tests/latency/run.py` |
+| Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
+| Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
+| Control outputs after reset | never X | none X over 1,459 cycles | `python3 tests/reset_x/run.py` |
+| IR drop, hold at FF, DRC, LVS, flat timing | see specification | not run yet | |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off: only `SIGNOFF PASS` signs a level off. It also uses Yosys (with
+`read_slang`), Verilator, Icarus Verilog, OpenROAD and OpenSTA, and the
+OpenROAD flow scripts with their asap7 platform (`$FLOW_HOME`, default
+`/opt/orfs/flow`), all where the machine installs them.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `slice/`, `top/`, and `lib/` with the SRAM, clock-gate and synchronizer wrappers |
+| `sim/models/` | simulation models of the four SRAM macros |
+| `model/` | Python reference model (capture and trigger, spectrum, burst quality, merge) |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | unit testbenches, the latency and four-state reset tests, generated cases |
+| `constraints/` | SDC per level and mode |
+| `flow/` | the Tcl flow library and each level's setup, floorplan, grid and placement scripts |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `doc/` | the specification (reStructuredText) |
+| `runs/` | the table of runs, run records and layout pictures |
+
+## Running
+
+`make ci` is the test command, and `.ci/run` calls it. It runs
+`signoff run --only lock,design,bench` on both levels, the project's latency
+and reset tests, the slice flow through placement with the floorplan check,
+and `signoff run --early` on both levels. `make place-slice` and
+`make place-top` build the placed databases under `build/`, which may be a
+link to a cache folder.
