@@ -1,3 +1,6 @@
 run,date,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
 slice-r1,2026-12-25,7756466 and uncommitted spectrum of 10:16,3_place,10.2,0,-7.0,not routed,not routed,14772,75642,slice-r1.rst
 slice-r2,2026-12-25,22269e4 and uncommitted slice changes of 12:13,3_place,5.0,0,-6.7,not routed,not routed,13219,62480,slice-r2.rst
+slice-r3,2026-12-25,22269e4 and uncommitted slice changes of 12:13,3_place,not timed,not timed,not timed,not routed,not routed,13224,not counted,slice-r5.rst
+slice-r4,2026-12-25,8060458,3_place,13.1,0,-6.8,not routed,not routed,13192,62118,slice-r5.rst
+slice-r5,2026-12-25,8060458,3_place,13.1,0,-6.8,not routed,not routed,13192,62118,slice-r5.rst

@@ -81,8 +81,8 @@ corner (``CORNER = WC``).
   clock buffers are RVT, and ABC takes LVT where it is faster. SLVT is not
   loaded. It is the next step if a stage misses, and it must then stay at or
   below 25% of the cells of each hierarchy level.
-* Adders: ``ADDER_MAP_FILE`` is empty and ``SYNTH_ARGS = -noabc``, which the
-  kit notes recommend for designs of 20,000 cells and more.
+* Adders: ``ADDER_MAP_FILE`` is empty and ``SYNTH_ARGS = -noabc``, so ABC
+  maps the adders for delay instead of the kit's slow full-adder cells.
 * Hierarchy: ``SYNTH_HIERARCHICAL = 1`` with ``SYNTH_MINIMUM_KEEP_SIZE = 0``,
   so every cell keeps its module's name. ``SYNTH_OPT_HIER = 1`` lets constants
   cross the module boundaries. Without it the sign bits of the FFT adder trees
@@ -102,9 +102,10 @@ Outline
 -------
 
 The outline follows from the synthesized cell area at a utilization of 53%,
-measured as standard cells with taps and macros over the core area. Run 1
-showed that placement adds 12.6% to the synthesized cell area (scan flops,
-buffers, split ties, taps).
+measured as standard cells with taps and macros over the core area. Run 2
+(``runs/slice-r2.rst``) showed that placement adds 6.3% to the synthesized
+standard-cell area (scan flops and buffers), and run 2's synthesis sized the
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +113,19 @@ buffers, split ties, taps).
    * - Item
      - Figure
    * - Standard cells in synthesis, run 2
-     - RUN2_SYNTH_STD um2
-   * - Expected after placement (x 1.126)
-     - RUN2_EXPECTED um2
+     - 8,411.0 um2
+   * - Expected after placement (x 1.063)
+     - 8,940 um2
+   * - Taps
+     - 88.7 um2
    * - Macros (4 x 702.24 + 2 x 234.08 + 2 x 280.90 + 351.12 um2)
-     - 4,190.03 um2
+     - 4,190.0 um2
    * - Core at 53%
-     - RUN2_CORE_TARGET um2
+     - 24,941 um2
    * - Core chosen
-     - 170.208 x 150.660 um = 25,643.5 um2
+     - 170.208 x 146.340 um = 24,908.2 um2
    * - Die
-     - 170.640 x 151.200 um
+     - 170.640 x 146.880 um
 
 The die width is a multiple of 0.432 um, so that the slice stays on both the
 site grid (0.054 um) and the M5 pitch (0.048 um) wherever the top places it.
@@ -130,7 +133,10 @@ The die height is a multiple of 2.16 um, which is both a row pitch multiple
 and an M4 pitch multiple. The core is inset by 0.216 um at the sides and by
 one row (0.27 um) at the top and bottom. The inset keeps the M1 and M2 rails
 off the die edge, where the grid generator would otherwise make them pins.
-The aspect ratio stays near the plan's 1.13.
+The die is 1.16 times as wide as it is tall, near the 1.13 of the first
+estimate in the VERDEN-SCA design plan (section Floorplan). The slice is
+larger than that estimate of 126 x 112 um, because synthesis gave about
+8,400 um2 of standard cells against the 3,300 um2 assumed there.
 
 Macro placement
 ---------------
@@ -185,7 +191,7 @@ Pins
 
 All pins are on the north edge, which faces the spine when the slice is
 placed R0 in the south row and MX in the north row. They are on M5, 0.024 x
-0.192 um, on M5 tracks. The top routes to them from M7 and M6.
+0.192 um, on M5 tracks.
 
 * Pins keep 0.1 um clear of the M5 supply straps and 1 um clear of the burst
   point memory.
@@ -194,9 +200,9 @@ placed R0 in the south row and MX in the north row. They are on M5, 0.024 x
   ``scan_out``, ``rst_n``, the grant ports, and the register access ports.
 * East of the clock: the sample ports, the symbol ports and the readback
   ports.
-* Each group is spread evenly over the free tracks of its half, buses from
-  bit 0 upwards. That keeps the pins of one interface together, and the top
-  sees the same order in all eight copies.
+* The pins of each half are spread evenly over its free tracks in that
+  order, buses from bit 0 upwards. That keeps the pins of one interface
+  together, and the top sees the same order in all eight copies.
 
 Power grid
 ----------
@@ -309,10 +315,12 @@ From these:
 * Output, late: the top needs 40.7 + 36.4 + 47 = 124 ps after the pin, so a
   budget of 300 ps leaves the top 176 ps. The slice keeps 613 ps from its
   output register to the pin.
-* Output, early: with a budget of 0 ps the slice holds each output until 8 ps
-  after the mean edge. A station clocked up to 47 ps after the mean needs
-  49 ps, so the top clocks its capturing stations no later than the mean
-  arrival, or repairs hold on its side of the pins. RUN2_OUTPUT_EARLIEST
+* Output, early: with a budget of 0 ps the slice only promises to hold each
+  output until 8 ps after the mean edge. A station clocked up to 47 ps after
+  the mean needs 49 ps. In run 5 the earliest output changed 56.5 ps after
+  the ideal edge at FF, so the margin is there before the tree. After the
+  tree the top checks it against the slice's timing views, and repairs hold
+  on its side of the pins where it falls short.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +339,93 @@ From these:
 Timing at placement
 -------------------
 
-RUN2_TIMING
+Run 5 (``make ci-flow``, then ``make timing-slice``, on commit 8060458 of the
+slice RTL) is the current state. ``make timing-slice`` times the global
+placement (``3_3_place_gp.odb``) and the placed database (``3_place.odb``) at
+SS with the scan flops and clock gates in place, with 5% derates, 10% on the
+SRAMs, 28 ps of setup uncertainty and ideal clocks, in the flow's constraints
+(``scan_en`` and ``test_mode`` free) and in the functional mode. Hold is at
+FF with ideal clocks, so it is not yet meaningful.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global placement
+     - Placed
+   * - Setup WNS, flow constraints and functional mode
+     - +16.3 ps
+     - +13.1 ps
+   * - Setup TNS
+     - 0
+     - 0
+   * - Hold WNS at FF, functional mode
+     - -6.9 ps (229 endpoints)
+     - -6.8 ps (234 endpoints)
+   * - Worst input, setup slack
+     - 38.6 ps
+     - 37.1 ps
+   * - Latest output at SS, from the ideal edge
+     - 371.6 ps
+     - 369.7 ps
+
+The target of -47 ps at global placement is met with 63 ps to spare. The
+worst setup paths at global placement, grouped by what they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack
+     - Example
+   * - window reader to the capture bank addresses (SRAM inputs)
+     - +16.3 ps
+     - ``u_capture/u_reader/head[1]`` to ``g_bank[2].u_bank/u_macro/addr_in[7]``
+   * - ``scan_en`` to the SE pins of the FFT delay lines (flow constraints only)
+     - +24.6 ps
+     - ``scan_en`` to ``u_spectrum/u_stage3/g_flops.u_delay/line[0][389]``
+   * - ``rst_n`` to reset flops and clock-gate enables
+     - +38.6 ps
+     - ``rst_n`` to ``u_spectrum/u_stage2/g_word.u_delay/index[4]``
+   * - FFT datapath, stage 6 into the third twiddle multiplier
+     - +88.3 ps
+     - ``u_spectrum/u_stage6/out_real[0]`` to ``u_spectrum/u_twiddle3/u_imag/stored[11]``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells, run 5
+     - Synthesis
+     - Placed
+   * - all
+     - 60,961
+     - 62,118
+   * - logic cells (no buffers, ties, taps)
+     - 56,642
+     - 56,642
+   * - scan flops (plain flops in synthesis)
+     - 9,448
+     - 9,448
+   * - clock gates
+     - 102
+     - 102
+   * - buffers, ties, taps
+     - 4,223, 87, 0
+     - 2,114, 392, 2,961
+   * - RVT, LVT (logic, flops, buffers, gates)
+     - 38,335, 22,530
+     - 38,833, 19,923
+
+The placed design uses 52.96% of the core: 8,916.0 um2 of cells, 86.3 um2 of
+taps and 4,190.0 um2 of macros over 24,908.2 um2. ``make ci-flow`` took 20
+minutes on four threads, of which global placement took 7.3, resizing 2.8,
+detailed placement 2.8 and synthesis 3.5. The placer's congestion estimate
+ended at 1.16 without reaching its target, which the routing stage must watch
+on M1 to M5.
+
+The early sign-off (``make early-slice``, ``signoff run signoff/sca_slice.toml
+--early``) on this database ends SIGNOFF PARTIAL, with lock, taps, sdc (20 of
+20), constrained (19 of 19) and exceptions (3 of 3) passed in both modes.
 
 Checks
 ------
@@ -365,10 +459,14 @@ For the clock stage
 
 * The SRAM clock pins go on the register tree, not on a macro tree of their
   own. ``sca_sram_clock_detach`` takes them off the clock net before
-  ``clock_tree_synthesis`` and keeps the net's name on the instance, and
-  ``sca_sram_clock_attach`` hangs each pin on the nearest leaf net after the
-  tree. The procedures are written but not yet used by any stage.
+  ``clock_tree_synthesis`` and keeps the net's name on the instance.
+  ``sca_sram_clock_attach`` hangs each pin, after the tree, on the nearest net
+  of the ungated tree that clocks flops, reached from the kept net through
+  buffers and inverters only. No stage uses them yet. On a placed database
+  without a tree, a detach and an attach in separate sessions returned all 13
+  SRAM clock pins to ``clk``.
 * The port budgets use ``at_mean_arrival``, so the SDC must be read again
   after the tree: ``SKIP_CTS_REPAIR_TIMING = 1`` and a ``POST_CTS_TCL`` that
   sets ``::clock_tree_built``, sources the SDC, and repairs timing.
-* Hold at FF is RUN2_HOLD before the tree. ``HOLD_SLACK_MARGIN`` is 10 ps.
+* Hold at FF is -6.8 ps on 234 endpoints before the tree, which the repair
+  after the tree must cover with ``HOLD_SLACK_MARGIN`` (10 ps).

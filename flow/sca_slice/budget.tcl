@@ -1,8 +1,7 @@
-# Outside share of the slice port budgets: a spine station (scan flop and
-# BUFx4) driving a wire of wire_um to the slice pin, whose port buffer is a
-# BUFx4 as well. Gate delays come from the kit's Liberty at each corner, the
-# wire from the platform's M5 resistance and capacitance as an Elmore delay.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# A spine station drives the slice pin over 150 um of M5. The wire is an
+# Elmore delay from the platform's M5 resistance and capacitance.
 set wire_um 150
 set m5_ohm_per_um 19.3005
 set m5_ff_per_um 0.171593
