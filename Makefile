@@ -147,3 +147,13 @@ clean-slice:
 -include $(PROJECT_ROOT)/flow/verden_sca/verden_sca.mk
 -include $(PROJECT_ROOT)/tests/tests.mk
 -include $(PROJECT_ROOT)/ci.mk
+
+# The picture needs no display. The offscreen platform renders it.
+.PHONY: image-slice
+image-slice: $(SLICE_STAMPS)/place.done
+	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_IMAGE=$(SLICE_REPORTS)/placement.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(SLICE_REPORTS)/placement_image.log \
+	  $(PROJECT_ROOT)/flow/sca_slice/image.tcl
+	test -s $(SLICE_REPORTS)/placement.png

@@ -21,6 +21,7 @@
     "rtl/slice/sca_capture_packet.sv",
     "rtl/slice/sca_capture_reader.sv",
     "rtl/slice/sca_capture_writer.sv",
+    "rtl/slice/sca_fft_adder.sv",
     "rtl/slice/sca_fft_csa.sv",
     "rtl/slice/sca_fft_delay.sv",
     "rtl/slice/sca_fft_delay_pair.sv",
@@ -51,7 +52,8 @@
     "rtl/top/sca_top_gather.sv",
     "rtl/top/sca_top_grant_column.sv",
     "rtl/top/sca_top_grant_input.sv",
-    "rtl/top/sca_top_merge.sv",
+    "rtl/top/sca_top_merge_column.sv",
+    "rtl/top/sca_top_merge_west.sv",
     "rtl/top/sca_top_pass_station.sv",
     "rtl/top/sca_top_reg_column.sv",
     "rtl/top/sca_top_reg_fabric.sv",
@@ -123,7 +125,8 @@
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sca_slice"
   ],
   "platform": "asap7",
   "flow": null,

@@ -65,9 +65,11 @@ def merge(streams):
     """Beats of every port, given the words that each port sends.
 
     streams maps a port number to its list of words. The result maps each
-    port to its beats. With axis_tready high and every port holding a beat,
-    the stream serves the ports in turn, one beat each, so every port that
-    keeps sending gets at least one beat in any eight consecutive beats.
+    port to its beats. With axis_tready high and every port holding beats,
+    the stream carries ports 0 to 7 in order, one beat each, so every port
+    that keeps sending gets one beat in any eight consecutive beats. When
+    ports send in bursts, the interleaving depends on the timing of the
+    merge stages along the spine and is not modelled.
     """
     return {port: port_beats(port, words) for port, words in streams.items()}
 

@@ -34,10 +34,12 @@ specification and are not repeated here.
      - register bus stage of one column
    * - ``sca_top_gather``
      - beat queue and ``rb_ready`` credit of one port
-   * - ``sca_top_merge``
-     - round robin over the ports and the beat register
+   * - ``sca_top_merge_west``
+     - merge stage of column 0, which starts the beat bus
+   * - ``sca_top_merge_column``
+     - merge stage of columns 1 to 3, with the skid register for beats from the west
    * - ``sca_top_axis_out``
-     - output queue and stream register
+     - skid register and stream register
    * - ``sca_top_reset_stage``
      - one stage of the core reset pipeline
 
@@ -84,13 +86,13 @@ name.
      - spine, at column k
      - register bus stage for slices 2k and 2k + 1
    * - ``u_gather_0`` to ``_7``
-     - spine, at the port's column
+     - spine, between the readback pins of the port's column
      - beat queue of one port
-   * - ``u_merge``
-     - middle of the spine
-     - round robin and beat register
+   * - ``u_merge_column_0`` to ``_3``
+     - spine, between the readback pins of column k
+     - merge stage of column k
    * - ``u_axis_out``
-     - east end of the spine
+     - east end of the spine, beside the ``axis_*`` pins
      - stream output
    * - ``u_passthrough_south``, ``_spine``, ``_north``
      - south strip at the middle, spine at the middle, north strip beside ``pt_out``
@@ -98,7 +100,7 @@ name.
    * - ``u_core_reset_sync``, ``u_reset_spine``
      - middle of the spine
      - core reset synchronizer and first pipeline stage
-   * - ``u_reset_column_0`` to ``_3``, ``u_reset_west``, ``u_reset_middle``, ``u_reset_east``
+   * - ``u_reset_column_0`` to ``_3``, ``u_reset_west``, ``u_reset_east``
      - with the group they reset
      - second pipeline stage
    * - ``u_apb_reset_sync``, ``u_core_flag_sync``
@@ -149,13 +151,10 @@ register stages then carry it to every consumer.
      - every stage 2 register
    * - 2
      - ``u_reset_column_0`` to ``_3``
-     - slices 2k and 2k + 1, and the stations, grant column, register column and gathers of column k
+     - slices 2k and 2k + 1, and the stations, grant column, register column, gathers and merge stage of column k
    * - 2
      - ``u_reset_west``
      - crossing, fabric and grant input
-   * - 2
-     - ``u_reset_middle``
-     - merge
    * - 2
      - ``u_reset_east``
      - stream output
@@ -434,8 +433,8 @@ answers.
 
 ``GRANT_COUNT`` counts the grants accepted at the pins, one per cycle at most,
 from the west grant register. ``BEAT_COUNT`` counts the stream handshakes,
-passed west from the output stage through a register in the merge. Both are
-32-bit counters that stop at ``0xffffffff``. An increment and an all-ones test
+passed west from the output stage through one register in each merge stage.
+Both are 32-bit counters that stop at ``0xffffffff``. An increment and an all-ones test
 of 32 bits fit in one stage, so they are not pipelined.
 
 Readback merge
@@ -454,9 +453,9 @@ free entry, or to the high half of the entry it completes. The packet's last
 word closes its entry, so an entry never holds two packets, and a last word in
 the low half makes a half beat. An entry holds 128 data bits, the packet type,
 a last flag and a full flag, and each half loads through its own clock gate.
-The head entry is chosen by a one-hot register rather than a decoded pointer,
-because it travels to the merge in the middle of the spine within the cycle of
-its pop.
+A registered flag tells the column's merge stage that a closed entry is
+waiting. The head entry is chosen by a one-hot register rather than a decoded
+pointer, because the merge stage loads it in the same cycle as it pops it.
 
 ``rb_ready`` is a register. It promises room for the word that may be taken in
 the current cycle and the one that may be taken in the next. It is set for the
@@ -467,31 +466,67 @@ next cycle when
 where ``entries`` counts the closed entries and a half-filled one after this
 cycle's write and pop, and ``ready`` is ``rb_ready`` in this cycle. Each of the
 two words is counted as needing a fresh entry unless it can complete the
-half-filled one.
+half-filled one. The pop is decided late in the cycle, so the gather works out
+the next ``rb_ready`` both with and without it, and the pop picks one.
+
+Beat bus
+~~~~~~~~
+
+The beats travel east along the spine on a registered bus with one merge stage
+in each column. A stage holds one beat in its output register, which drives
+the stage of the next column, and ``u_axis_out`` at the east end takes the
+beats of the stage of column 3. Each stage sits with the column's two
+gathers across the spine, between the readback pins of the column's two
+slices. The stages are therefore about one column pitch (191 um) apart, and no
+wire of the bus spans more than that in a cycle.
+
+Back-pressure runs west in the same steps. The stage to the east answers each
+beat on offer with a ready bit that is the inverted full flag of its skid
+register. A beat from the west that can't be loaded into the output register
+at once waits in the skid register, and the ready is low for as long as it
+waits. Every hop thus has a register on each side of both the beat and the
+ready, and a stage never holds more than two beats. ``u_axis_out`` works the
+same way with its skid register and the stream register. ``axis_tready``
+reaches only its clock gates and flags, and the data select depends on the
+skid flag alone.
+
+Two more signals travel with the bus, one register per column. ``PORT_ENABLE``
+goes east from the fabric, so column k sees a new value k + 1 edges after the
+fabric's register takes it. The stream handshakes go west to ``BEAT_COUNT``.
 
 Round robin
 ~~~~~~~~~~~
 
-``u_merge`` keeps its own count of the closed entries of each gather. It adds
-one for each entry a gather closes and takes one off for each grant, so a
-request comes from local registers only. A port requests when its count is not
-zero, its ``PORT_ENABLE`` bit is set, and the output stage has room. Among the
-requesting ports the first after the last port served wins, in port order and
-wrapping from 7 to 0. The grant register is the pop to the gather, and at the
-next edge the merge loads the popped entry, with the port number, into its
-beat register. Beats of one port leave in the order their words arrived.
+A stage loads its output register when the register is empty or its beat is
+taken at this edge, and a beat is on offer. The candidates are the beat from
+the west (the one in the skid register first) and the head of each of the
+column's two gathers whose ``PORT_ENABLE`` bit is set. The stage serves them in
+round robin over the ports it sees, in port order from the port after the last
+one it loaded, wrapping to port 0. The column's own ports 2k and 2k + 1 are the
+two highest that stage k sees, so the rule comes down to three cases.
 
-The output stage holds four beats, its stream register and three slots, and
-the merge keeps one credit for each. A credit returns in the cycle after its
-beat is taken. A beat granted at edge g is in the beat register after g + 1
-and can be in the stream register after g + 2, and its credit is back in time
-for the grant at g + 4, so four credits keep one beat in every cycle.
+.. list-table::
+   :header-rows: 1
 
-The gathers sit at their columns, the merge at the middle of the spine and the
-output stage at the east end. A beat therefore passes a register at the middle
-and one at the east end, with no hop longer than about 270 um. A beat is on the
-stream after the fourth edge following the edge at which the slice hands over
-its last word, when the stream is idle.
+   * - Last beat loaded
+     - Order of the candidates
+   * - port 2k
+     - port 2k + 1, the beat from the west, port 2k
+   * - port 2k + 1
+     - the beat from the west, port 2k, port 2k + 1
+   * - port w of a column further west
+     - the beat from the west if its port is above w, port 2k, port 2k + 1, the beat from the west
+
+The valid bit and port of a beat on the west wire come from a register one
+column away and arrive late. The stage therefore first selects among its skid
+register and its own two heads from local registers alone, and the beat on
+the wire enters at a last 2:1 select. The pop reaches the gather in the same
+cycle. Column 0 has no beat from the west and takes ports 0 and 1 in turn.
+
+A beat is on the stream after edge e + 6 - k when the slice of a port in column
+k hands over the beat's last word at edge e and the bus is idle. That is one
+edge into the gather's queue, one into the stage of column k, one in each stage
+further east and one into the stream register.
 
 Beat format
 ~~~~~~~~~~~
@@ -517,19 +552,31 @@ Beat format
 Share per port
 ~~~~~~~~~~~~~~
 
-A port that holds a beat waits at most for one beat of each other port that
-holds one, so a port that keeps sending gets at least one beat in any eight
-consecutive beats. With ``axis_tready`` high and all eight ports sending, each
-port gets exactly one beat every eight cycles, the share on which the overrun
-limit rests (Interface specification, Capture ring and windows). With two or
-more ports sending, every cycle with ``axis_tready`` high carries a beat. A
-port sends at most one word per cycle, so one port alone fills at most every
-second cycle.
+The following is guaranteed:
+
+- Beats of one port leave in the order their words arrived.
+- A port that holds a beat in its gather is loaded by its column's stage
+  before the stage loads any other port twice.
+- With every port holding beats, the stages hand on the ports in turn. Column
+  0 offers ports 0, 1, 0, 1, column 1 passes each of them in order and adds
+  ports 2 and 3 after port 1, and so on, so the stream carries ports 0 to 7 in
+  order, one beat each. With ``axis_tready`` high and all eight ports sending,
+  each port gets exactly one beat every eight cycles, the share on which the
+  overrun limit rests (Interface specification, Capture ring and windows).
+- With two or more ports sending, every cycle with ``axis_tready`` high
+  carries a beat, because every stage loads whenever it can. A port sends at
+  most one word per cycle, so one port alone fills at most every second cycle.
+
+The exact interleaving of ports is free otherwise. When ports send in bursts,
+a stage that finds no beat on offer from the west loads one of its own, even
+if a port further west has a beat on its way, so the order then depends on
+timing. ``model/merge.py`` therefore gives the beats of each port, and the
+runs compare the stream port by port.
 
 A port whose ``PORT_ENABLE`` bit is clear keeps its beats in its gather, and
 its slice is held by ``rb_ready`` until the bit is set again. A core reset
-clears the gathers, the merge and the output stage. The packets in flight are
-lost, and the slices start again with whole packets.
+clears the gathers, the merge stages and the output stage. The packets in
+flight are lost, and the slices start again with whole packets.
 
 Merge runs
 ~~~~~~~~~~
@@ -539,7 +586,8 @@ Each run of ``python3 tests/top/run.py`` compares the stream beat by beat with
 ``tests/top/gen_merge_cases.py``. The full-stream check counts cycles in which
 ``axis_tready`` is high and at least two stand-ins still have words to send,
 and requires a beat in each. The share check requires a beat of every port
-still sending within any eight beats.
+still sending within any eight beats. The pairs of ports in one column
+(0 and 1, 6 and 7) exercise the stage at each end of the bus alone.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +611,7 @@ still sending within any eight beats.
      - 0, 5
      - high, none
      - 660
-     - 644 full-stream cycles
+     - 641 full-stream cycles
    * - ``merge_two_ports_toggle``
      - 0, 5
      - toggling, none
@@ -578,17 +626,32 @@ still sending within any eight beats.
      - 2, 7, packets of 2 to 7 words
      - high, none
      - 743
-     - 724 full-stream cycles
+     - 722 full-stream cycles
+   * - ``merge_west_pair``
+     - 0, 1
+     - high, none
+     - 594
+     - 575 full-stream cycles
+   * - ``merge_east_pair``
+     - 6, 7
+     - high, none
+     - 594
+     - 578 full-stream cycles
+   * - ``merge_east_pair_random``
+     - 6, 7
+     - random, 10%
+     - 594
+     -
    * - ``merge_eight_ports``
      - all
      - high, none
      - 1,077
-     - 998 full-stream cycles, 5,179 share checks
+     - 998 full-stream cycles, 5,153 share checks
    * - ``merge_eight_ports_toggle``
      - all
      - toggling, none
      - 1,077
-     - 5,172 share checks
+     - 5,142 share checks
    * - ``merge_eight_ports_disable``
      - all, port 5 disabled for 1,500 cycles
      - random, 10%

@@ -169,6 +169,52 @@ foreach {place bottom top} [list south $strip_bottom $::south_y spine $::spine_b
   make_region passthrough_$place $insts $pass_left($place) $bottom $pass_right($place) $top
 }
 
+# The APB slave, the crossing and the register fabric take the west end of the
+# spine beside their pins, and the stream output the east end beside the
+# axis_* pins. Both span the spine's height and are as wide as they need.
+proc end_width {insts density} {
+  set width [expr {[cell_area $insts] / $density / $::spine_height}]
+  return [expr {ceil($width / $::x_grid) * $::x_grid}]
+}
+
+set core_left $::edge_x
+set core_right [expr {$die_width - $::edge_x}]
+set insts {}
+foreach pattern {u_apb/* u_apb_core/* u_reg_fabric/* u_apb_reset_sync/* u_core_flag_sync/*} {
+  lappend insts {*}[instances_matching $pattern]
+}
+set west_right [expr {$core_left + [end_width $insts $region_density]}]
+make_region spine_west $insts $core_left $::spine_bottom $west_right $::north_y
+
+set insts [instances_matching u_axis_out/*]
+set east_left [expr {$core_right - [end_width $insts $region_density]}]
+make_region spine_east $insts $east_left $::spine_bottom $core_right $::north_y
+
+# The readback pins of both slices of a column lie at the same x. Between them
+# the column's readback group fills the spine's height: the gather of the south
+# port at the bottom, the merge stage in the middle and the gather of the north
+# port at the top. The pop and the heads stay short, and the merge stages are
+# one column pitch apart, so the beat bus never spans more than that in a
+# cycle. The merge stage keeps a region of its own, because its selects fan
+# out to every bit of the beat.
+set master [[ord::get_db] findMaster $::slice_master]
+set readback_left {}
+set readback_right {}
+foreach mterm [$master getMTerms] {
+  if {![string match rb_* [$mterm getName]]} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set readback_left [expr {$readback_left eq "" ? $x1 : min($readback_left, $x1)}]
+  set readback_right [expr {$readback_right eq "" ? $x2 : max($readback_right, $x2)}]
+}
+if {$readback_left eq ""} {
+  utl::error FLW 958 "The slice master $::slice_master has no rb_* pins."
+}
+set readback_centre [expr {($readback_left + $readback_right) / 2}]
+
 # A south station is centred on its column's pins, and the spine stations of a
 # column fill a band in the middle of the spine, each as large as it needs.
 for {set k 0} {$k < 4} {incr k} {
@@ -186,17 +232,33 @@ for {set k 0} {$k < 4} {incr k} {
   set x2 [expr {min($right, ceil(($pin_centre($k) + $half) / $::x_grid) * $::x_grid)}]
   make_region south_station_$k $insts $x1 $strip_bottom $x2 $::south_y
 
-  set left [lindex $column_x $k]
-  set right [expr {$left + $::slice_width}]
+  set left [expr {max([lindex $column_x $k], $west_right)}]
+  set right [expr {min([lindex $column_x $k] + $::slice_width, $east_left)}]
   if {$k == 1} {
     set right [expr {min($right, $pass_left(spine))}]
   }
   if {$k == 2} {
     set left [expr {max($left, $pass_right(spine))}]
   }
+
+  set south_gather [instances_matching u_gather_[expr {2 * $k}]/*]
+  set north_gather [instances_matching u_gather_[expr {2 * $k + 1}]/*]
+  set merge [instances_matching u_merge_column_$k/*]
+  set area [cell_area [concat $south_gather $north_gather $merge]]
+  set width [expr {ceil($area / $region_density / $::spine_height / $::x_grid) * $::x_grid}]
+  set centre [expr {[lindex $column_x $k] + $readback_centre}]
+  set x2 [expr {min($right, ceil(($centre + $width / 2) / $::x_grid) * $::x_grid)}]
+  set x1 [expr {$x2 - $width}]
+  set y1 [snap_rows [expr {$::spine_bottom + $::spine_height * [cell_area $south_gather] / $area}]]
+  set y2 [snap_rows [expr {$::north_y - $::spine_height * [cell_area $north_gather] / $area}]]
+  make_region gather_[expr {2 * $k}] $south_gather $x1 $::spine_bottom $x2 $y1
+  make_region merge_column_$k $merge $x1 $y1 $x2 $y2
+  make_region gather_[expr {2 * $k + 1}] $north_gather $x1 $y2 $x2 $::north_y
+
+  # The band takes the rest of the column west of the readback group.
+  set right $x1
   set insts {}
-  foreach pattern [list u_spine_station_$k/* u_grant_column_$k/* u_register_column_$k/* \
-      u_reset_column_$k/* u_gather_[expr {2 * $k}]/* u_gather_[expr {2 * $k + 1}]/*] {
+  foreach pattern [list u_spine_station_$k/* u_grant_column_$k/* u_register_column_$k/* u_reset_column_$k/*] {
     lappend insts {*}[instances_matching $pattern]
   }
   set band [expr {min($::spine_height, [cell_area $insts] / $region_density / ($right - $left))}]

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 # The flow buffers every port before global placement but test_mode, which the
 # constraints hold, and the scan ports that the chains below reach. Their
 # buffers are made here and put at the pin, inside the core, for the legalizer.
+# pre_place.tcl has buffered scan_en and kept it untouched, which ends here.
 proc port_buffer {bterm input output} {
   set block [ord::get_db_block]
   set name [regsub -all {\W} [$bterm getName] _]_buffer
@@ -52,6 +53,9 @@ proc drive_output {bterm net} {
   }
   odb::dbNet_destroy $tie_net
 }
+
+unset_dont_touch [get_nets {scan_en scan_en_buffered}]
+unset_dont_touch [get_cells scan_en_buffer]
 
 set test_mode [$block findBTerm test_mode]
 set test_mode_net [$test_mode getNet]

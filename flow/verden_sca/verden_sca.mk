@@ -32,9 +32,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_CONFIG) $(FLOW_LIB) \
   $(PROJECT_ROOT)/flow/verden_sca/pdn.tcl \
   $(PROJECT_ROOT)/flow/verden_sca/rc.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(TOP_CONFIG) $(FLOW_LIB) \
+  $(PROJECT_ROOT)/flow/verden_sca/pre_place.tcl \
   $(PROJECT_ROOT)/flow/verden_sca/place.tcl
 
-.PHONY: slice-views synth-top floorplan-top place-top report-top early-top clean-top
+.PHONY: slice-views synth-top floorplan-top place-top report-top image-top early-top clean-top
 slice-views: $(TOP_VIEWS)
 synth-top: $(TOP_STAMPS)/synth.done
 floorplan-top: $(TOP_STAMPS)/floorplan.done
@@ -86,6 +87,16 @@ report-top: $(TOP_STAMPS)/place.done
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  -log $(TOP_REPORTS)/placement_report.log \
 	  $(PROJECT_ROOT)/flow/verden_sca/report.tcl
+
+# The picture needs no display. The offscreen platform renders it.
+image-top: $(TOP_STAMPS)/place.done
+	mkdir -p $(TOP_REPORTS)
+	TOP_DB=$(TOP_RESULTS)/3_3_place_gp.odb TOP_IMAGE=$(TOP_REPORTS)/placement.png \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  -log $(TOP_REPORTS)/placement_image.log \
+	  $(PROJECT_ROOT)/flow/verden_sca/image.tcl
+	test -s $(TOP_REPORTS)/placement.png
 
 early-top: $(TOP_STAMPS)/place.done
 	signoff run signoff/verden_sca.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/3_3_place_gp.odb \

@@ -4,13 +4,10 @@ module sca_top_axis_out (
   input  logic         rst_n,
   input  logic         sync_rst_n,      // synchronizer output, ahead of the pipeline
   input  logic         scan_en,
-  // merge
+  // last merge stage
   input  logic         beat_valid,
-  input  logic [127:0] beat_data,
-  input  logic         beat_full,
-  input  logic         beat_last,
-  input  logic [2:0]   beat_port,
-  input  logic [3:0]   beat_user,
+  output logic         beat_ready,
+  input  logic [136:0] beat,            // {port, type, last, full, data}
   output logic         beat_taken,
   // stream
   output logic         axis_tvalid,
@@ -22,21 +19,16 @@ module sca_top_axis_out (
   output logic [3:0]   axis_tuser
 );
 
-  // Three slots and the output register make the four credits of the merge
-  localparam logic [1:0] LAST_SLOT = 2'd2;
   localparam int WIDTH = 137;
 
   logic             stream_rst_n;
-  logic [WIDTH-1:0] incoming;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_beat;
   logic [WIDTH-1:0] outgoing;
-  logic [2:0][WIDTH-1:0] slot_beat;
-  logic [1:0]       write_slot;
-  logic [1:0]       read_slot;
-  logic [1:0]       count;
   logic             output_free;
-  logic             load_from_slot;
-  logic             load_direct;
-  logic             slot_write;
+  logic             load;
+  logic             skid_load;
+  logic             skid_clk;
   logic             output_clk;
   logic             outgoing_full;
 
@@ -44,13 +36,14 @@ module sca_top_axis_out (
   // pipeline, so no beat is handed over while the core is going into reset.
   assign stream_rst_n = rst_n & sync_rst_n;
 
-  assign incoming = {beat_port, beat_user, beat_last, beat_full, beat_data};
-
   // FLOW
+  // beat_ready is the skid register's empty flag, so the last merge stage
+  // sees a registered ready. A beat that arrives while the stream is held
+  // waits in the skid register.
+  assign beat_ready = ~skid_valid;
   assign output_free = ~axis_tvalid | axis_tready;
-  assign load_from_slot = output_free & (count != 2'd0);
-  assign load_direct = output_free & (count == 2'd0) & beat_valid;
-  assign slot_write = beat_valid & ~load_direct;
+  assign load = output_free & (skid_valid | beat_valid);
+  assign skid_load = beat_valid & ~skid_valid & ~output_free;
 
   always_ff @(posedge clk) begin
     if (!stream_rst_n) begin
@@ -58,7 +51,7 @@ module sca_top_axis_out (
       beat_taken <= 1'b0;
     end else begin
       if (output_free) begin
-        axis_tvalid <= load_from_slot | load_direct;
+        axis_tvalid <= skid_valid | beat_valid;
       end
       beat_taken <= axis_tvalid & axis_tready;
     end
@@ -66,51 +59,38 @@ module sca_top_axis_out (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= '0;
-      read_slot <= '0;
-      count <= '0;
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= ~output_free;
     end else begin
-      if (slot_write) begin
-        write_slot <= (write_slot == LAST_SLOT) ? 2'd0 : write_slot + 2'd1;
-      end
-      if (load_from_slot) begin
-        read_slot <= (read_slot == LAST_SLOT) ? 2'd0 : read_slot + 2'd1;
-      end
-      count <= count + {1'b0, slot_write} - {1'b0, load_from_slot};
+      skid_valid <= skid_load;
     end
   end
 
-  // SLOTS
-  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-    logic             slot_clk;
-    logic [WIDTH-1:0] beat_q;
+  // SKID REGISTER
+  sca_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
 
-    sca_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      ((slot_write && write_slot == 2'(slot)) | ~rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      beat_q <= incoming;
-    end
-
-    assign slot_beat[slot] = beat_q;
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= beat;
   end
 
   // OUTPUT REGISTER
   sca_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load_from_slot | load_direct | ~rst_n),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
-  // axis_tready arrives late, so it reaches only the clock gate and the
-  // counters, and the data select depends on registers alone.
+  // axis_tready arrives late, so it reaches only the clock gates and the
+  // flags, and the data select depends on a register alone.
   always_ff @(posedge output_clk) begin
-    outgoing <= (count != 2'd0) ? slot_beat[read_slot] : incoming;
+    outgoing <= skid_valid ? skid_beat : beat;
   end
 
   assign axis_tdata = outgoing[127:0];

@@ -9,8 +9,8 @@ module sca_top_gather (
   input  logic [63:0]  rb_data,
   input  logic         rb_last,
   input  logic [3:0]   rb_user,
-  // merge
-  output logic         beat_committed,
+  // merge stage of the column
+  output logic         head_valid,
   input  logic         pop,
   output logic [127:0] head_data,
   output logic         head_full,
@@ -38,9 +38,10 @@ module sca_top_gather (
   logic                   write_high;
   logic                   commit;
   logic                   upper_half_next;
-  logic [2:0]             committed_next;
-  logic [2:0]             entries_next;
-  logic [2:0]             worst_case;
+  logic [2:0]             committed_kept;   // after this cycle without a pop
+  logic [2:0]             committed_popped; // after this cycle with a pop
+  logic                   ready_kept;
+  logic                   ready_popped;
 
   logic [DEPTH-1:0][63:0] low_data;
   logic [DEPTH-1:0][63:0] high_data;
@@ -68,10 +69,12 @@ module sca_top_gather (
     .gated_clk   (word_clk)
   );
 
+  // Packet types end at 4, so bit 3 of the user field is always zero. The
+  // slice drives it from a constant, and its timing view has no arc for it.
   always_ff @(posedge word_clk) begin
     word_data <= rb_data;
     word_last <= rb_last;
-    word_user <= rb_user;
+    word_user <= {1'b0, rb_user[2:0]};
   end
 
   assign word_in = captured_valid & captured_ready;
@@ -132,11 +135,20 @@ module sca_top_gather (
   // OCCUPANCY AND CREDIT
   // rb_ready for the next cycle promises room for two more words: the one
   // that may be taken now and the one that may be taken then. Each word that
-  // cannot join a half-filled entry is counted as a whole entry.
+  // cannot join a half-filled entry is counted as a whole entry. The pop
+  // comes late from the merge stage, so both outcomes are prepared and the
+  // pop only picks one.
+  function automatic logic room_for_two(logic [2:0] committed_after, logic half_after, logic ready_now);
+    logic [2:0] worst_case;
+    worst_case = committed_after + {2'b00, half_after} + {2'b00, ready_now} + {2'b00, ~half_after};
+    return worst_case <= 3'(DEPTH);
+  endfunction
+
   assign upper_half_next = word_in ? (~upper_half & ~word_last) : upper_half;
-  assign committed_next = committed + {2'b00, commit} - {2'b00, pop};
-  assign entries_next = committed_next + {2'b00, upper_half_next};
-  assign worst_case = entries_next + {2'b00, rb_ready} + {2'b00, ~upper_half_next};
+  assign committed_kept = committed + {2'b00, commit};
+  assign committed_popped = committed_kept - 3'd1;
+  assign ready_kept = room_for_two(committed_kept, upper_half_next, rb_ready);
+  assign ready_popped = room_for_two(committed_popped, upper_half_next, rb_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +156,7 @@ module sca_top_gather (
       read_select <= DEPTH'(1);
       upper_half <= 1'b0;
       committed <= '0;
+      head_valid <= 1'b0;
       rb_ready <= 1'b0;
     end else begin
       if (commit) begin
@@ -153,16 +166,15 @@ module sca_top_gather (
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       upper_half <= upper_half_next;
-      committed <= committed_next;
-      rb_ready <= (worst_case <= 3'(DEPTH));
+      committed <= pop ? committed_popped : committed_kept;
+      head_valid <= pop ? (committed_popped != 3'd0) : (committed_kept != 3'd0);
+      rb_ready <= pop ? ready_popped : ready_kept;
     end
   end
 
   // HEAD OF QUEUE
-  // The head goes to the merge in the middle of the spine within the pop
-  // cycle, so it is selected by a one-hot register without a decoder.
-  assign beat_committed = commit;
-
+  // The head goes through the merge stage's select within the pop cycle, so
+  // it is selected by a one-hot register without a decoder.
   always_comb begin
     head_data = '0;
     head_full = 1'b0;

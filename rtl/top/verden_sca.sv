@@ -110,7 +110,6 @@ module verden_sca (
   logic       core_sync_n;       // synchronizer output
   logic       reset_spine_n;     // first pipeline stage, middle of the spine
   logic       reset_west_n;
-  logic       reset_middle_n;
   logic       reset_east_n;
   logic [3:0] reset_column_n;
   logic       apb_rst_n;
@@ -188,20 +187,25 @@ module verden_sca (
   logic [7:0][63:0]  rb_data_slice;
   logic [7:0]        rb_last_slice;
   logic [7:0][3:0]   rb_user_slice;
-  logic [7:0]        beat_committed;
+  logic [7:0]        head_valid;
   logic [7:0]        pop;
   logic [7:0][127:0] head_data;
   logic [7:0]        head_full;
   logic [7:0]        head_last;
   logic [7:0][3:0]   head_user;
-  logic              beat_valid;
-  logic [127:0]      beat_data;
-  logic              beat_full;
-  logic              beat_last;
-  logic [2:0]        beat_port;
-  logic [3:0]        beat_user;
+  logic [3:0]        bus_valid;        // beat bus after column k, eastbound
+  logic [3:0]        bus_ready;
+  logic [3:0][136:0] bus_beat;
+  // PORT_ENABLE after column k, eastbound. Each stage uses its own two bits
+  // from its register and passes the rest on.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]        enable_column_0;
+  logic [5:0]        enable_column_1;
+  logic [3:0]        enable_column_2;
+  logic [1:0]        enable_column_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]        sent_column;      // stream handshakes after column k, westbound
   logic              beat_taken;
-  logic              beat_sent;
 
   // PASS-THROUGH AND SCAN
   logic [256:0]     pt_south;
@@ -228,12 +232,6 @@ module verden_sca (
     .clk       (clk),
     .rst_in_n  (reset_spine_n),
     .rst_out_n (reset_west_n)
-  );
-
-  sca_top_reset_stage u_reset_middle (
-    .clk       (clk),
-    .rst_in_n  (reset_spine_n),
-    .rst_out_n (reset_middle_n)
   );
 
   sca_top_reset_stage u_reset_east (
@@ -622,7 +620,7 @@ module verden_sca (
     .column_ack     (column_ack),
     .column_rdata   (column_rdata),
     .grant_accepted (grant_accepted),
-    .beat_sent      (beat_sent),
+    .beat_sent      (sent_column[0]),
     .port_enable    (port_enable)
   );
 
@@ -716,7 +714,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[0]),
     .rb_last        (rb_last_slice[0]),
     .rb_user        (rb_user_slice[0]),
-    .beat_committed (beat_committed[0]),
+    .head_valid     (head_valid[0]),
     .pop            (pop[0]),
     .head_data      (head_data[0]),
     .head_full      (head_full[0]),
@@ -733,7 +731,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[1]),
     .rb_last        (rb_last_slice[1]),
     .rb_user        (rb_user_slice[1]),
-    .beat_committed (beat_committed[1]),
+    .head_valid     (head_valid[1]),
     .pop            (pop[1]),
     .head_data      (head_data[1]),
     .head_full      (head_full[1]),
@@ -750,7 +748,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[2]),
     .rb_last        (rb_last_slice[2]),
     .rb_user        (rb_user_slice[2]),
-    .beat_committed (beat_committed[2]),
+    .head_valid     (head_valid[2]),
     .pop            (pop[2]),
     .head_data      (head_data[2]),
     .head_full      (head_full[2]),
@@ -767,7 +765,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[3]),
     .rb_last        (rb_last_slice[3]),
     .rb_user        (rb_user_slice[3]),
-    .beat_committed (beat_committed[3]),
+    .head_valid     (head_valid[3]),
     .pop            (pop[3]),
     .head_data      (head_data[3]),
     .head_full      (head_full[3]),
@@ -784,7 +782,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[4]),
     .rb_last        (rb_last_slice[4]),
     .rb_user        (rb_user_slice[4]),
-    .beat_committed (beat_committed[4]),
+    .head_valid     (head_valid[4]),
     .pop            (pop[4]),
     .head_data      (head_data[4]),
     .head_full      (head_full[4]),
@@ -801,7 +799,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[5]),
     .rb_last        (rb_last_slice[5]),
     .rb_user        (rb_user_slice[5]),
-    .beat_committed (beat_committed[5]),
+    .head_valid     (head_valid[5]),
     .pop            (pop[5]),
     .head_data      (head_data[5]),
     .head_full      (head_full[5]),
@@ -818,7 +816,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[6]),
     .rb_last        (rb_last_slice[6]),
     .rb_user        (rb_user_slice[6]),
-    .beat_committed (beat_committed[6]),
+    .head_valid     (head_valid[6]),
     .pop            (pop[6]),
     .head_data      (head_data[6]),
     .head_full      (head_full[6]),
@@ -835,7 +833,7 @@ module verden_sca (
     .rb_data        (rb_data_slice[7]),
     .rb_last        (rb_last_slice[7]),
     .rb_user        (rb_user_slice[7]),
-    .beat_committed (beat_committed[7]),
+    .head_valid     (head_valid[7]),
     .pop            (pop[7]),
     .head_data      (head_data[7]),
     .head_full      (head_full[7]),
@@ -843,25 +841,98 @@ module verden_sca (
     .head_user      (head_user[7])
   );
 
-  sca_top_merge u_merge (
-    .clk            (clk),
-    .rst_n          (reset_middle_n),
-    .scan_en        (scan_en),
-    .port_enable    (port_enable),
-    .beat_committed (beat_committed),
-    .pop            (pop),
-    .head_data      (head_data),
-    .head_full      (head_full),
-    .head_last      (head_last),
-    .head_user      (head_user),
-    .beat_taken     (beat_taken),
-    .beat_valid     (beat_valid),
-    .beat_data      (beat_data),
-    .beat_full      (beat_full),
-    .beat_last      (beat_last),
-    .beat_port      (beat_port),
-    .beat_user      (beat_user),
-    .beat_sent      (beat_sent)
+  // The beat bus runs east along the spine with one stage at each column.
+  // PORT_ENABLE travels east and the handshake count west beside it, one
+  // register a column.
+  sca_top_merge_west u_merge_column_0 (
+    .clk        (clk),
+    .rst_n      (reset_column_n[0]),
+    .scan_en    (scan_en),
+    .enable_in  (port_enable),
+    .enable_out (enable_column_0),
+    .sent_in    (sent_column[1]),
+    .sent_out   (sent_column[0]),
+    .head_valid (head_valid[1:0]),
+    .pop        (pop[1:0]),
+    .head_data  (head_data[1:0]),
+    .head_full  (head_full[1:0]),
+    .head_last  (head_last[1:0]),
+    .head_user  (head_user[1:0]),
+    .east_valid (bus_valid[0]),
+    .east_ready (bus_ready[0]),
+    .east_beat  (bus_beat[0])
+  );
+
+  sca_top_merge_column #(
+    .COLUMN (1)
+  ) u_merge_column_1 (
+    .clk        (clk),
+    .rst_n      (reset_column_n[1]),
+    .scan_en    (scan_en),
+    .enable_in  (enable_column_0[7:2]),
+    .enable_out (enable_column_1),
+    .sent_in    (sent_column[2]),
+    .sent_out   (sent_column[1]),
+    .head_valid (head_valid[3:2]),
+    .pop        (pop[3:2]),
+    .head_data  (head_data[3:2]),
+    .head_full  (head_full[3:2]),
+    .head_last  (head_last[3:2]),
+    .head_user  (head_user[3:2]),
+    .west_valid (bus_valid[0]),
+    .west_ready (bus_ready[0]),
+    .west_beat  (bus_beat[0]),
+    .east_valid (bus_valid[1]),
+    .east_ready (bus_ready[1]),
+    .east_beat  (bus_beat[1])
+  );
+
+  sca_top_merge_column #(
+    .COLUMN (2)
+  ) u_merge_column_2 (
+    .clk        (clk),
+    .rst_n      (reset_column_n[2]),
+    .scan_en    (scan_en),
+    .enable_in  (enable_column_1[5:2]),
+    .enable_out (enable_column_2),
+    .sent_in    (sent_column[3]),
+    .sent_out   (sent_column[2]),
+    .head_valid (head_valid[5:4]),
+    .pop        (pop[5:4]),
+    .head_data  (head_data[5:4]),
+    .head_full  (head_full[5:4]),
+    .head_last  (head_last[5:4]),
+    .head_user  (head_user[5:4]),
+    .west_valid (bus_valid[1]),
+    .west_ready (bus_ready[1]),
+    .west_beat  (bus_beat[1]),
+    .east_valid (bus_valid[2]),
+    .east_ready (bus_ready[2]),
+    .east_beat  (bus_beat[2])
+  );
+
+  sca_top_merge_column #(
+    .COLUMN (3)
+  ) u_merge_column_3 (
+    .clk        (clk),
+    .rst_n      (reset_column_n[3]),
+    .scan_en    (scan_en),
+    .enable_in  (enable_column_2[3:2]),
+    .enable_out (enable_column_3),
+    .sent_in    (beat_taken),
+    .sent_out   (sent_column[3]),
+    .head_valid (head_valid[7:6]),
+    .pop        (pop[7:6]),
+    .head_data  (head_data[7:6]),
+    .head_full  (head_full[7:6]),
+    .head_last  (head_last[7:6]),
+    .head_user  (head_user[7:6]),
+    .west_valid (bus_valid[2]),
+    .west_ready (bus_ready[2]),
+    .west_beat  (bus_beat[2]),
+    .east_valid (bus_valid[3]),
+    .east_ready (bus_ready[3]),
+    .east_beat  (bus_beat[3])
   );
 
   sca_top_axis_out u_axis_out (
@@ -869,12 +940,9 @@ module verden_sca (
     .rst_n       (reset_east_n),
     .sync_rst_n  (core_sync_n),
     .scan_en     (scan_en),
-    .beat_valid  (beat_valid),
-    .beat_data   (beat_data),
-    .beat_full   (beat_full),
-    .beat_last   (beat_last),
-    .beat_port   (beat_port),
-    .beat_user   (beat_user),
+    .beat_valid  (bus_valid[3]),
+    .beat_ready  (bus_ready[3]),
+    .beat        (bus_beat[3]),
     .beat_taken  (beat_taken),
     .axis_tvalid (axis_tvalid),
     .axis_tready (axis_tready),

@@ -35,6 +35,16 @@ CASE_PLANS = {
         "ports": [2, 7],
         "lengths": "short",
     },
+    "west_pair": {
+        "seed": 15,
+        "ports": [0, 1],
+        "lengths": [130, 131, 2, 130, 3, 64, 131],
+    },
+    "east_pair": {
+        "seed": 16,
+        "ports": [6, 7],
+        "lengths": [130, 131, 2, 130, 3, 64, 131],
+    },
     "eight_ports": {
         "seed": 13,
         "ports": list(range(8)),
