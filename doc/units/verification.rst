@@ -131,3 +131,56 @@ These figures come from the last runs of ``python3 tests/latency/run.py`` and
    * - reads
      - all nine answered after 4 ``pclk`` periods with their reset values
        (``0x5ca00100`` and 256) and no ``apb_pslverr``
+
+Top-level testbench and mutants
+-------------------------------
+
+The self-checking testbench ``tb/verden_sca_tb.sv`` was written from the
+Interface specification and the reference model. Its nine runs are
+``workload``, ``resets``, ``apb_resets``, ``trigger``, ``timebase``,
+``burst``, ``spectrum``, ``registers`` and ``readback``. The slice is tested
+where it stands, as each of the eight instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - bench, top
+     - ``signoff run signoff/verden_sca.toml --only lock,design,bench``
+     - 13 of 13 items, about 70 s at ``-j 4``; ``samples_per_cycle`` 1.0000,
+       ``spectrum_cycles_per_point`` 1.0000, ``axis_beats_per_cycle`` 1.0000
+   * - mutants, slice
+     - ``signoff run signoff/sca_slice.toml --only mutants -j 4``
+     - passed, 409 s, with four survivors
+
+The survivors of the slice's draw are open. Each needs a better test:
+
+* ``sca_burst_records``, the header clock-gate enable of record slot 1 stuck
+  at 1. No run writes a record while slot 1 holds an unsent one whose header
+  would then change.
+* ``sca_fft_delay_pair``, one bit of the index's reset value inverted. The
+  delay reads and writes with the same index, so this may change no output,
+  but no proof was run.
+* ``sca_trigger_match``, the SID compare of one entry stuck at "no match". The
+  runs arm entries that mask the SID off or match through a lower entry.
+* ``sca_burst_tracker``, the reset term of a header clock-gate enable lost.
+  The bench starts from random values, which did not expose it.
+
+Open points
+-----------
+
+These are known gaps, found by the unit work or by reading the tests:
+
+* The scan shift simulation through every chain is not written yet. It needs
+  the stitched netlist of the routed levels.
+* Line and branch coverage has not been measured.
+* No run writes a trigger entry in the same cycle as a matching grant,
+  because APB timing cannot hit that cycle from the pins.
+* Counter saturation and the 64-bit sum wrap are not simulated, since they
+  take too many events for a short run.
+* The core side of the APB crossing waits for the request to fall after its
+  own reset. With the minimum reset lengths the request is always already
+  low, so that wait is never exercised.
+* Test mode (SRAM enables held low) is not simulated.
