@@ -2,10 +2,14 @@ Top placement on the placed slice's views
 =========================================
 
 The top ``verden_sca`` was taken through global placement
-(``make place-top`` then ``make report-top``) on views of the slice written from
-its placed database of run slice-r5 (``make slice-views``), on the RTL of
-commit c6f7451. The die is 756.432 x 378.270 um, derived from the slice's
-170.640 x 146.880 um outline. Timing is at SS in ``func`` with placement
+(``make place-top`` then ``make report-top``, with ``SLICE_VIEW_SOURCE`` set to
+a copy of the slice's placed database) on the top RTL of commit c6f7451. The
+slice views (``make slice-views``) came from the placed database of run
+slice-r1, the 179.712 x 159.840 um outline, because that copy was taken before
+run slice-r5 finished. The die is 756.432 x 378.270 um, with channels of
+11.664 um, strips of 4.32 um and a spine of 47.79 um. The slice of run
+slice-r5 (170.640 x 146.880 um) gives a smaller die, and the top has not been
+placed on it yet. Timing is at SS in ``func`` with placement
 parasitics and ideal clocks, 5% derates and 28 ps of setup uncertainty. Hold is
 read at SS and FF.
 
@@ -26,7 +30,7 @@ and the APB side at the west end.
 
    * - Figure
      - First merge, development slice
-     - Column merge, slice-r5 views
+     - Column merge, slice-r1 views
    * - Setup WNS at SS
      - -680.4 ps
      - +18.3 ps
