@@ -4,4 +4,5 @@ slice-r2,2026-12-25,22269e4 and uncommitted slice changes of 12:13,3_place,5.0,0
 slice-r3,2026-12-25,22269e4 and uncommitted slice changes of 12:13,3_place,not timed,not timed,not timed,not routed,not routed,13224,not counted,slice-r5.rst
 slice-r4,2026-12-25,8060458,3_place,13.1,0,-6.8,not routed,not routed,13192,62118,slice-r5.rst
 slice-r5,2026-12-25,8060458,3_place,13.1,0,-6.8,not routed,not routed,13192,62118,slice-r5.rst
-verden_sca-p1,2026-12-25,c6f7451,3_3_place_gp,18.3,0,5.3,not routed,not routed,4505,27502,verden_sca_place.rst
+verden_sca-p1,2026-12-25,c6f7451 with PLACE_DENSITY 0.55,3_3_place_gp,18.6,0,5.3,not routed,not routed,4491,27474,verden_sca_place.rst
+verden_sca-p2,2026-12-25,c6f7451,3_3_place_gp,-119.4,-468.5,3.3,not routed,not routed,4484,27602,verden_sca_place.rst
