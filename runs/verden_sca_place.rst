@@ -39,8 +39,8 @@ Two flow changes came with it. The rebuffer of timing-driven placement aborted
 on the ``scan_en`` net (RSZ-2008, "wire step options empty"), so
 ``pre_place.tcl`` buffers that port itself and keeps its nets untouched until
 ``place.tcl`` releases them. Left unbuffered, the net made placement diverge.
-The placement density went from 0.50 to 0.55, after the trials listed under
-Not checked.
+The run used a placement density of 0.55 instead of 0.50, after the trials
+listed under Not checked.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,38 @@ endpoints:
 No path of the other bus hops, the stream output or the ``axis_*`` pins is
 among the 200 worst endpoints.
 
+Run p2 on the slice-r5 views
+----------------------------
+
+Run verden_sca-p2 placed the same RTL with the committed flow
+(``PLACE_DENSITY`` 0.60) on views of run slice-r5 (170.640 x 146.880 um), with
+``make place-top report-top image-top NUM_CORES=4`` in ``build/verden_sca``.
+The die is 720.144 x 360.180 um, with a spine of 55.62 um. Global placement
+finished at iteration 482, so this reading is from a converged placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p2
+   * - Setup WNS at SS
+     - -119.4 ps
+   * - Setup TNS at SS, failing endpoints
+     - -468.5 ps, 11
+   * - Hold WNS at SS / FF
+     - +20.4 / +3.3 ps
+   * - Top cells (logic cells)
+     - 27,602 (19,220)
+
+All 11 failing endpoints are on paths from the west end of the spine to
+column 3, about 600 um away, as in the converged run at 0.55 above: the
+crossing's held write data into ``u_register_column_3`` (-119.4 ps) and the
+grant input into ``u_grant_column_3`` (-107.7 ps, through the column's clock
+gate enable). The register fabric and the grant broadcast need a register per
+column, as the merge now has. For the grants that stage must add the same
+latency to every column, and the samples and symbols must then gain one
+station too, which uses the one cycle of margin of the sample path.
+
 Not checked
 -----------
 
@@ -125,5 +157,6 @@ Not checked
 * No detailed placement, clock tree, routing, IR drop or flat timing has been
   run at the top.
 
-The picture ``verden_sca_place.png`` is the ``image-top`` output of the last
-run.
+The picture of this run, from ``make image-top``, is ``placement.png`` in the
+reports folder of ``build/merge/verden_sca``. The picture
+``verden_sca_place.png`` beside this record is from run verden_sca-p2.

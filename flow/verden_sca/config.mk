@@ -44,8 +44,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# At 0.50 and 0.55 the placer diverged after its second timing-driven repair
-# and kept a snapshot at overflow 0.19, with some 1,200 cells over the slices.
+# Global placement of this floorplan is not stable yet. On the views of run
+# slice-r1 it diverged after its second timing-driven repair at 0.55 and 0.60
+# and kept its snapshot at overflow 0.19, with about 1,250 cells over the
+# slices.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/verden_sca/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/verden_sca/place.tcl

@@ -8,7 +8,9 @@ module sca_top_gather (
   output logic         rb_ready,
   input  logic [63:0]  rb_data,
   input  logic         rb_last,
-  input  logic [3:0]   rb_user,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   rb_user,         // [3] always zero
+  /* verilator lint_on UNUSEDSIGNAL */
   // merge stage of the column
   output logic         head_valid,
   input  logic         pop,

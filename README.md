@@ -25,7 +25,7 @@ typical-only SRAM views are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | slice placed, ideal clocks: WNS +13.1 ps, hold at FF -6.8 ps before the clock tree | `make place-slice timing-slice`, runs/slice-r5.rst |
-| | | top at global placement, ideal clocks: WNS +18.3 ps on slice-r1 views, -119.4 ps on slice-r5 views (11 endpoints, west-to-east paths) | `make place-top report-top`, runs/verden_sca_place.rst |
+| | | top at global placement, ideal clocks: WNS -119.4 ps on slice-r5 views (11 endpoints, west-to-east register and grant paths; +18.6 ps on slice-r1 views from a placement that diverged) | `make place-top report-top`, runs/verden_sca_place.rst |
 | Slice utilization | 53% | 52.96% (170.6 x 146.9 um outline) | `make check-slice`, runs/slice-r5.rst |
 | Slice cells | about 30,000 (plan) | 62,118 placed, 56,642 logic | runs/slice-r5.rst |
 | SLVT share | at most 25% per level | 0% (SLVT not loaded) | flow/sca_slice/config.mk |
