@@ -336,8 +336,7 @@ module verden_sca_tb;
   logic [31:0] spectrum_file [3 + (TABLE_FRAMES + 1) * 512];
   int spectrum_frames = 0;
   int spectrum_fixed_state = -1;
-  bit spectrum_checks = 1'b0;
-  int spectrum_port = 0;
+  bit spectrum_checks [PORTS];
 
   initial begin
     for (int port = 0; port < PORTS; port++) begin
@@ -353,6 +352,7 @@ module verden_sca_tb;
       burst_open[port] = 1'b0;
       captured_samples[port] = 0;
       captured_span[port] = 0;
+      spectrum_checks[port] = 1'b0;
       for (int kind = 0; kind < 4; kind++) begin
         snapshot_least[port][kind] = 0;
         snapshot_most[port][kind] = 0;
@@ -950,7 +950,7 @@ module verden_sca_tb;
     check(snapshot.last_frames >= snapshot.first_frames,
           $sformatf("port %0d: snapshot trailer frames %0d before header frames %0d",
                     port, snapshot.last_frames, snapshot.first_frames));
-    if (spectrum_checks && port == spectrum_port) begin
+    if (spectrum_checks[port]) begin
       check_spectrum(snapshot);
     end
     snapshots.push_back(snapshot);
@@ -965,20 +965,20 @@ module verden_sca_tb;
     bit found;
     logic [31:0] value;
     check(snapshot.last_map - snapshot.first_map == (snapshot.last_frames - snapshot.first_frames) * 256,
-          $sformatf("spectrum snapshot frame counts %0d to %0d, MAP times 0x%08h to 0x%08h",
-                    snapshot.first_frames, snapshot.last_frames, snapshot.first_map, snapshot.last_map));
+          $sformatf("port %0d: spectrum snapshot frame counts %0d to %0d, MAP times 0x%08h to 0x%08h",
+                    snapshot.port, snapshot.first_frames, snapshot.last_frames, snapshot.first_map, snapshot.last_map));
     if (spectrum_fixed_state >= 0) begin
       first_frame = spectrum_fixed_state;
       last_frame = spectrum_fixed_state;
     end else if (!spectrum_frame(snapshot.first_map, first_frame) || !spectrum_frame(snapshot.last_map, last_frame) ||
                  snapshot.first_frames == 0) begin
-      fail($sformatf("spectrum snapshot of type %0d spans MAP 0x%08h to 0x%08h, outside the table",
-                     snapshot.kind, snapshot.first_map, snapshot.last_map));
+      fail($sformatf("port %0d: spectrum snapshot of type %0d spans MAP 0x%08h to 0x%08h, outside the table",
+                     snapshot.port, snapshot.kind, snapshot.first_map, snapshot.last_map));
       return;
     end else begin
       check(longint'(snapshot.first_frames) == longint'(first_frame) + 1,
-            $sformatf("spectrum snapshot counts %0d frames at the end of table frame %0d",
-                      snapshot.first_frames, first_frame));
+            $sformatf("port %0d: spectrum snapshot counts %0d frames at the end of table frame %0d",
+                      snapshot.port, snapshot.first_frames, first_frame));
     end
     offset = (snapshot.kind == TYPE_PEAK) ? 256 : 0;
     first_frame = (first_frame < 0) ? 0 : first_frame;
@@ -995,14 +995,14 @@ module verden_sca_tb;
       if (!found) begin
         wrong++;
         if (wrong <= 4) begin
-          fail($sformatf("spectrum %s bin %0d is %0d, expected %0d (frames %0d to %0d of the table)",
-                         (snapshot.kind == TYPE_PEAK) ? "peak" : "average", slot, snapshot.power[slot],
+          fail($sformatf("port %0d: spectrum %s bin %0d is %0d, expected %0d (frames %0d to %0d of the table)",
+                         snapshot.port, (snapshot.kind == TYPE_PEAK) ? "peak" : "average", slot, snapshot.power[slot],
                          spectrum_file[3 + first_frame * 512 + offset + slot], first_frame, last_frame));
         end
       end
     end
     if (wrong > 4) begin
-      fail($sformatf("spectrum snapshot has %0d wrong bins in all", wrong));
+      fail($sformatf("port %0d: spectrum snapshot has %0d wrong bins in all", snapshot.port, wrong));
     end
   endfunction
 
@@ -1428,7 +1428,8 @@ module verden_sca_tb;
       "resets": return 140;
       "registers": return 80;
       "apb_resets": return 50;
-      "trigger": return 35;
+      "trigger": return 75;
+      "spectrum": return 45;
       "timebase": return 20;
       "burst": return 15;
       default: return 25;

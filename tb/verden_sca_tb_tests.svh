@@ -212,6 +212,32 @@
   // TRIGGER
   //==========================================================================
 
+  // Every entry of every port, written alone and matched once. A grant that
+  // differs in a compared SID or IUC bit is ignored, one that differs only in
+  // the bit left out of MASK is captured, and the one-shot ARM then ignores a
+  // repeat. Entries below the one under test have been disarmed by then.
+  task automatic entry_sweep();
+    logic [13:0] sid;
+    logic [3:0] iuc;
+    int ignored_bit;
+    int compared_bit;
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CAPTURE_LENGTH, 2);
+      for (int entry = 0; entry < 8; entry++) begin
+        ignored_bit = (port * 8 + entry) % 14;
+        compared_bit = (ignored_bit + 5) % 14;
+        sid = 14'h2000 | 14'(port << 9) | 14'(entry << 6) | 14'((port * 8 + entry) * 5 % 64);
+        iuc = 4'(entry + port);
+        set_entry(port, entry, sid, iuc, 14'h3fff & ~(14'h1 << ignored_bit), 4'hf, ARMED);
+        grant(port, 16, sid ^ (14'h1 << compared_bit), iuc, PLAN_IGNORED);
+        grant(port, 16, sid, iuc ^ (4'h1 << (entry % 4)), PLAN_IGNORED);
+        grant(port, 16, sid ^ (14'h1 << ignored_bit), iuc, PLAN_CAPTURED, 11'(entry));
+        grant(port, 16, sid ^ (14'h1 << ignored_bit), iuc, PLAN_IGNORED);
+      end
+      drain(2000, $sformatf("entries of port %0d", port));
+    end
+  endtask
+
   task automatic test_trigger();
     logic [31:0] data;
     logic [31:0] start;
@@ -328,6 +354,10 @@
     grant_raw(grant_word(5, start, 14'h9, 4'h0, 11'd1), PLAN_CAPTURED);
     grant_raw(grant_word(5, start + 1100, 14'ha, 4'h0, 11'd2), PLAN_CAPTURED);
     drain(4000, "windows across the ring end");
+
+    // EVERY ENTRY OF EVERY PORT
+    note("every entry of every port");
+    entry_sweep();
 
     for (int port = 0; port < PORTS; port++) begin
       expect_mirror(slice_address(port, DROPPED_GRANTS));
@@ -555,10 +585,10 @@
   //==========================================================================
 
   // The case starts with the first sample after a core reset, so its frames
-  // are the spectrum's frames. Snapshots are checked against the states that
-  // tests/cases/gen_spectrum.py computed from model/spectrum.py.
+  // are the spectrum's frames. Every port gets the same samples from the same
+  // cycle, so one set of expected states from tests/cases/gen_spectrum.py
+  // (computed by model/spectrum.py) serves all eight.
   task automatic test_spectrum();
-    localparam int PORT = 3;
     int shift;
     logic [31:0] frames;
 
@@ -571,63 +601,96 @@
       fail($sformatf("spectrum: case files hold %0d frames and %0d states", table_frames, spectrum_frames));
       return;
     end
-    spectrum_port = PORT;
 
     // FRAMES FROM THE FIRST SAMPLE AFTER RESET
     note("frames from the first sample after reset");
-    sample_mode[PORT] = MODE_IDLE;
+    for (int port = 0; port < PORTS; port++) begin
+      sample_mode[port] = MODE_IDLE;
+    end
     cycles(8);
     core_reset(64);
     settle_after_reset();
     sync_pulse();
-    slice_write(PORT, AVERAGE_SHIFT, 32'(shift));
-    slice_write(PORT, CONTROL, SPECTRUM_ENABLE);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, AVERAGE_SHIFT, 32'(shift));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CONTROL, SPECTRUM_ENABLE);
+    end
     align();
-    table_origin = map_time(PORT, serial[PORT]);
-    sample_mode[PORT] = MODE_TABLE;
-    spectrum_checks = 1'b1;
+    table_origin = map_time(0, serial[0]);
+    for (int port = 0; port < PORTS; port++) begin
+      check(map_time(port, serial[port]) == table_origin,
+            $sformatf("spectrum: port %0d is at MAP 0x%08h when the table starts at 0x%08h",
+                      port, map_time(port, serial[port]), table_origin));
+      sample_mode[port] = MODE_TABLE;
+      spectrum_checks[port] = 1'b1;
+    end
 
     // SNAPSHOTS WHILE THE FRAMES ARE FOLDED IN
     note("snapshots while the frames are folded in");
-    for (int step = 0; step < 4; step++) begin
-      wait_for_map(PORT, table_origin + 32'(256 * (3 * step + 2) + 60));
-      snapshot(PORT, (step % 2 == 0) ? SNAPSHOT_AVERAGE : SNAPSHOT_PEAK);
-      drain(2000, "spectrum snapshot");
+    for (int step = 0; step < 3; step++) begin
+      wait_for_map(0, table_origin + 32'(256 * (4 * step + 2) + 60));
+      for (int port = 0; port < PORTS; port++) begin
+        snapshot(port, ((step + port) % 2 == 0) ? SNAPSHOT_AVERAGE : SNAPSHOT_PEAK);
+      end
+      drain(4000, "spectrum snapshots");
     end
 
     // ENABLE CLEARED AND SET AGAIN WITHIN A FRAME
     note("enable cleared and set again within a frame");
-    wait_for_map(PORT, table_origin + 32'(256 * (table_frames + 1)));
+    wait_for_map(0, table_origin + 32'(256 * (table_frames + 1)));
     spectrum_fixed_state = spectrum_frames;
-    slice_write(PORT, CONTROL, 0);
-    slice_write(PORT, CONTROL, SPECTRUM_ENABLE);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CONTROL, 0);
+      slice_write(port, CONTROL, SPECTRUM_ENABLE);
+    end
     cycles(3 * 256);
-    snapshot(PORT, SNAPSHOT_AVERAGE);
-    drain(2000, "snapshot after a quick restart");
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_AVERAGE);
+    end
+    drain(4000, "snapshots after a quick restart");
 
     // ENABLE CLEARED FOR TWO FRAMES, AND CLEAR PEAK
     note("enable cleared for two frames, and clear peak");
-    slice_write(PORT, CONTROL, 0);
-    cycles(2 * 256);
-    slice_write(PORT, CONTROL, SPECTRUM_ENABLE);
-    slice_write(PORT, COMMAND, CLEAR_PEAK);
-    cycles(3 * 256);
-    snapshot(PORT, SNAPSHOT_AVERAGE);
-    drain(2000, "average after a restart");
-    snapshot(PORT, SNAPSHOT_PEAK);
-    drain(2000, "peak after a restart");
-
-    check(snapshots.size() == 7, $sformatf("spectrum: %0d of 7 snapshots checked", snapshots.size()));
-    slice_read(PORT, FRAME_COUNT, frames);
-    foreach (snapshots[index]) begin
-      check(frames >= snapshots[index].last_frames,
-            $sformatf("spectrum: FRAME_COUNT %0d behind a snapshot's %0d", frames, snapshots[index].last_frames));
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CONTROL, 0);
     end
-    spectrum_checks = 1'b0;
+    cycles(2 * 256);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CONTROL, SPECTRUM_ENABLE);
+      slice_write(port, COMMAND, CLEAR_PEAK);
+    end
+    cycles(3 * 256);
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_AVERAGE);
+    end
+    drain(4000, "averages after a restart");
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_PEAK);
+    end
+    drain(4000, "peaks after a restart");
+
+    check(snapshots.size() == 6 * PORTS, $sformatf("spectrum: %0d of %0d snapshots checked", snapshots.size(), 6 * PORTS));
+    for (int port = 0; port < PORTS; port++) begin
+      slice_read(port, FRAME_COUNT, frames);
+      foreach (snapshots[index]) begin
+        if (snapshots[index].port == port) begin
+          check(frames >= snapshots[index].last_frames,
+                $sformatf("spectrum: port %0d FRAME_COUNT %0d behind a snapshot's %0d",
+                          port, frames, snapshots[index].last_frames));
+        end
+      end
+    end
     spectrum_fixed_state = -1;
-    slice_write(PORT, CONTROL, 0);
-    sample_mode[PORT] = MODE_FULL;
-    expect_quiet_status(PORT);
+    for (int port = 0; port < PORTS; port++) begin
+      spectrum_checks[port] = 1'b0;
+      slice_write(port, CONTROL, 0);
+      sample_mode[port] = MODE_FULL;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      expect_quiet_status(port);
+    end
   endtask
 
   task automatic wait_for_map(int port, logic [31:0] target);
@@ -665,10 +728,11 @@
     send_burst(5, 14'h502, 4'd2, 1);
     drain(1000, "one-word window and one-point record");
 
-    // EIGHT PORTS WITH THE STREAM TOGGLING
-    note("eight ports with the stream toggling");
+    // EIGHT PORTS WITH GAPS IN THE SAMPLES AND THE STREAM TOGGLING
+    note("eight ports with gaps in the samples and the stream toggling");
     for (int port = 0; port < PORTS; port++) begin
       slice_write(port, CAPTURE_LENGTH, 32'(2 * $urandom_range(8, 128)));
+      sample_mode[port] = MODE_GAPS;
     end
     stream_toggling = 1'b1;
     threads_running++;
@@ -697,6 +761,9 @@
     end
     drain(8000, "eight ports");
     stream_toggling = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      sample_mode[port] = MODE_FULL;
+    end
     while (threads_running != 0) begin
       @(edge_tick);
     end

@@ -153,7 +153,20 @@ where it stands, as each of the eight instances.
        ``spectrum_cycles_per_point`` 1.0000, ``axis_beats_per_cycle`` 1.0000
    * - mutants, slice
      - ``signoff run signoff/sca_slice.toml --only mutants -j 4``
-     - passed, 409 s, with four survivors
+     - passed, 409 s, with four survivors (bench before the checks below)
+   * - mutants, top
+     - ``signoff run signoff/verden_sca.toml --only mutants -j 10``
+     - 29 of 30 caught in the draw over all modules and 18 of 20 in control
+       logic, 585 s
+
+The first draw at the top caught 18 of 30, because the bench compared
+spectra bit for bit on one port only and no run had gaps in the samples of
+port 0. The spectrum run now compares every port's average and peak
+snapshots, the readback run has gaps in every port's samples, and the trigger
+run matches each of the 64 port and entry pairs once. The survivors at the
+top are the last-port compare of merge column 2, which needs a check of the
+round-robin order, the reset term of the grant input's clock-gate enable, and
+one state bit of the core side of the APB crossing.
 
 The survivors of the slice's draw are open. Each needs a better test:
 
