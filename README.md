@@ -18,9 +18,10 @@ and the open items stand in `tb/pending` and `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the commit that last changed this table (see `git log
-README.md`) and name the run that made them. Figures that rest on the
-typical-only SRAM views are estimates.
+Figures come from the RTL of commit 8060458 (slice) and c6f7451 (top), with
+the testbench of commit 6954f7e, and each names the run that made it. Timing
+figures rest on the typical-only SRAM views and ideal clocks, so they are
+estimates. The RTL is not frozen yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,6 +35,8 @@ typical-only SRAM views are estimates.
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X over 1,459 cycles | `python3 tests/reset_x/run.py` |
+| Testbench | every run passes | 9 of 9 runs, 13 of 13 items | `signoff run signoff/verden_sca.toml --only design,bench` |
+| Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 18 of 20 | `signoff run signoff/verden_sca.toml --only mutants` |
 | IR drop, hold at FF, DRC, LVS, flat timing | see specification | not run yet | |
 
 ## Tools
@@ -62,8 +65,10 @@ OpenROAD flow scripts with their asap7 platform (`$FLOW_HOME`, default
 ## Running
 
 `make ci` is the test command, and `.ci/run` calls it. It runs
-`signoff run --only lock,design,bench` on both levels, the project's latency
-and reset tests, the slice flow through placement with the floorplan check,
-and `signoff run --early` on both levels. `make place-slice` and
+`signoff run --only lock,design,bench,mutants` on both levels, the project's
+latency and reset tests, the slice flow through placement with the floorplan
+check and its two bad reports, `signoff run --early` on the placed slice and
+on the top's synthesized netlist, and ends with a line of passed and failed
+steps. A run in a fresh clone took 50 minutes at six threads. `make place-slice` and
 `make place-top` build the placed databases under `build/`, which may be a
 link to a cache folder.
