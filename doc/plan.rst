@@ -189,5 +189,9 @@ Sizing parameter
 
 The FFT length is 256 points. A 512-point FFT would need 256-word average and
 peak memories, and the kit's deepest 1R1W macro has 128 words, so 512 would
-break the count of nine macros per slice. The trial synthesis decides between
-128 and 256 by the slice's placed cell count.
+break the count of nine macros per slice. The trial synthesis decided between
+128 and 256 by the slice's cell count. The slice came to about 61,000 cells
+at 256 points, most of them in the multipliers, and 128 points would save
+only about 3,000 (an estimate, since no 128-point netlist was built), so we
+keep 256 points. The run record "FFT length after the first synthesis" has
+the figures.
