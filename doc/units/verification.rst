@@ -152,8 +152,8 @@ where it stands, as each of the eight instances.
      - 13 of 13 items, about 70 s at ``-j 4``; ``samples_per_cycle`` 1.0000,
        ``spectrum_cycles_per_point`` 1.0000, ``axis_beats_per_cycle`` 1.0000
    * - mutants, slice
-     - ``signoff run signoff/sca_slice.toml --only mutants -j 4``
-     - passed, 409 s, with four survivors (bench before the checks below)
+     - ``signoff run signoff/sca_slice.toml --only mutants -j 6``
+     - passed, 312 s, with three survivors
    * - mutants, top
      - ``signoff run signoff/verden_sca.toml --only mutants -j 10``
      - 29 of 30 caught in the draw over all modules and 18 of 20 in control
@@ -176,8 +176,6 @@ The survivors of the slice's draw are open. Each needs a better test:
 * ``sca_fft_delay_pair``, one bit of the index's reset value inverted. The
   delay reads and writes with the same index, so this may change no output,
   but no proof was run.
-* ``sca_trigger_match``, the SID compare of one entry stuck at "no match". The
-  runs arm entries that mask the SID off or match through a lower entry.
 * ``sca_burst_tracker``, the reset term of a header clock-gate enable lost.
   The bench starts from random values, which did not expose it.
 

@@ -36,7 +36,7 @@ estimates. The RTL is not frozen yet.
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X over 1,459 cycles | `python3 tests/reset_x/run.py` |
 | Testbench | every run passes | 9 of 9 runs, 13 of 13 items | `signoff run signoff/verden_sca.toml --only design,bench` |
-| Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 18 of 20 | `signoff run signoff/verden_sca.toml --only mutants` |
+| Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 18 of 20, slice passed with three survivors | `signoff run signoff/verden_sca.toml --only mutants` |
 | IR drop, hold at FF, DRC, LVS, flat timing | see specification | not run yet | |
 
 ## Tools
