@@ -99,7 +99,8 @@ SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_STAMPS)/cts.config $(FLOW_
 SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts.hash $(SLICE_STAMPS)/grt.config \
   $(PROJECT_ROOT)/flow/sca_slice/pre_grt.tcl
 SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt.hash $(SLICE_STAMPS)/route.config
-SLICE_ECO_INPUTS = $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl
+SLICE_ECO_INPUTS = $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl \
+  $(PROJECT_ROOT)/flow/clock_eco.tcl $(PROJECT_ROOT)/flow/lib/clock_balance.tcl
 SLICE_FINISH_INPUTS = $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/finish.config
 
 .PHONY: cts-slice grt-slice route-slice eco-slice finish-slice
@@ -141,9 +142,11 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/grt.done
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 	cp $< $@
 
-# The flow's run target ends with tee, so the stage is judged by its output.
+# The flow's run target ends with tee, so the stage is judged by its output:
+# the repair session stops (FLW-0997) without the first session's SPEF.
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
 	rm -f $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
+	SCA_ECO_STEP=extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc
 	cp $< $@

@@ -4,7 +4,27 @@
 # block, which also takes up the violations that the first detailed route
 # left after its last iteration. Reads 5_3_fillcell.odb and writes
 # 5_route.odb and 5_route.sdc for the finish stage.
+#
+# The stage runs in two sessions. With SCA_ECO_STEP=extract the first one
+# only extracts the routed wires into 5_4_eco_in.spef; the second reads that
+# SPEF for each corner and repairs. extract_parasitics drops the router's
+# patches from the database in memory (below), so the session that repairs
+# and writes the database never extracts before it writes.
 source $::env(SCRIPTS_DIR)/load.tcl
+set repair [expr {![info exists ::env(SCA_ECO_NO_REPAIR)] || !$::env(SCA_ECO_NO_REPAIR)}]
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
+if {[info exists ::env(SCA_ECO_STEP)] && $::env(SCA_ECO_STEP) eq "extract"} {
+  file delete -force $eco_spef
+  if {$repair} {
+    load_design 5_3_fillcell.odb 5_1_grt.sdc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $eco_spef
+  } else {
+    utl::info FLW 996 "ECO without repair: no extraction."
+  }
+  exit
+}
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 if {[info exists ::env(SCA_ECO_PRE_TCL)] && $::env(SCA_ECO_PRE_TCL) ne ""} {
   source $::env(SCA_ECO_PRE_TCL)
@@ -28,15 +48,30 @@ if {[info exists ::env(SCA_ECO_ROUTE)] && !$::env(SCA_ECO_ROUTE)
 }
 
 # PARASITICS FROM THE ROUTED WIRES
-# Not yet taken by the timer: extract_parasitics alone left the worst setup
-# of run slice-r9's final database at +99.76 ps, its value without wires; the
-# flow's final report reads the written SPEF back. To be done before the
-# repair here can be trusted.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+# extract_parasitics alone left the worst setup of run slice-r9's final
+# database at +99.76 ps, its value without wires: the timer takes the
+# extraction only once the SPEF is read back, here for each corner.
+proc sca_eco_read_spef {file} {
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
+}
+if {$repair} {
+  if {![file exists $eco_spef]} {
+    utl::error FLW 997 "ECO: no extraction $eco_spef (the stage's first session writes it)."
+  }
+  sca_eco_read_spef $eco_spef
+  utl::info FLW 998 "ECO: timing before repair, routed parasitics"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+  report_check_types -max_slew -max_capacitance
+}
 
 # REPAIR
 # What each net connects and where each cell stands, so that the nets which
@@ -99,31 +134,38 @@ proc sca_eco_unroute_touched {before} {
   utl::info FLW 992 "ECO: [dict size $touched] cells new, moved or resized; wires of $unrouted nets removed."
 }
 
-set repair [expr {![info exists ::env(SCA_ECO_NO_REPAIR)] || !$::env(SCA_ECO_NO_REPAIR)}]
 if {$repair} {
 remove_fillers
 set before [sca_eco_snapshot]
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# Clock nets over the slew limit: their drivers go to their loads
+# (flow/clock_eco.tcl)
+if {[env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {
+  source $::env(PROJECT_ROOT)/flow/lib/clock_balance.tcl
+  source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
+  sca_clock_slew_move $::env(SCA_ECO_CLOCK_SLEW)
+}
+# Slew, capacitance and fanout first: in run slice-r9, 894 pins were over the
+# slew limit at SS, and the worst setup path (-709 ps) ran through four nets
+# of about 31 fF with slews of 250 to 590 ps.
 if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
-    utl::warn FLW 990 "Setup repair stopped: $message"
-  }
+  repair_design -verbose
+}
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose} message]} {
+  utl::warn FLW 990 "Setup repair stopped: $message"
+}
+if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
   # The hold repair can go on without gain: at global route in run slice-r9
-  # it added and removed buffers for over 1,000 iterations at -70.4 ps, and
-  # in that run's ECO it held at -19.5 ps (TNS -186.6 ps) on
-  # u_trigger/u_queue/g_slot[4].content[35]/SI from its 1,000th iteration to
-  # its 1,730th, when it was stopped; -max_iterations did not bound it
-  # (second ECO, past 1,480). A hold fix that the repair refuses for the setup
-  # it would cost is the usual cause of such a loop, and after routing setup
-  # stood at +99.8 ps, so the repair may now trade setup slack for hold.
-  # Sign-off reads both.
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5 -max_iterations 1000 -verbose} message]} {
+  # it added and removed buffers for over 1,000 of its passes at -70.4 ps,
+  # and in that run's first ECO it held at -19.5 ps on one scan input from
+  # its 1,000th pass to its 1,730th, when it was stopped; -max_iterations did
+  # not bound it. -max_passes bounds it here, and it may not trade setup
+  # slack for hold.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_passes 100 -verbose} message]} {
     utl::warn FLW 991 "Hold repair stopped: $message"
   }
-} elseif {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
-  utl::warn FLW 990 "Setup repair stopped: $message"
 }
 detailed_placement
 sca_eco_unroute_touched $before

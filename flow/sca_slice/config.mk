@@ -81,16 +81,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 12
 
 # ECO
-# flow/eco.tcl: repair on extracted parasitics, then detailed route again.
-# In run slice-r9 the ECO's hold repair held at -19.5 ps on one scan input
-# for over 1,000 iterations, twice, with and without leave to trade setup.
-# Its timer had no wire parasitics: in a session on the final database the
-# worst setup read +99.76 ps before and after extract_parasitics, which the
-# timer does not take until the SPEF is read back. Until the ECO reads the
-# extraction back for each corner, it reports the routed slice's timing and
-# passes the routed slice on unchanged.
+# flow/eco.tcl: the routed wires are extracted in a session of their own and
+# read back for each corner; clock buffers over the clock-slew limit go to
+# their loads (flow/clock_eco.tcl), then repair_design, setup and hold
+# repair, and detailed route again. Run slice-r9 had no repair after its
+# tree's placement-parasitics repair: setup -709.0 ps at SS, 894 pins over the
+# slew limit, 150 clock pins over 60 ps at TT.
 export SCA_ECO_END_ITERATION = 12
-export SCA_ECO_NO_REPAIR = 1
-export SCA_ECO_ROUTE = 0
+# Clock slew at which a clock buffer moves to its loads, in ps, read at the
+# slow corner (sign-off's limit is 60 ps at TT, which read up to 190 ps on
+# run slice-r9 where SS read about the same)
+export SCA_ECO_CLOCK_SLEW = 50
 
 # FINISH

@@ -161,9 +161,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 	cp $< $@
 
-# The flow's run target ends with tee, so the stage is judged by its output.
+# The flow's run target ends with tee, so the stage is judged by its output:
+# the repair session stops (FLW-0997) without the first session's SPEF.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	SCA_ECO_STEP=extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc
 	cp $< $@
