@@ -179,11 +179,79 @@ check_placement
 }
 
 # DETAILED ROUTE
+# The repaired database, before detailed route, for a restart or a look
+if {$repair} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+}
+
+# In run slice-r10 the first detailed route after the repair stopped eight
+# minutes in with DRT-1231 on one pin that had no access point
+# (u_spectrum/u_twiddle2/u_real/stored[29]/SE). Each such stop is read from
+# this session's log; the wires of every net on the instances named there
+# are removed, and detailed route runs again, at most SCA_ECO_RETRIES times.
+proc sca_eco_no_access_instances {log offset} {
+  set found {}
+  if {![file exists $log]} {
+    return $found
+  }
+  set channel [open $log r]
+  seek $channel $offset
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend found [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+  }
+  close $channel
+  return [lsort -unique $found]
+}
+
+proc sca_eco_unroute_instances {names} {
+  set block [ord::get_db_block]
+  set unrouted 0
+  foreach name $names {
+    set inst "NULL"
+    foreach variant [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+      set inst [$block findInst $variant]
+      if {$inst ne "NULL"} {
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "ECO: no instance $name in the database."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+  }
+  utl::info FLW 987 "ECO: wires of $unrouted nets on [llength $names] instances without pin access removed."
+}
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty SCA_ECO_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(SCA_ECO_END_ITERATION)
 }
-log_cmd detailed_route {*}$arguments
+set retries [expr {[env_var_exists_and_non_empty SCA_ECO_RETRIES] ? $::env(SCA_ECO_RETRIES) : 0}]
+set session_log $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 0} {1} {incr attempt} {
+  set offset [expr {[file exists $session_log] ? [file size $session_log] : 0}]
+  if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+    break
+  }
+  set names [sca_eco_no_access_instances $session_log $offset]
+  if {$attempt >= $retries || ![llength $names]} {
+    error "ECO detailed route stopped: $message"
+  }
+  utl::warn FLW 986 "ECO: detailed route stopped ($message) on [llength $names] instances without pin access; attempt [expr {$attempt + 2}] follows."
+  sca_eco_unroute_instances $names
+}
 if {![design_is_routed]} {
   error "Design has unrouted nets after the ECO."
 }

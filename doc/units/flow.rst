@@ -483,13 +483,19 @@ Clock tree and routing
      - at most twelve iterations (``DETAILED_ROUTE_END_ITERATION``)
    * - ECO
      - ``make eco-slice``
-     - ``flow/eco.tcl``: repair, the new cells placed, the changed nets routed
-       again and detailed route once more. For the slice it now only reports
-       timing and passes the routed slice on (``SCA_ECO_NO_REPAIR``,
-       ``SCA_ECO_ROUTE = 0``): its repair ran with no wire parasitics, since
-       the timer takes an extraction only once the SPEF is read back, and
-       looped without gain (run slice-r9). Every database is written before
-       any extraction, which drops the router's patches.
+     - ``flow/eco.tcl`` in two sessions. The first extracts the routed
+       wires into ``5_4_eco_in.spef``; the second reads it for each corner
+       (the timer takes an extraction only once the SPEF is read back),
+       moves each clock buffer whose loads read more than
+       ``SCA_ECO_CLOCK_SLEW`` (50 ps at SS) to their centroid
+       (``flow/clock_eco.tcl``), runs ``repair_design``, setup repair and
+       hold repair (given ``-max_passes 100``, which the hold loop of run
+       slice-r9 lacked; in run slice-r10 it ended after 1,180 iterations at
+       -13.3 ps on one scan input), places the new cells,
+       routes the changed nets again and runs detailed route once more. The
+       session that writes the database never extracts before it writes,
+       since an extraction drops the router's patches from the database in
+       memory (run slice-r9's first sign-off).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

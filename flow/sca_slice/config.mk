@@ -88,6 +88,8 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # tree's placement-parasitics repair: setup -709.0 ps at SS, 894 pins over the
 # slew limit, 150 clock pins over 60 ps at TT.
 export SCA_ECO_END_ITERATION = 12
+# Detailed route again after a stop on pins without access (DRT-1231)
+export SCA_ECO_RETRIES = 3
 # Clock slew at which a clock buffer moves to its loads, in ps, read at the
 # slow corner (sign-off's limit is 60 ps at TT, which read up to 190 ps on
 # run slice-r9 where SS read about the same)
