@@ -84,6 +84,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
+# In run verden_sca-p5 the first iteration took 62 minutes at eight threads
+# and left 16,803 violations (most of them on M2 and M3 in the channels and
+# the spine); after 17 minutes the second had brought them to 14,864 at a
+# fifth of its work. The route stops after the first iteration, so that the
+# first pass reaches a routed top and its sign-off with what is left.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # ECO
 # flow/eco.tcl. check_placement needs the wrapper here too. Were the ECO to
@@ -97,6 +103,10 @@ export SCA_ECO_SETUP_ONLY = 1
 # (run verden_sca-p5), so the ECO cannot route repaired nets: it runs the
 # detailed router again over what the first left, without repair.
 export SCA_ECO_NO_REPAIR = 1
+# The top's detailed route took about an hour an iteration at eight threads
+# in run verden_sca-p5 (16,803 violations after the first), so the ECO does
+# not run it again: the routed top goes on as the router left it.
+export SCA_ECO_ROUTE = 0
 export SCA_ECO_END_ITERATION = 12
 
 # FINISH
