@@ -90,6 +90,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # fifth of its work. The route stops after the first iteration, so that the
 # first pass reaches a routed top and its sign-off with what is left.
 export DETAILED_ROUTE_END_ITERATION = 1
+# The flow's antenna repair after detailed route runs the detailed router
+# again after each round of diodes (up to five), each as long as the first.
+# The top's antennas are left to sign-off in this pass.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # flow/eco.tcl. check_placement needs the wrapper here too. Were the ECO to
