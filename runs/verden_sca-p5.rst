@@ -93,7 +93,22 @@ on the overflow it had kept:
 
 The fifth global route passed. Detailed route (six threads) had reached 60%
 of its first iteration with 7,647 violations after 68 minutes, and was
-stopped, since it could not end within the session; the top has no routed
-database. The top's ECO runs the detailed router again
-without repair, because an incremental route with the overflow standing
-cannot route repaired nets (``SCA_ECO_NO_REPAIR``).
+stopped, since it could not end within the session.
+
+Detailed route
+--------------
+
+In the next session the detailed router ran again from the same global
+route at eight threads. Its first iteration took 62 minutes and left 16,803
+violations: on M2 3,564 end-of-line keep-outs, 2,142 to recheck, 1,465
+shorts and 600 end-of-line and 362 spacing violations; on M3 1,676 to
+recheck, 1,267 spacing, 902 keep-outs and 731 shorts; M4 about 2,400 and
+M5 to M7 about 700 together. The wires came to 724.5 mm (M2 145.5, M3
+219.3, M4 122.2, M5 90.4, M6 23.0, M7 124.1 mm) with 391,504 vias. After 17
+minutes the second iteration had brought the count to 14,864 at a fifth of
+its work, about an hour an iteration at that pace, and it was stopped. The
+route stage now ends after the first iteration (``DETAILED_ROUTE_END_ITERATION
+= 1``) without the flow's antenna repair, whose rounds each run the router
+again, and the ECO passes the routed top on unchanged, so that this pass
+reaches a routed top, its GDS and its sign-off with the violations left
+(figures below, as the runs ended).

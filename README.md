@@ -92,6 +92,8 @@ and failed steps.
 (`make finish-slice finish-top`), runs `signoff run` on each level, and then
 the project's scripts: latency, reset, scan shift, targets and flat timing.
 It takes hours and fails where any step fails. The flow's stages are
-`synth`, `floorplan`, `place`, `cts`, `grt`, `route` and `finish`, each with
-`-slice` or `-top`; a stage runs again only when the hash of its inputs
-changes. `build/` may be a link to a cache folder.
+`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `finish`,
+each with `-slice` or `-top`; a stage runs again only when the hash of its
+inputs changes. The `eco` stage (`flow/eco.tcl`) repairs the routed database
+on its own extraction and routes the changes; the top passes its routed
+database through it unchanged in this pass. `build/` may be a link to a cache folder.
