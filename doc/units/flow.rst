@@ -495,7 +495,11 @@ Clock tree and routing
        routes the changed nets again and runs detailed route once more. The
        session that writes the database never extracts before it writes,
        since an extraction drops the router's patches from the database in
-       memory (run slice-r9's first sign-off).
+       memory (run slice-r9's first sign-off). In run slice-r10 the detailed
+       route after the repair stopped twice on pins without access
+       (DRT-1231) and did not end within the session, so the slice passes
+       its routed database on unchanged for now (``SCA_ECO_NO_REPAIR``,
+       ``SCA_ECO_ROUTE = 0``; ``runs/slice-r10.rst``).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

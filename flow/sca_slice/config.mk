@@ -84,15 +84,16 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # flow/eco.tcl: the routed wires are extracted in a session of their own and
 # read back for each corner; clock buffers over the clock-slew limit go to
 # their loads (flow/clock_eco.tcl), then repair_design, setup and hold
-# repair, and detailed route again. Run slice-r9 had no repair after its
-# tree's placement-parasitics repair: setup -709.0 ps at SS, 894 pins over the
-# slew limit, 150 clock pins over 60 ps at TT.
+# repair, and detailed route again. In run slice-r10 the repair on run
+# slice-r9's routed slice read sign-off's -709.0 ps and ended at -8.7 ps
+# setup and -13.3 ps hold, but the incremental detailed route after it
+# stopped twice on pins without access (DRT-1231), each time starting again
+# from its first iteration, and did not end within the session
+# (runs/slice-r10.rst). Until the ECO routes, the slice goes on as routed
+# (run slice-r9), and these settings are the ones run slice-r10 used:
+#   SCA_ECO_RETRIES = 3, SCA_ECO_CLOCK_SLEW = 50 (ps, at SS)
 export SCA_ECO_END_ITERATION = 12
-# Detailed route again after a stop on pins without access (DRT-1231)
-export SCA_ECO_RETRIES = 3
-# Clock slew at which a clock buffer moves to its loads, in ps, read at the
-# slow corner (sign-off's limit is 60 ps at TT, which read up to 190 ps on
-# run slice-r9 where SS read about the same)
-export SCA_ECO_CLOCK_SLEW = 50
+export SCA_ECO_NO_REPAIR = 1
+export SCA_ECO_ROUTE = 0
 
 # FINISH
