@@ -12,4 +12,5 @@ verden_sca-p3,2026-12-25,6f14623,4_1_cts (stopped in repair),-170.9 after the tr
 slice-r8,2026-12-25,0110e84,5_2_route (not ended),+0.58 at global route,0,-27.9 at global route,0,38 in detailed-route iterations 4 to 6,14282,not counted,slice-r8.rst
 verden_sca-p4,2026-12-25,24b2e16,5_1_grt (failed with overflow),-150.2 after the tree,-486.1,-275.4 after the tree (5,853 endpoints),62 gcells (GRT-0116),not routed,not counted,not counted,verden_sca-p3.rst
 slice-r9,2026-12-26,4a4840b to 2dcb08d,6_final (routed and finished),-709.0 at SS in sign-off (the ECO stage's +99.8 had no wire parasitics),-80720 at SS in sign-off,-86.1 at SS in sign-off (func; -96.4 at FF in shift),0 (third global route),0 after detailed route,14002 (final report),not counted,slice-r9.rst
-verden_sca-p5,2026-12-26,4a4840b to this record's commit,5_2_route (detailed route running at landing),-25.6 after the tree,not counted,-80.0 after the tree (3049 endpoints),57 kept for the detailed router,not routed,not counted,30401 after the tree,verden_sca-p5.rst
+verden_sca-p5,2026-12-26,4a4840b to this record's commit,6_final (routed with violations; finished),-85.96 in the flow's final report (356 endpoints),-5277.9 in the flow's final report,289 endpoints miss in the flow's final report (-80.0 after the tree),57 kept for the detailed router,3552 after detailed-route iterations 0 and 1,not counted,30401 after the tree,verden_sca-p5.rst
+slice-r10,2026-12-26,533bea7 to this record's commit,5_4_eco (stopped in detailed route; no routed database),-8.7 in the ECO session after repair (-709.0 before),-22.3 in the ECO session after repair,-13.3 in the ECO session after repair (1 endpoint),no global route of its own,949 after the second attempt's iteration 1; stopped,not counted,not counted,slice-r10.rst

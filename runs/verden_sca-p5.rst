@@ -112,3 +112,20 @@ route stage now ends after the first iteration (``DETAILED_ROUTE_END_ITERATION
 again, and the ECO passes the routed top on unchanged, so that this pass
 reaches a routed top, its GDS and its sign-off with the violations left
 (figures below, as the runs ended).
+
+The route stage with ``DETAILED_ROUTE_END_ITERATION = 1`` ran the router's
+iterations 0 and 1 (the setting counts from 0): 73.5 minutes at nine
+threads, ending with 3,552 violations (465 shorts: M2 196, M3 148, M4 101;
+1,439 end-of-line keep-outs, most on M2; 746 spacing). The ECO passed the
+routed top on, and the finish stage wrote ``6_final.gds`` with run
+slice-r9's routed slice merged in (``build/verden_sca/slice_final``), at
+12:42. That finish ran as ``make finish-top SLICE_FINAL_VIEWS=``, which
+leaves the slice's stamps out of the top's: the slice's ECO settings had
+changed (run slice-r10) and a plain ``make finish-top`` would have run the
+slice's ECO first. The top therefore carries run slice-r9's slice.
+
+The flow's final report (SS, its own extraction read once, the views of run
+slice-r9's slice after its tree): setup -85.96 ps, 356 endpoints, TNS
+-5,277.9 ps; 289 endpoints miss hold; 772 pins over the slew limit; drop on
+the grid 1.24% (the flow's own analysis). Picture:
+``runs/verden_sca_route.png``.

@@ -87,8 +87,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # In run verden_sca-p5 the first iteration took 62 minutes at eight threads
 # and left 16,803 violations (most of them on M2 and M3 in the channels and
 # the spine); after 17 minutes the second had brought them to 14,864 at a
-# fifth of its work. The route stops after the first iteration, so that the
-# first pass reaches a routed top and its sign-off with what is left.
+# fifth of its work. The route stops after the router's iterations 0 and 1
+# (the setting counts from 0; 73.5 minutes at nine threads, 3,552 violations
+# left), so that the first pass reaches a routed top and its sign-off with
+# what is left.
 export DETAILED_ROUTE_END_ITERATION = 1
 # The flow's antenna repair after detailed route runs the detailed router
 # again after each round of diodes (up to five), each as long as the first.
