@@ -25,8 +25,45 @@ reason = "scan chains are stitched after placement, and the RTL ties scan_out lo
 
 [[allow]]
 what = "constant_output"
-names = ["axis_tuser[3]"]
-reason = "packet types run from 1 to 4 (Interface specification, section Packets), so the top bit of the type is always 0"
+names = ["axis_tkeep[0]", "axis_tkeep[1]", "axis_tkeep[2]", "axis_tkeep[3]", "axis_tkeep[4]", "axis_tkeep[5]", "axis_tkeep[6]", "axis_tkeep[7]"]
+reason = "axis_tkeep is 16'hffff or 16'h00ff (Interface specification, sections Top-level ports and AXI4-Stream output), so its low byte is always 1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr[1:0] is ignored (Interface specification, section APB and registers): registers are 32-bit words"
+
+# Clock-domain crossings of the top (Interface specification, sections Resets
+# and APB and registers). The APB bridge crosses pclk and clk with a
+# four-phase request and acknowledge: each side holds its data while its
+# handshake signal is high, and the other side takes the data on its
+# synchronized copy of that signal.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb_core.acknowledge"]
+reason = "four-phase handshake of the APB crossing; each signal stays high until the other side's synchronized copy answers it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_flag_sync.first_stage", "u_core_flag_sync.second_stage", "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "the core reset pin, asserted asynchronously and released through a two-stage synchronizer into clk (u_core_reset_sync) and into pclk (u_core_flag_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+reason = "the APB reset pin, asserted asynchronously and released through a two-stage synchronizer into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_write", "u_apb.held_wdata", "u_apb.held_strb", "u_apb.held_address"]
+reason = "held while u_apb.request is high; u_apb_core takes them when its synchronized request (u_request_sync) rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.answer_error", "u_apb_core.answer_rdata"]
+reason = "held while u_apb_core.acknowledge is high; u_apb takes them on its synchronized acknowledge (u_acknowledge_sync)"
 
 [files]
 synth = "build/verden_sca/results/asap7/verden_sca/base/1_2_yosys.v"

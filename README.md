@@ -13,15 +13,26 @@ eight times under the top level (`verden_sca`).
 ![The routed slice, run slice-r9](runs/sca_slice_route.png)
 
 **Status: not signed off.** The RTL is frozen (Interface specification,
-section RTL freeze). In the first full pass the slice was routed to no
-violation, finished and written as GDS (run slice-r9, `runs/slice-r9.rst`).
-Its second whole sign-off run passed 20 checks, routing, DRC, LVS, IR drop
-and power among them, and stays open on timing (no repair ran after its
-tree: setup -709 ps at SS, hold -96 ps), clocks and the RTL comparison. The top was placed with the plan's
-clock trunk against the slice's views and globally routed, but its detailed
-route did not end within the session (run verden_sca-p5,
-`runs/verden_sca-p5.rst`). Flat timing has not run. The open items stand in
-`signoff/pending`.
+section RTL freeze). Both levels are routed and written as GDS, and each has
+had a whole sign-off run in every mode, neither clean. The slice (run
+slice-r9, `runs/slice-r9.rst`) passes 20 checks, routing, DRC, LVS, IR drop
+and power among them, and stays open on timing (setup -709 ps at SS, hold
+-96 ps), clocks, slew and the RTL comparison; an ECO that repairs it on its
+routed wires reached -8.7 ps in its own session, but its detailed route did
+not end within the session (run slice-r10, `runs/slice-r10.rst`). The top
+(run verden_sca-p5, `runs/verden_sca-p5.rst`) was routed with 3,552
+violations left after two router iterations and finished with run
+slice-r9's slice; its sign-off run passes structure, crossings, equivalence,
+rtl, grid, placement, bench and coverage among others, and fails gate-level
+simulation: in the command's Verilator model of the top's netlist, gates
+fed by the APB inputs keep their old values while the inputs change, so the
+bridge answers no access (a `tool:` row in `signoff/pending`; the RTL bench
+passes and `rtl` proves the netlist equal to the RTL, and no own gate-level
+check stands in yet), which also leaves power and IR drop without a
+workload. It also misses timing, clocks, slew and the layout checks. Flat timing has run on both levels' final
+netlists in both modes at both corners (`runs/flat-verden_sca-p5.txt`). The open items stand in `signoff/pending`.
+
+![The routed top, run verden_sca-p5](runs/verden_sca_route.png)
 
 ## Targets and results
 
@@ -31,7 +42,8 @@ typical-only SRAM views, so they are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -709.0 ps at SS (495 endpoints), -251.6 ps at TT, -24.4 ps at FF; hold -86.1 ps at SS, -96.4 ps at FF; no repair ran after the tree | `signoff run signoff/sca_slice.toml`, run slice-r9, runs/slice-r9.rst |
-| | | top after its tree and repair: setup -25.6 ps, hold -80.0 ps, the hold repair stopped at its buffer limit after 6,103 buffers | `make cts-top`, run verden_sca-p5, runs/verden_sca-p5.rst |
+| | | routed top in sign-off (the slice as its Liberty view): setup -86.0 ps at SS (280 endpoints); hold -82.3 ps at SS, -94.7 ps at FF | `signoff run signoff/verden_sca.toml`, run verden_sca-p5, runs/verden_sca-p5.rst |
+| | | flat, both levels' final netlists and SPEF, func at SS: setup -706.6 ps (4,296 endpoints, the slice's own paths in all eight copies), hold -82.3 ps | `make flat-timing`, runs verden_sca-p5 and slice-r9 |
 | Slice utilization | 53% | 51.729% on the final layout (9,715 um2 of cells, 97 um2 of taps, 4,190 um2 of macros over 27,067.5 um2) | `make targets-slice`, run slice-r9, runs/slice-r9-targets.txt |
 | Slice cells | about 30,000 (plan) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make floorplan-top` |
@@ -44,12 +56,13 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r9; chip 15 of 15 on placed netlists | `make scan-slice scan-top` |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r9; chip 15 of 15 on the final netlists of runs verden_sca-p5 and slice-r9 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after seven iterations | `make route-slice`, run slice-r9 |
 | Top global route | no overflow | 57 gcell overflows left in the south strip at the pass-through station, kept for the detailed router | `make grt-top`, run verden_sca-p5 |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed in the slice's first whole sign-off run (97.8 mW) | `signoff run signoff/sca_slice.toml`, run slice-r9 |
 | Slice routing, DRC, LVS | clean | passed in the second whole sign-off run, after the ECO stage stopped dropping the router's patches | `signoff run signoff/sca_slice.toml`, run slice-r9 |
-| Top DRC, LVS, flat timing | clean, met | not run: the top has no routed database | |
+| Slice port budgets in all eight placements | every group met | missed on reset (-173.5 ps setup), test and scan outputs (-111.2 ps setup) and stream hold (-12.6 ps); met on grants, register requests and answers, readback | `make flat-timing`, runs verden_sca-p5 and slice-r9, runs/flat-verden_sca-p5.txt |
+| Top detailed route | no violation | 3,552 after the router's iterations 0 and 1 (465 shorts) | `make route-top`, run verden_sca-p5 |
 
 ## Tools
 
