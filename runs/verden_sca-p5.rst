@@ -129,3 +129,33 @@ slice-r9's slice after its tree): setup -85.96 ps, 356 endpoints, TNS
 -5,277.9 ps; 289 endpoints miss hold; 772 pins over the slew limit; drop on
 the grid 1.24% (the flow's own analysis). Picture:
 ``runs/verden_sca_route.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/verden_sca.toml -j 8 --record`` started on the
+finished top at 12:43 (``runs/verden_sca-p5-signoff.txt`` holds its check
+lines as far as they had come at landing). Passed: lock, design, bench,
+coverage, mutants, sdc, constrained, exceptions; size, placement, equiv,
+rtl, grid, antenna (the kit has no antenna rules), corners and parasitics
+passed but for their stale pending rows. Structure and crossings passed in
+a run of their own once the allowed constant outputs (``axis_tkeep[7:0]``),
+unread inputs (``apb_paddr[1:0]``) and the five crossings of the APB bridge
+and the resets were entered. Open: slack (setup -86.0 ps at SS, hold -94.7
+ps at FF), clocks (port registers up to 114.5 ps from the mean, clock-pin
+slew 83.2 ps at TT), electrical (771 pins over the slew limit), routing
+(2,969 violations), lvs (172 shorts), macros (the top was built against the
+slice's views after its tree, whose abstract differs from the routed
+slice's), gatesim, power and ir (the command's Verilator model of the top
+netlist leaves gates fed by the APB inputs at stale values, so no access is
+answered: a ``tool:`` row in ``signoff/pending``). Its drc check had
+checked 109 of 570 windows at 13:33.
+
+Flat timing (``make flat-timing``, ``runs/flat-verden_sca-p5.txt``), on
+this top with run slice-r9's netlist and SPEF in each copy: func at SS
+setup -706.6 ps (the slice's own paths), hold -82.3 ps; func at FF setup
+-23.8 ps, hold -96.4 ps (2,250 endpoints); shift at SS and FF hold -82.3 and
+-94.7 ps. The slice port budgets miss on the reset group (-173.5 ps setup),
+test and scan outputs (-111.2 ps) and stream hold (-12.6 ps). Scan shift on
+the final netlists: 15 of 15 (``make scan-top``). Targets on the final
+layout: ``runs/verden_sca-p5-targets.txt``.
