@@ -216,6 +216,7 @@ clean-slice:
 -include $(PROJECT_ROOT)/scripts/targets/targets.mk
 -include $(PROJECT_ROOT)/scripts/flat/flat.mk
 -include $(PROJECT_ROOT)/tests/scan/scan.mk
+-include $(PROJECT_ROOT)/tests/gate_apb/gate_apb.mk
 
 # FULL SIGN-OFF
 .PHONY: signoff

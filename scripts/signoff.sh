@@ -43,6 +43,9 @@ step latency python3 tests/latency/run.py
 step reset-x python3 tests/reset_x/run.py
 step scan-slice make scan-slice NUM_CORES="$jobs"
 step scan-top make scan-top NUM_CORES="$jobs"
+# Stands in for the top's gate-level simulation while the sign-off's own
+# fails in its Verilator model (signoff/pending, verden_sca:gatesim)
+step gate-apb make gate-apb
 step targets make targets NUM_CORES="$jobs"
 step flat-timing make flat-timing NUM_CORES="$jobs"
 

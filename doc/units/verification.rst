@@ -520,13 +520,28 @@ inverted. That slice netlist was also run once under Icarus Verilog
 same models and four-valued logic. It passed all nine checks with no X at the scan
 outputs, in 700 s of simulation.
 
+Gate-level APB accesses
+-----------------------
+
+``tests/gate_apb/run.py`` (``make gate-apb``) builds the chip from the top's
+and the slice's final netlists under the kit's cell models, as the scan shift
+simulation does, and runs ``tests/gate_apb/tb_apb.sv`` in Verilator: both
+resets, ``map_ready``, reads of ``ID`` and ``PORT_ENABLE``, a write and a read
+of ``SCRATCH``, and a read of port 0's ``CAPTURE_LENGTH`` through slice 0,
+each against the Interface specification, section APB and registers. It
+stands in for the sign-off's gate-level simulation of the top, which fails in
+the command's own Verilator model (``signoff/pending``). On the final
+netlists of runs verden_sca-p5 and slice-r9 it passed 6 of 6 (build 292 s).
+``make test-gate-apb`` ties ``apb_psel`` low in the wrapper: the check then
+fails, with no answer to the ``ID`` read and 5 of 6 checks failed.
+
 Open points
 -----------
 
 These are known gaps, found by the unit work or by reading the tests:
 
-* The scan shift has run only on netlists of the placed databases, without
-  clock trees. The final netlists of both levels are still to be run.
+* The scan shift has run on the final netlists of runs slice-r9 and
+  verden_sca-p5 (9 of 9 and 15 of 15).
 * No run writes a trigger entry in the same cycle as a matching grant,
   because APB timing cannot hit that cycle from the pins.
 * Counter saturation and the 64-bit sum wrap are not simulated, since they

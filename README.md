@@ -27,8 +27,9 @@ rtl, grid, placement, bench and coverage among others, and fails gate-level
 simulation: in the command's Verilator model of the top's netlist, gates
 fed by the APB inputs keep their old values while the inputs change, so the
 bridge answers no access (a `tool:` row in `signoff/pending`; the RTL bench
-passes and `rtl` proves the netlist equal to the RTL, and no own gate-level
-check stands in yet), which also leaves power and IR drop without a
+passes, `rtl` proves the netlist equal to the RTL, and the project's own
+gate-level check, `make gate-apb`, reads and writes registers of the top and
+a slice through both final netlists, 6 of 6), which also leaves power and IR drop without a
 workload. It also misses timing, clocks, slew and the layout checks. Flat timing has run on both levels' final
 netlists in both modes at both corners (`runs/flat-verden_sca-p5.txt`). The open items stand in `signoff/pending`.
 
@@ -69,7 +70,10 @@ typical-only SRAM views, so they are estimates.
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only `SIGNOFF PASS` signs a level off. The project's own scripts
 cover only what the command does not measure: the scan shift simulation
-(`tests/scan`), the four-state reset simulation (`tests/reset_x`), flat
+(`tests/scan`), the four-state reset simulation (`tests/reset_x`), APB
+accesses through the gate-level netlists (`tests/gate_apb`), which stand in
+for the top's gate-level simulation while the command's own fails in its
+Verilator model (`signoff/pending`, `verden_sca:gatesim`), flat
 timing across both levels (`scripts/flat`), the floorplan check in CI and
 the targets of utilization, channels, SLVT share and clock skew and
 insertion (`scripts/targets`). It also uses Yosys (with
