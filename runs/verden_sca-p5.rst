@@ -148,8 +148,13 @@ slew 83.2 ps at TT), electrical (771 pins over the slew limit), routing
 slice's views after its tree, whose abstract differs from the routed
 slice's), gatesim, power and ir (the command's Verilator model of the top
 netlist leaves gates fed by the APB inputs at stale values, so no access is
-answered: a ``tool:`` row in ``signoff/pending``). Its drc check had
-checked 109 of 570 windows at 13:33.
+answered: a ``tool:`` row in ``signoff/pending``; ``make gate-apb`` stands
+in and passes). The run ended at 14:52 with SIGNOFF FAIL: its drc (7,711 s,
+570 of 2,850 windows) fails 15 rules, among them 2,118 markers of 'Max.
+vertical width of M6' and 342 of V7 enclosure along the grid's straps over
+the spine, and spacing and bends of M3 to V6 at the pass-through station on
+the south edge; levels is open because the slice's run says FAIL; goals
+passes; record wrote its 16 figures to ``runs/signoff.csv``.
 
 Flat timing (``make flat-timing``, ``runs/flat-verden_sca-p5.txt``), on
 this top with run slice-r9's netlist and SPEF in each copy: func at SS
