@@ -151,9 +151,10 @@ netlist leaves gates fed by the APB inputs at stale values, so no access is
 answered: a ``tool:`` row in ``signoff/pending``; ``make gate-apb`` stands
 in and passes). The run ended at 14:52 with SIGNOFF FAIL: its drc (7,711 s,
 570 of 2,850 windows) fails 15 rules, among them 2,118 markers of 'Max.
-vertical width of M6' and 342 of V7 enclosure along the grid's straps over
-the spine, and spacing and bends of M3 to V6 at the pass-through station on
-the south edge; levels is open because the slice's run says FAIL; goals
+vertical width of M6' (1,853 of them on M6 shapes 1.536 um tall and 54 nm
+wide) and 342 of V7 enclosure, spread over the whole die and not yet traced
+to the grid or the router, and spacing and bends of M3 to V6 at the
+pass-through station on the south edge; levels is open because the slice's run says FAIL; goals
 passes; record wrote its 16 figures to ``runs/signoff.csv``.
 
 Flat timing (``make flat-timing``, ``runs/flat-verden_sca-p5.txt``), on
