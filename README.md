@@ -62,6 +62,7 @@ typical-only SRAM views, so they are estimates.
 | Top global route | no overflow | 57 gcell overflows left in the south strip at the pass-through station, kept for the detailed router | `make grt-top`, run verden_sca-p5 |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed in the slice's first whole sign-off run (97.8 mW) | `signoff run signoff/sca_slice.toml`, run slice-r9 |
 | Slice routing, DRC, LVS | clean | passed in the second whole sign-off run, after the ECO stage stopped dropping the router's patches | `signoff run signoff/sca_slice.toml`, run slice-r9 |
+| Top DRC, LVS | clean | DRC (570 of 2,850 windows) fails 15 rules; LVS 172 shorts; both from the detailed route's leftovers and M6/V7 markers not yet traced | `signoff run signoff/verden_sca.toml`, run verden_sca-p5 |
 | Slice port budgets in all eight placements | every group met | missed on reset (-173.5 ps setup), test and scan outputs (-111.2 ps setup) and stream hold (-12.6 ps); met on grants, register requests and answers, readback | `make flat-timing`, runs verden_sca-p5 and slice-r9, runs/flat-verden_sca-p5.txt |
 | Top detailed route | no violation | 3,552 after the router's iterations 0 and 1 (465 shorts) | `make route-top`, run verden_sca-p5 |
 
