@@ -143,11 +143,13 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/grt.done
 	cp $< $@
 
 # The flow's run target ends with tee, so the stage is judged by its output:
-# the repair session stops (FLW-0997) without the first session's SPEF.
+# the repair session stops (FLW-0997) without the first session's SPEF, and
+# the route session without the repaired database.
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
-	rm -f $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc
+	rm -f $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_4_eco_repaired.odb
 	SCA_ECO_STEP=extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SCA_ECO_STEP=repair $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SCA_ECO_STEP=route $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc
 	cp $< $@
 

@@ -5,15 +5,26 @@
 # left after its last iteration. Reads 5_3_fillcell.odb and writes
 # 5_route.odb and 5_route.sdc for the finish stage.
 #
-# The stage runs in two sessions. With SCA_ECO_STEP=extract the first one
-# only extracts the routed wires into 5_4_eco_in.spef; the second reads that
-# SPEF for each corner and repairs. extract_parasitics drops the router's
-# patches from the database in memory (below), so the session that repairs
-# and writes the database never extracts before it writes.
+# The stage runs in three sessions (SCA_ECO_STEP):
+# - extract: extracts the routed wires into 5_4_eco_in.spef;
+# - repair: reads that SPEF for each corner, repairs, places the new cells,
+#   routes the changed nets globally and writes 5_4_eco_repaired.odb;
+# - route: reads 5_4_eco_repaired.odb and runs detailed route.
+# extract_parasitics drops the router's patches from the database in memory
+# (below), so no session extracts before it writes. The detailed router runs
+# in a session of its own: in run slice-r10, run in the repair session, it
+# stopped on pins without access point (DRT-1231) on nets that the repair
+# had not touched.
 source $::env(SCRIPTS_DIR)/load.tcl
 set repair [expr {![info exists ::env(SCA_ECO_NO_REPAIR)] || !$::env(SCA_ECO_NO_REPAIR)}]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-if {[info exists ::env(SCA_ECO_STEP)] && $::env(SCA_ECO_STEP) eq "extract"} {
+set eco_repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+set step [expr {[info exists ::env(SCA_ECO_STEP)] ? $::env(SCA_ECO_STEP) : "repair"}]
+if {$step ni {extract repair route}} {
+  utl::error FLW 985 "ECO: unknown step $step (extract, repair or route)."
+}
+set pass_through [expr {[info exists ::env(SCA_ECO_ROUTE)] && !$::env(SCA_ECO_ROUTE) && !$repair}]
+if {$step eq "extract"} {
   file delete -force $eco_spef
   if {$repair} {
     load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -25,7 +36,15 @@ if {[info exists ::env(SCA_ECO_STEP)] && $::env(SCA_ECO_STEP) eq "extract"} {
   }
   exit
 }
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+if {$step eq "route"} {
+  if {$pass_through} {
+    utl::info FLW 984 "ECO without repair and detailed route: nothing to route."
+    exit
+  }
+  load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+}
 if {[info exists ::env(SCA_ECO_PRE_TCL)] && $::env(SCA_ECO_PRE_TCL) ne ""} {
   source $::env(SCA_ECO_PRE_TCL)
 }
@@ -36,8 +55,7 @@ set_propagated_clock [all_clocks]
 # M2 minimum-area violations and 19 shapes missing from the GDS after this
 # stage had written the database after extracting. Every database is
 # written here before any extraction.
-if {[info exists ::env(SCA_ECO_ROUTE)] && !$::env(SCA_ECO_ROUTE)
-    && [info exists ::env(SCA_ECO_NO_REPAIR)] && $::env(SCA_ECO_NO_REPAIR)} {
+if {$step eq "repair" && $pass_through} {
   utl::warn FLW 995 "ECO without repair and detailed route: the routed database goes on as it is."
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -60,7 +78,7 @@ proc sca_eco_read_spef {file} {
     read_spef $file
   }
 }
-if {$repair} {
+if {$step eq "repair" && $repair} {
   if {![file exists $eco_spef]} {
     utl::error FLW 997 "ECO: no extraction $eco_spef (the stage's first session writes it)."
   }
@@ -134,7 +152,7 @@ proc sca_eco_unroute_touched {before} {
   utl::info FLW 992 "ECO: [dict size $touched] cells new, moved or resized; wires of $unrouted nets removed."
 }
 
-if {$repair} {
+if {$step eq "repair" && $repair} {
 remove_fillers
 set before [sca_eco_snapshot]
 global_route -start_incremental
@@ -174,14 +192,36 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 check_placement
-} else {
+} elseif {$step eq "repair"} {
   utl::warn FLW 994 "ECO without repair (SCA_ECO_NO_REPAIR): detailed route only."
 }
 
+# The repaired database, before detailed route, for the route session
+if {$step eq "repair"} {
+  orfs_write_db $eco_repaired
+  exit
+}
+
 # DETAILED ROUTE
-# The repaired database, before detailed route, for a restart or a look
-if {$repair} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+# With SCA_ECO_REROUTE_ALL, every signal net loses its wires and the router
+# routes the whole block again from the global route's guides, as the first
+# detailed route did. In run slice-r10 the router's first iteration after the
+# repair worked over the whole slice anyway (13,029 violations, as many as
+# the first detailed route's), so routing from the guides costs about the
+# same and starts from no wire that the repair left out of step.
+if {[env_var_exists_and_non_empty SCA_ECO_REROUTE_ALL] && $::env(SCA_ECO_REROUTE_ALL)} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
+  utl::info FLW 983 "ECO: wires of all $unrouted routed signal nets removed; detailed route from the guides."
 }
 
 # In run slice-r10 the first detailed route after the repair stopped eight
@@ -239,7 +279,7 @@ if {[env_var_exists_and_non_empty SCA_ECO_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(SCA_ECO_END_ITERATION)
 }
 set retries [expr {[env_var_exists_and_non_empty SCA_ECO_RETRIES] ? $::env(SCA_ECO_RETRIES) : 0}]
-set session_log $::env(LOG_DIR)/5_4_eco.log
+set session_log $::env(LOG_DIR)/5_4_eco_route.log
 for {set attempt 0} {1} {incr attempt} {
   set offset [expr {[file exists $session_log] ? [file size $session_log] : 0}]
   if {![catch {log_cmd detailed_route {*}$arguments} message]} {

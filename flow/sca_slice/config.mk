@@ -84,16 +84,19 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # flow/eco.tcl: the routed wires are extracted in a session of their own and
 # read back for each corner; clock buffers over the clock-slew limit go to
 # their loads (flow/clock_eco.tcl), then repair_design, setup and hold
-# repair, and detailed route again. In run slice-r10 the repair on run
-# slice-r9's routed slice read sign-off's -709.0 ps and ended at -8.7 ps
-# setup and -13.3 ps hold, but the incremental detailed route after it
-# stopped twice on pins without access (DRT-1231), each time starting again
-# from its first iteration, and did not end within the session
-# (runs/slice-r10.rst). Until the ECO routes, the slice goes on as routed
-# (run slice-r9), and these settings are the ones run slice-r10 used:
-#   SCA_ECO_RETRIES = 3, SCA_ECO_CLOCK_SLEW = 50 (ps, at SS)
+# repair; detailed route runs in a session of its own. In run slice-r10 the
+# repair on run slice-r9's routed slice read sign-off's -709.0 ps and ended
+# at -8.7 ps setup and -13.3 ps hold, but the detailed route in the same
+# session stopped twice on pins without access (DRT-1231) on nets that the
+# repair had not touched, each time starting again from its first iteration,
+# and its first iteration reworked the whole slice (runs/slice-r10.rst).
+# The router now starts in its own session from the repaired database, with
+# every signal wire removed (SCA_ECO_REROUTE_ALL), and routes the slice from
+# the guides as the first detailed route did (about 110 minutes at eight
+# threads in run slice-r9).
+export SCA_ECO_CLOCK_SLEW = 50
+export SCA_ECO_RETRIES = 3
+export SCA_ECO_REROUTE_ALL = 1
 export SCA_ECO_END_ITERATION = 12
-export SCA_ECO_NO_REPAIR = 1
-export SCA_ECO_ROUTE = 0
 
 # FINISH

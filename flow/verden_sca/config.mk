@@ -15,7 +15,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export SCAN_EN_FREE = 1
 
 # SLICE VIEWS
-SLICE_VIEWS ?= $(PROJECT_ROOT)/build/verden_sca/slice_views
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/verden_sca/slice_final
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/sca_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sca_slice_slow.lib
 
@@ -88,9 +88,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # and left 16,803 violations (most of them on M2 and M3 in the channels and
 # the spine); after 17 minutes the second had brought them to 14,864 at a
 # fifth of its work. The route stops after the router's iterations 0 and 1
-# (the setting counts from 0; 73.5 minutes at nine threads, 3,552 violations
-# left), so that the first pass reaches a routed top and its sign-off with
-# what is left.
+# (the setting counts from 0; at nine threads 66 and 73 minutes, 140 minutes
+# for the stage, 3,552 violations left), so that the pass reaches a routed
+# top and its sign-off with what is left.
 export DETAILED_ROUTE_END_ITERATION = 1
 # The flow's antenna repair after detailed route runs the detailed router
 # again after each round of diodes (up to five), each as long as the first.

@@ -66,7 +66,13 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
 # The default via arrays break the cut spacing above M6.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Each stack from M5 to M8 leaves M6 and M7 pads as tall as the M8 strap
+# (1.514 to 1.592 um under the mesh, 1.124 to 1.146 um under the strips),
+# and the deck allows M6 shapes at most 640 nm tall (M6.W.2): run
+# verden_sca-p5's sign-off found 2,118 of them. Eight rows of cuts leave pads
+# of 0.578 to 0.6 um (build/lead/p6, a trial on the floorplan).
+set stack_rows 8
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
@@ -77,4 +83,4 @@ set slice_masters [lsort -unique [lmap inst [$block getInsts] {
 }]]
 define_pdn_grid -name slices -macro -cells $slice_masters -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows

@@ -8,20 +8,21 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = $(PROJECT_ROOT)/flow/verden_sca/config.mk
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-# The top is built against views of the slice with its clock tree and
-# placement parasitics (SLICE_VIEW_STAGE=cts), so that it need not wait for
-# the slice's routing. Sign-off, the GDS merge and flat timing take the routed
-# slice (SLICE_FINAL). CI places the slice only, and checks the top's netlist
-# early against views of the placed slice (SLICE_VIEW_STAGE=place). Each
-# corner's Liberty is written in a session of its own, from the slice's SDC
-# without its driving cell.
-SLICE_VIEWS ?= $(TOP_WORK)/slice_views
-SLICE_VIEW_STAGE ?= cts
+# The top is built against the routed slice's views (SLICE_FINAL: LEF
+# abstract, Liberty for SS, TT and FF, GDS), so that the abstract that places
+# the slices is the one that sign-off compares with the slice's layout. Run
+# verden_sca-p5 was built against views of the slice after its tree, whose
+# abstract differed from the routed slice's (sign-off's macros check). CI
+# places the slice only, and checks the top's netlist early against views of
+# the placed slice (SLICE_VIEW_STAGE=place). Each corner's Liberty is written
+# in a session of its own, from the slice's SDC without its driving cell.
+SLICE_VIEW_STAGE ?= final
 ifeq ($(SLICE_VIEW_STAGE),place)
-SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEWS ?= $(TOP_WORK)/slice_views
 else
-SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/4_cts.odb
+SLICE_VIEWS ?= $(TOP_WORK)/slice_final
 endif
+SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/3_place.odb
 SLICE_FINAL = $(TOP_WORK)/slice_final
 SLICE_FINAL_VIEWS = $(SLICE_FINAL)/sca_slice.lef $(SLICE_FINAL)/sca_slice_slow.lib \
   $(SLICE_FINAL)/sca_slice_typical.lib $(SLICE_FINAL)/sca_slice_fast.lib $(SLICE_FINAL)/sca_slice.gds
@@ -83,11 +84,11 @@ slice_view_session = SLICE_VIEW_CORNER=$(1) SLICE_DB=$(2) SLICE_SPEF=$(3) SLICE_
   $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl
 
 ifeq ($(SLICE_VIEWS),$(TOP_WORK)/slice_views)
-$(TOP_VIEWS) &: $(SLICE_STAMPS)/$(SLICE_VIEW_STAGE).done $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl \
+$(TOP_VIEWS) &: $(SLICE_STAMPS)/place.done $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl \
   $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(call slice_view_session,$$corner,$(SLICE_VIEW_SOURCE),,$(if $(filter place,$(SLICE_VIEW_STAGE)),0,1),$(SLICE_VIEWS)) || exit 1; \
+	  $(call slice_view_session,$$corner,$(SLICE_VIEW_SOURCE),,0,$(SLICE_VIEWS)) || exit 1; \
 	done
 endif
 
@@ -162,11 +163,13 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 	cp $< $@
 
 # The flow's run target ends with tee, so the stage is judged by its output:
-# the repair session stops (FLW-0997) without the first session's SPEF.
+# the repair session stops (FLW-0997) without the first session's SPEF, and
+# the route session without the repaired database.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb
 	SCA_ECO_STEP=extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SCA_ECO_STEP=repair $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SCA_ECO_STEP=route $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc
 	cp $< $@
 
