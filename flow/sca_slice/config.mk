@@ -90,13 +90,18 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # session stopped twice on pins without access (DRT-1231) on nets that the
 # repair had not touched, each time starting again from its first iteration,
 # and its first iteration reworked the whole slice (runs/slice-r10.rst).
-# The router now starts in its own session from the repaired database, with
-# every signal wire removed (SCA_ECO_REROUTE_ALL), and routes the slice from
-# the guides as the first detailed route did (about 110 minutes at eight
-# threads in run slice-r9).
-export SCA_ECO_CLOCK_SLEW = 50
-export SCA_ECO_RETRIES = 3
-export SCA_ECO_REROUTE_ALL = 1
+# In run slice-r11 the router ran in its own session from the repaired
+# database with every signal wire removed (SCA_ECO_REROUTE_ALL) and routed
+# the slice from the guides with no violation in 139 minutes at seven
+# threads, but sign-off read it worse than run slice-r9 on hold (-423 ps),
+# clock-pin slew (799 ps at TT on the u_burst/u_tracker leaf nets) and port
+# skew, and about as bad on setup (-732 ps), since the nets that the repair
+# could not buffer (RSZ-0075) came out longer (runs/slice-r11.rst). The
+# slice stays at run slice-r9's layout, and the ECO passes it on unchanged;
+# run slice-r11's settings were:
+#   SCA_ECO_CLOCK_SLEW = 50, SCA_ECO_RETRIES = 3, SCA_ECO_REROUTE_ALL = 1
 export SCA_ECO_END_ITERATION = 12
+export SCA_ECO_NO_REPAIR = 1
+export SCA_ECO_ROUTE = 0
 
 # FINISH

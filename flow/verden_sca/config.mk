@@ -45,8 +45,19 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 # At 0.60 global placement of this floorplan diverges or converges with the
-# port buffers far from their pins (-2.3 ns). It converges at 0.55.
-export PLACE_DENSITY = 0.55
+# port buffers far from their pins (-2.3 ns). On the routed slice's views
+# (run verden_sca-p6, build/lead/p6, four threads) 0.54 ended on its
+# snapshot of 19.5% overflow with 1,510 port buffers inside the station
+# regions beside their pins, and the repair after placement added 209
+# buffers on 9 nets, as a trial of run verden_sca-p5 had; 0.56 converged
+# with 209 port buffers in regions, the rest pushed out of them, and the
+# repair added 4,313 buffers on 2,338 nets; 0.55 on eight threads ended on
+# its snapshot too, but the repair added 18,221 buffers and the legalizer
+# could not place one of them (DPL-0017). Why these outcomes differ is not
+# understood. The stage runs at NUM_CORES=4, as the trial did. The port
+# buffers belong in their regions before global placement; that is not done
+# yet.
+export PLACE_DENSITY = 0.54
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/verden_sca/pre_place.tcl
 # The placement improver stops with an internal error on the station regions
 # (DPL-0400), after legalization has succeeded.
