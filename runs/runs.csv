@@ -14,3 +14,5 @@ verden_sca-p4,2026-12-25,24b2e16,5_1_grt (failed with overflow),-150.2 after the
 slice-r9,2026-12-26,4a4840b to 2dcb08d,6_final (routed and finished),-709.0 at SS in sign-off (the ECO stage's +99.8 had no wire parasitics),-80720 at SS in sign-off,-86.1 at SS in sign-off (func; -96.4 at FF in shift),0 (third global route),0 after detailed route,14002 (final report),not counted,slice-r9.rst
 verden_sca-p5,2026-12-26,4a4840b to this record's commit,6_final (routed with violations; finished),-85.96 in the flow's final report (356 endpoints),-5277.9 in the flow's final report,289 endpoints miss in the flow's final report (-80.0 after the tree),57 kept for the detailed router,3552 after detailed-route iterations 0 and 1,not counted,30401 after the tree,verden_sca-p5.rst
 slice-r10,2026-12-26,533bea7 to this record's commit,5_4_eco (stopped in detailed route; no routed database),-8.7 in the ECO session after repair (-709.0 before),-22.3 in the ECO session after repair,-13.3 in the ECO session after repair (1 endpoint),no global route of its own,949 after the second attempt's iteration 1; stopped,not counted,not counted,slice-r10.rst
+slice-r11,2026-12-26,6ee1001,"6_final (ECO repair, rerouted from the guides; set aside)",-732.1 at SS in sign-off (partial run),-117700 at SS in sign-off (782 endpoints),-423.0 at SS in sign-off (-365.2 at FF),no global route of its own,0 after the ECO detailed route (iteration 6),not counted,not counted,slice-r11.rst
+verden_sca-p6,2026-12-26,6ee1001 to this record's commit,6_final (routed with violations; finished),-357.4 at SS in sign-off (83 endpoints),-6543 at SS in sign-off,-55.8 at FF in sign-off (262 endpoints; -0.7 at SS),29 kept for the detailed router,3707 after detailed-route iterations 0 and 1 (sign-off routing: 3194),not counted,37264 after the tree,verden_sca-p6.rst

@@ -128,7 +128,7 @@ The flow's final report (SS, its own extraction read once, the views of run
 slice-r9's slice after its tree): setup -85.96 ps, 356 endpoints, TNS
 -5,277.9 ps; 289 endpoints miss hold; 772 pins over the slew limit; drop on
 the grid 1.24% (the flow's own analysis). Picture:
-``runs/verden_sca_route.png``.
+``runs/verden_sca-p5_route.png``.
 
 Sign-off
 --------
