@@ -146,8 +146,13 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.d
 	$(TOP_ORFS) do-floorplan
 	cp $< $@
 
+# Global placement of the top ends where its timing-driven iterations stop.
+# The trial that chose PLACE_DENSITY ran on four threads, and the stage,
+# run so, repeated it exactly (run verden_sca-p6); the thread count is
+# pinned so that every run repeats it (flow/verden_sca/config.mk).
+TOP_PLACE_CORES = 4
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS) NUM_CORES=$(TOP_PLACE_CORES) do-place
 	cp $< $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
