@@ -19,15 +19,15 @@ verden_sca,bench_axis_beats_per_cycle,1
 verden_sca,bench_cycles,8507
 verden_sca,bench_samples_per_cycle,1
 verden_sca,bench_spectrum_cycles_per_point,1
-verden_sca,cell_area_um2,5495.29
+verden_sca,cell_area_um2,5630.53
 verden_sca,core_area_um2,277058
 verden_sca,die_area_um2,279637
 verden_sca,excepted_endpoints,410
 verden_sca,exceptions,16
-verden_sca,hold_slack_ns,-0.094725
+verden_sca,hold_slack_ns,-0.0558
 verden_sca,max_delays_ns,10.941
 verden_sca,period_ns,0.941
-verden_sca,setup_slack_ns,-0.085962
+verden_sca,setup_slack_ns,-0.357356
 verden_sca,synth_cells,20958
 verden_sca,timed_endpoints,37297
-verden_sca,wire_length_um,723658
+verden_sca,wire_length_um,775735

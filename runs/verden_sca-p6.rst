@@ -136,7 +136,21 @@ its check lines as far as they had come when this record was written:
   in ``signoff/pending``); ``make gate-apb`` on this top's and run
   slice-r9's final netlists: 6 of 6.
 
-Mutants, levels and drc had not reported when this record was written.
+The run ended at 22:23 with SIGNOFF FAIL (18 passed; failed: macros, on
+its stale pending row alone; open: gatesim, routing, power, ir, drc, lvs,
+slack, clocks, electrical, levels); record wrote 16 figures to
+``runs/signoff.csv``:
+
+* mutants passed;
+* drc (8,319 s, 570 of 2,850 windows): 15 rules fail with 1 to 170 markers
+  each (M4 spacing 170 and 64, M4 bends 94, V4 spacing 29, M6 bends 22, M5
+  spacing 20, M6 spacing 16 and 4, the rest 1 to 3), nearly all at the
+  south pass-through station (x 318 to 336 um, y 0 to 7 um) and a few in
+  the spine; run 5's 2,118 M6.W.2 markers on the grid's via stacks and its
+  342 V7.M7.EN.1 markers are gone;
+* levels ran before the slice's report had been written again and found no
+  file; ``--only levels --out build/signoff-top-levels`` afterwards read the
+  slice's report as OPEN.
 
 Project scripts on the final layout:
 

@@ -70,7 +70,7 @@ typical-only SRAM views, so they are estimates.
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed in the slice's first whole sign-off run (97.8 mW) | `signoff run signoff/sca_slice.toml`, run slice-r9 |
 | Slice routing, DRC, LVS | clean | passed in the second whole sign-off run, after the ECO stage stopped dropping the router's patches | `signoff run signoff/sca_slice.toml`, run slice-r9 |
-| Top DRC, LVS | clean | LVS 207 shorts, one joining VDD and VSS (run verden_sca-p6); DRC of run verden_sca-p6 had not ended at this writing; run verden_sca-p5's (570 of 2,850 windows) failed 15 rules, 2,118 of them M6.W.2 on the grid's via stacks, which run verden_sca-p6's grid bounds to 0.6 um | `signoff run signoff/verden_sca.toml`, runs verden_sca-p6 and p5 |
+| Top DRC, LVS | clean | DRC (570 of 2,850 windows) fails 15 rules with 1 to 170 markers each, nearly all at the south pass-through station; run verden_sca-p5's 2,118 M6.W.2 markers on the grid's via stacks are gone; LVS 207 shorts, one joining VDD and VSS | `signoff run signoff/verden_sca.toml`, run verden_sca-p6 |
 | Slice port budgets in all eight placements | every group met | missed on reset (-34.1 ps setup), test (-151.9 ps setup), scan outputs (-12.0 ps setup) and stream hold (-16.6 ps); met on grants, register requests and answers, readback | `make flat-timing`, runs verden_sca-p6 and slice-r9, runs/flat-verden_sca-p6.txt |
 | Top detailed route | no violation | 3,707 after the router's iterations 0 and 1 (516 shorts); sign-off's routing check lists 3,194 | `make route-top`, run verden_sca-p6 |
 
