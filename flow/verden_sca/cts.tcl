@@ -28,6 +28,7 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 
 # REPAIR
 source $::env(PROJECT_ROOT)/flow/verden_sca/repair.tcl
+sca_clock_dont_touch clk
 repair_design_helper
 sca_repair_timing 1000 {-max_passes 20 -max_iterations 3000}
 detailed_placement
