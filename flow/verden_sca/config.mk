@@ -99,14 +99,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-# In run verden_sca-p5 the first iteration took 62 minutes at eight threads
-# and left 16,803 violations (most of them on M2 and M3 in the channels and
-# the spine); after 17 minutes the second had brought them to 14,864 at a
-# fifth of its work. The route stops after the router's iterations 0 and 1
-# (the setting counts from 0; at nine threads 66 and 73 minutes, 140 minutes
-# for the stage, 3,552 violations left), so that the pass reaches a routed
-# top and its sign-off with what is left.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Runs verden_sca-p5 and p6 stopped the router after its iterations 0 and 1
+# (62 minutes for the first at eight threads, 16,803 violations left in run
+# p5), since their global route kept overflow at the south pass-through
+# station. From run verden_sca-p8 global route ends without overflow, and
+# the router runs up to its 20th iteration.
+export DETAILED_ROUTE_END_ITERATION = 20
 # The flow's antenna repair after detailed route runs the detailed router
 # again after each round of diodes (up to five), each as long as the first.
 # The top's antennas are left to sign-off in this pass.
