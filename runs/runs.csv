@@ -16,5 +16,5 @@ verden_sca-p5,2026-12-26,4a4840b to this record's commit,6_final (routed with vi
 slice-r10,2026-12-26,533bea7 to this record's commit,5_4_eco (stopped in detailed route; no routed database),-8.7 in the ECO session after repair (-709.0 before),-22.3 in the ECO session after repair,-13.3 in the ECO session after repair (1 endpoint),no global route of its own,949 after the second attempt's iteration 1; stopped,not counted,not counted,slice-r10.rst
 slice-r11,2026-12-26,6ee1001,"6_final (ECO repair, rerouted from the guides; set aside)",-732.1 at SS in sign-off (partial run),-117700 at SS in sign-off (782 endpoints),-423.0 at SS in sign-off (-365.2 at FF),no global route of its own,0 after the ECO detailed route (iteration 6),not counted,not counted,slice-r11.rst
 verden_sca-p6,2026-12-26,6ee1001 to this record's commit,6_final (routed with violations; finished),-357.4 at SS in sign-off (83 endpoints),-6543 at SS in sign-off,-55.8 at FF in sign-off (262 endpoints; -0.7 at SS),29 kept for the detailed router,3707 after detailed-route iterations 0 and 1 (sign-off routing: 3194),not counted,37264 after the tree,verden_sca-p6.rst
-slice-r12,2026-12-27,89d27ff to this record's commit,5_route (routed with 5 violations; not finished),-133.6 on global-route parasitics after the repair,not read,-273.4 on global-route parasitics (hold repaired after the tree only),0,5 after detailed-route iteration 12,14045 (design area after global route),60847 synthesized,slice-r12.rst
+slice-r12,2026-12-27,89d27ff to aa061b5,6_final (routed with 5 violations; ECO passed it on; signoff 1.6d),-43.6 (sign-off; SS),-105 (sign-off; 9 endpoints),-192.3 (sign-off; FF),0,5 (3 M5 spacings at pins; 1 short at an SRAM pin),9760 (cells; 53.397% utilization),60838 (sign-off synthesis),slice-r12.rst
 verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of run slice-r12's tree),-78.0 after the global-route repair,not read,-121.0 after the global-route repair (730 buffers),0,not routed,not read,not counted,verden_sca-p7.rst

@@ -17,7 +17,7 @@ route was skipped (its hold loop), and the first ECO stage repaired on a
 timer without wire parasitics.
 
 The worst path (``u_burst/u_power/error_low[20]`` to ``error_carry``, read
-on the final database with sign-off's SS SPEF, ``build/lead/r10/ana.tcl``,
+on the final database with sign-off's SS SPEF, ``build/diag/r10/ana.tcl``,
 not committed) ran through four nets of about 31 fF with slews of 250 to
 590 ps. The clock pins over the limit sat on 20 leaf nets of gated
 subtrees (``u_burst/u_records`` sums and header clocks, ``u_burst/u_tracker``,

@@ -49,7 +49,7 @@ Sign-off
 
 ``signoff run signoff/sca_slice.toml -j 4 --record`` ran on the finished
 slice from 18:42 and was stopped at 19:18, after 20 of its checks, once the
-timing checks had come back (lines in ``build/lead/p6``, not committed):
+timing checks had come back (lines in ``build/diag/p6``, not committed):
 
 * passed: lock, placement, size, structure, design, grid, lvs (no short, no
   open), equiv, crossings, parasitics, corners, exceptions, constrained,

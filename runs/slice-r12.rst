@@ -71,13 +71,13 @@ The hold repair after it did not end. In the first global route it found
 reached its 260th iteration in 25 minutes with that endpoint unchanged, and
 then printed nothing for more than 20 minutes. With ``-max_iterations 100``
 the second attempt passed its 130th iteration along the same course. Both
-were ended by hand (logs in ``build/lead/r12/``, not committed). The third
+were ended by hand (logs in ``build/diag/r12/``, not committed). The third
 global route (``flow/sca_slice/pre_grt.tcl``) repairs design and setup and
 leaves hold to the repair after the tree. It ended with setup -133.6 ps and
 hold -273.4 ps.
 
 The hold misses are in the clock tree. Read again on the third global
-route's database with its parasitics (``build/lead/r12/grt_hold.log``):
+route's database with its parasitics (``build/diag/r12/grt_hold.log``):
 
 .. code-block:: text
 
@@ -111,12 +111,93 @@ Detailed route (``make route-slice``, twelve threads, about 24 GB) ran from
 the third global route: 15,031, 1,485, 814, 25, 10 and 10 violations after
 iterations 0 to 5 (run 9: 15,111, 1,542, 777, 10, 5, 5 and 0), then 5 from
 iteration 7 to its twelfth and last, in 88 minutes. The stage wrote
-``5_route.odb`` with those 5 violations. The ECO stage, finish, targets on
-the final layout and sign-off did not run before this record was written.
+``5_route.odb`` with those 5 violations.
+
+Finish and sign-off
+-------------------
+
+The ECO stage passed the routed slice on unchanged (``SCA_ECO_NO_REPAIR``,
+``SCA_ECO_ROUTE = 0``, as configured at commit 5c3c490), and finish wrote
+the final database, SPEF and GDS (``make finish-slice``, eight threads, 11
+minutes). The timing views for the top were written from them, one corner a
+session (``make slice-final``). Picture of the final layout:
+``runs/sca_slice-r12_final.png``.
+
+``make targets-slice`` on ``6_final.odb`` with its SPEF:
+
+* utilization 53.397% (9,760.0 um2 of cells, 4,190.0 um2 of SRAM over a
+  core of 26,302.3 um2): passes 53% within one point;
+* no SLVT cell (passes the 25% bar);
+* registers at SS 206.8 / 287.2 / 503.2 ps (min / mean / max), skew 296.4
+  ps, against 60 ps and 300 ps: both fail. At FF 113.9 / 161.4 / 358.7 ps.
+  After the tree the same registers read 255.2 to 395.4 ps with placement
+  parasitics; the 108 ps more at the late end is routed wire (below).
+
+``signoff run signoff/sca_slice.toml -j 6 --record`` (signoff 1.6d, 2,653
+s): SIGNOFF FAIL, 22 groups passed; failed rtl, routing, lvs; open slack,
+clocks, electrical.
+
+* ``rtl``: every register pairs with the RTL now (run 9: 480 mispaired in
+  the delay lines); the item fails only because the pending row
+  ``sca_slice:rtl`` no longer has anything under it, so the row is removed.
+* ``slack``: setup -43.6 ps at SS on 9 endpoints, all from ``rst_n`` to
+  clock-gate enables (``u_burst/u_tracker/u_header_gate``), against -709.0
+  ps in run 9. Hold -172.8 ps at SS, -187.9 ps at TT and -192.3 ps at FF
+  (688 endpoints at FF), into the scan and data inputs of the
+  ``u_burst/u_records`` slot registers.
+* ``clocks``: 77 of 1,393 port registers more than 47 ps from the mean at
+  SS (worst 80.4 ps, ``u_trigger/u_time_base/map_count[28]``, early);
+  clock-pin slew 263.7 ps at TT against 60 ps on 49 pins, all in
+  ``u_burst/u_records``.
+* ``electrical``: 58 pins over the 320 ps slew limit at SS, the worst the
+  inputs of the leaf buffers of ``u_burst/u_records/header_clk[0]`` at
+  468.1 ps (run 9: 894 pins, worst 1.02 ns).
+* ``routing`` and ``lvs``: the 5 violations that detailed route left
+  (below).
+* ``drc`` (54 of 270 windows), ``gatesim`` (18 of 18), ``bench``,
+  ``equiv``, ``power`` (97.6 mW), ``ir``, ``macros``, ``mutants`` and the
+  rest pass.
+
+Cause of the late registers
+---------------------------
+
+Read on the final database at SS with its SPEF and the func constraints
+(``build/diag/r12f``, not committed; arrivals late-derated, the path
+figures from the capture clock of a setup report): the registers of the
+``u_burst/u_records`` slots (header and sums gates of four slots, about 190
+registers a slot) lie in a region of about 65 x 25 um at the slice's north
+east corner, and their gates stand at its middle. Each gate is hung at the
+root (``clkbuf_0_clk``, 74.6 ps) through a buffer placed beside the root that
+drives about 96 um of wire to the gate (46.6 ps of wire). The first net of
+the subtree (``clknet_0_u_burst/u_records/header_clk[0]``) fans out to
+eight leaf buffers across the region, carries 41.3 fF, and arrives with 133
+ps of wire delay and 441 ps of slew, so that the leaf buffers take 116 ps
+each; the registers arrive at 530 to 541 ps (late-derated). The subtrees
+of ``u_records`` hold the 137 latest registers (above 450 ps in that
+reading), and they carry
+the worst hold, the clock-pin slew and the slew misses above.
+
+The fix belongs to the tree: the gate's buffer beside the gate rather than
+beside the root, a level more in these subtrees, and their first nets kept
+short. The ECO's move of clock buffers to their loads
+(``SCA_ECO_CLOCK_SLEW``) moves the hang buffers about 96 um, which puts the
+long wire on the root's net instead.
+
+Routing violations
+------------------
+
+* Three M5 spacing violations at the north edge (``grant_data[46]``,
+  ``reg_rdata[31]``, ``rb_data[37]``): each pin stands 36 nm from the edge
+  of a VSS strap. The pin tracks are chosen clear of the straps
+  (``flow/sca_slice/floorplan.tcl``), but the blocked span was counted from
+  the strap's center, which the grid places on the offset, so the span began
+  half a strap width too late.
+* A short on V4/M4 between ``u_burst/u_points/u_memory/net6910`` and VSS at
+  a pin of the readback-point SRAM (137.146, 135.996 um), which detailed
+  route did not remove in its last six iterations.
 
 Not checked
 -----------
 
-No extraction, sign-off, flat timing, scan simulation or targets ran on the
-routed layout of this run, and its 5 routing violations were not read. The tree figures above are with placement
-parasitics and the platform's clock wire estimate.
+No flat timing or scan simulation ran on this run's final netlist. The
+drc deck ran on 54 of the 270 windows that sign-off draws.

@@ -18,7 +18,7 @@ Clock tree
 
 Trial trees on this placement, each the tree builder alone followed by the
 SRAM clock pins' attachment and timed at SS with placement parasitics
-(``build/lead/r9/cts_*.log``, not committed), registers from the 1st to the
+(``build/diag/r9/cts_*.log``, not committed), registers from the 1st to the
 99th percentile:
 
 .. list-table::
@@ -72,7 +72,7 @@ at -29.1 ps: the gates, now clocked earlier than before, leave their enables
 less of the cycle.
 
 A trial global route of the same tree with 45% of M2 and 35% of M3 held back
-(``build/lead/r9/grt_slice_a.log``, not committed) converged after 11 extra
+(``build/diag/r9/grt_slice_a.log``, not committed) converged after 11 extra
 iterations with M4 and M5 carrying 55% and 61% more. The second global route
 used that, and its setup repair, limited to 200 iterations, ended at
 -56.5 ps on ``u_burst/u_power/held_magnitude[1]`` (107 endpoints). The hold
@@ -132,7 +132,7 @@ the worst the scan enables of ``u_burst/u_power`` at 1.02 ns.
 
 So the +99.8 ps and -39.3 ps that the ECO stage printed after its
 ``extract_parasitics`` were not the routed slice's timing. Checked in a
-session of its own on ``6_final.odb`` (``build/lead/r9/ext_test.log``, not
+session of its own on ``6_final.odb`` (``build/diag/r9/ext_test.log``, not
 committed): the worst setup read +99.76 ps with no parasitics and the same
 +99.76 ps after ``extract_parasitics``; the timer takes the extraction only
 once the SPEF is read back, as the flow's final report does. The ECO's

@@ -14,7 +14,7 @@ buses ran along the 4.32 um strip into stations only as wide as their area
 needed. Each south station now spans its column's pins, so that each bit
 goes up from its pin into its register and on north over the slice. A global
 route of a trial placement and tree with this floorplan
-(``build/lead/r9/grt_only.log``, not committed) converged after 3 extra
+(``build/diag/r9/grt_only.log``, not committed) converged after 3 extra
 iterations with no overflow.
 
 The repair after global placement now puts buffers inside the region at the
@@ -28,7 +28,7 @@ band (DPL-0017).
 Clock tree
 ----------
 
-Trial trees on the trial placement (``build/lead/r9/top_t*.log``, not
+Trial trees on the trial placement (``build/diag/r9/top_t*.log``, not
 committed), registers on ``clk``, 5th to 95th percentile, and the worst hold
 on ``clk`` before any repair:
 

@@ -18,7 +18,7 @@ Changes
   eight rows of cuts. Run 5's sign-off found 2,118 markers of M6.W.2 (an M6
   shape at most 640 nm tall); the stacks' M6 and M7 pads were as tall as the
   M8 strap (1.514 to 1.592 um under the mesh, 1.124 to 1.146 um under the
-  strips). A trial on the floorplan (``build/lead/p6``, not committed)
+  strips). A trial on the floorplan (``build/diag/p6``, not committed)
   counted 9,744 M6 and M7 pads of 0.578 to 0.6 um with eight rows, against
   9,192 and 552 taller ones without.
 * ``flow/verden_sca/config.mk``: ``PLACE_DENSITY`` 0.54, placement at four
@@ -39,7 +39,7 @@ before repair on the stations' internal paths (``u_merge_column_3`` to
 ``u_gather_7``, chains of long-wire buffers). Both were stopped and undone.
 
 Two global placements of the same inputs at 0.54 and 0.56 (four threads
-each, ``build/lead/p6/gp054`` and ``gp056``, not committed) decided the
+each, ``build/diag/p6/gp054`` and ``gp056``, not committed) decided the
 setting:
 
 .. list-table::
