@@ -177,11 +177,27 @@ of ``u_records`` hold the 137 latest registers (above 450 ps in that
 reading), and they carry
 the worst hold, the clock-pin slew and the slew misses above.
 
-The fix belongs to the tree: the gate's buffer beside the gate rather than
-beside the root, a level more in these subtrees, and their first nets kept
-short. The ECO's move of clock buffers to their loads
-(``SCA_ECO_CLOCK_SLEW``) moves the hang buffers about 96 um, which puts the
-long wire on the root's net instead.
+The readback-point SRAM (``u_burst/u_points/u_memory/u_macro``,
+x 128.84 to 137.20 um, y 106.75 um to the core's top) stands in the middle
+of that region, and its obstructions cover M1 to M4, so no horizontal wire
+of the slice's layers crosses it. The gates stand just east of it
+(x 138.3 um) and their registers on both sides, so every branch to the west
+half runs down round the SRAM's south end and back, about three times the
+registers' spread.
+
+Clock layers were ruled out as the cause. Global route of this run's tree
+database (``build/diag/clk_layers``, not committed; no repair, late-derated
+arrivals at SS on global-route parasitics) with the clock nets on M4-M5 (as
+in this run), M3-M5 and M2-M5 gave the ``u_records`` registers a latest
+arrival of 556.6, 609.0 and 536.6 ps, against 450.8, 435.4 and 450.7 ps at
+the 95th percentile of all registers.
+
+The fix belongs to the floorplan and the tree: the readback-point SRAM out
+of the ``u_records`` region (or those registers kept on the gates' side of
+it), and the gate's buffer beside the gate rather than beside the root. The
+ECO's move of clock buffers to their loads (``SCA_ECO_CLOCK_SLEW``) moves
+the hang buffers about 96 um, which puts the long wire on the root's net
+instead.
 
 Routing violations
 ------------------
@@ -195,6 +211,26 @@ Routing violations
 * A short on V4/M4 between ``u_burst/u_points/u_memory/net6910`` and VSS at
   a pin of the readback-point SRAM (137.146, 135.996 um), which detailed
   route did not remove in its last six iterations.
+
+ECO with repair (not kept)
+-------------------------
+
+The ECO stage was also run with repair on this run's routed slice, in a
+build folder of its own (``SCA_ECO_NO_REPAIR`` off, ``SCA_ECO_CLOCK_SLEW =
+50``, ``SCA_ECO_RETRIES = 3``, ``SCA_ECO_END_ITERATION = 20``, eight
+threads). On its own extraction, before repair: setup -61.2 ps, hold
+-192.3 ps (hold TNS -36,867 ps). The stage moved 56 clock buffers to their
+loads (the gates' buffers of ``u_records`` about 96 um each), and the
+repair ended at setup -1.6 ps and hold -124.7 ps in its own estimate, with
+502 hold buffers, the worst hold again a scan input of ``u_records``
+(``g_slot[0].slot_sequence[5]/SI``); 4,022 cells were new, moved or resized.
+Detailed route left 1,048 violations after its first iteration and stopped
+in its second on a pin without access point
+(``u_burst/u_power/error_carry_row[17]/SE``, DRT-1231); the stage removed
+that instance's wires and started the router again from its first
+iteration. It was stopped by hand in the second attempt's second iteration,
+once run slice-r13's global route had read +0.7 ps setup and +3.4 ps hold
+(``runs/slice-r13.rst``), and wrote no routed database.
 
 Not checked
 -----------

@@ -1,0 +1,66 @@
+Top run 8: run 7's floorplan and clock, routed on run slice-r12's slice
+=======================================================================
+
+Run 8 builds the top with the floorplan and clock of run verden_sca-p7
+(trial t6 settings, ``runs/verden_sca-p7.rst``) on the views of run
+slice-r12's final slice (``make slice-final``: LEF abstract with its
+obstructions over the whole die, Liberty at SS, TT and FF written one
+corner a session from ``6_final.odb`` and its SPEF). Two changes came with
+it (commits aa061b5 and abec541):
+
+* the clock stage marks the whole clock network of ``clk`` not to be
+  touched before its repair (1,993 buffers, inverters and gates), so that
+  the repair can no longer swap the trunk's buffers to LVT after the slices
+  were hung (design review T3);
+* detailed route runs up to its 20th iteration, where runs p5 and p6
+  stopped it after its second.
+
+The stages ran with ``make route-top NUM_CORES=6`` (placement pinned at four
+threads).
+
+Clock tree
+----------
+
+The slice's clock record (``make targets-slice`` on run slice-r12's final
+layout) gave an insertion of 268.5 ps. The four columns' ungated registers
+sat at 591.6 to 642.5 ps before their delay stages; the strips were chained
+to 704.5 ps (south) and 712.3 ps (north) against a spine mean of 754.2 ps,
+and 110 gates were hung for 783.4 ps. The slices' clock pins came at 529.7
+to 560.9 ps and their registers at 798.1 to 829.4 ps. After the third pass
+of the facing gates the registers that face each slice lay -46.9 to +25.3
+ps from it (``u_slice6`` the worst, -46.9 ps), so that slices 4 to 7 miss
+the 30 ps bar by up to 16.9 ps at this stage (trial t6 of run p7: -35.3 to
++20.7 ps).
+
+The repair after the tree inserted 405 buffers for 219 slew violations and
+2,100 hold buffers (trial t6: 4,295), and ended at setup -140.7 ps and hold
+-77.4 ps with placement parasitics.
+
+Global route
+------------
+
+No overflow on any layer (M2 17.0%, M3 15.3%, M7 4.6% used). The repair on
+global-route parasitics took setup from -163.6 ps (671 endpoints) to
+-152.5 ps in its 600 iterations, and its hold pass inserted 727 buffers and
+stopped at its buffer limit with hold at -61.9 ps.
+
+Both the worst setup and the worst hold end in ``u_axis_out``, read on the
+tree database with placement parasitics (``build/diag/p8``, not
+committed):
+
+* setup, -129.6 ps at ``skid_beat[22]``: ``axis_tready`` carries 470 ps of
+  input delay from the port reference register (clocked at 907.1 ps), the
+  skid registers are clocked 85.4 ps before it, and the enable's fanout to
+  the 137 skid registers takes 447 ps, 227 ps of it in two wire buffers
+  (``u_axis_out/place7395``, ``rebuffer11747``) driving about 29 fF each
+  along the east edge;
+* hold, -111.4 ps at ``beat_taken`` with placement parasitics (-61.9 ps on
+  global-route parasitics after the repair): the same input at 0 ps reaches
+  it through two cells, while its register is clocked 163.3 ps after the
+  reference, on a leaf net of 21 registers that takes 101.8 ps. The repair
+  cannot add delay there, since the register's setup fails too (from
+  ``u_core_reset_sync``, across half the die).
+
+The registers of ``u_axis_out`` are clocked between 821.7 and 954.7 ps by
+their leaf nets along the east edge, a spread that the port budgets of
+``axis_tready`` do not allow.
