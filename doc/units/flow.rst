@@ -174,8 +174,8 @@ meet the M4 tracks. The macros are fixed, and the tap step cuts the rows
      - R0
    * - ``fakeram7_256x32``
      - ``u_burst/u_points/u_memory/u_macro``
-     - north edge, at three quarters of the width
-     - R0
+     - west edge, above the FFT delay memories, against the north edge
+     - MY
 
 The reasons are these.
 
@@ -187,7 +187,14 @@ The reasons are these.
 * The FFT delay memories of the first stages sit beside the banks that feed
   the window, and the average and peak memories at the other side, beside the
   FFT output and the snapshot logic. Both pairs face the middle of the core.
-* The burst point memory sits against the north edge near the readback pins.
+* The burst point memory sits on the west edge above the FFT delay
+  memories, flush with the north edge. Run slice-r12 placed it against the
+  north edge at three quarters of the width, near the readback pins, where
+  its 42 um stood in the middle of the ``u_burst/u_records`` registers. Their
+  gated clock subtrees ran round its south end, which made that run's
+  latest registers (503 ps at SS), its worst hold (-192 ps) and its
+  clock-pin slew (264 ps at TT); with the memory on the west edge, global
+  route of run slice-r13 read +0.7 ps setup and +3.4 ps hold.
 * Every macro is flush with the core edge or at least 14 um from it, and from
   any macro beside it, so that no row beside a macro is too short for a tap.
 

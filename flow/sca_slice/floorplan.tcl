@@ -36,6 +36,7 @@ foreach memory $delays {
   sca_place_macro $memory $left $y MY
   set y [sca_snap_up [expr {$y + $delay_height + $::sca_macro_gap}] $::sca_macro_pitch]
 }
+set y_delays_top $y
 
 # AVERAGE AND PEAK MEMORIES
 # Stacked on the east edge above the last bank, pins to the west
@@ -52,21 +53,30 @@ foreach memory $spectra {
 }
 
 # READBACK MEMORY
-# Against the north edge in the east half, beside the readback pins, with
-# its pins to the west
+# On the west edge above the FFT delay memories, pins to the east. In run
+# slice-r12 it stood against the north edge in the east half, a wall of
+# 42 um from the top edge through the region of u_burst/u_records, whose
+# gated clock subtrees then ran round its south end (runs/slice-r12.rst).
 set readback [sca_find_macros $::sca_readback_master]
 sca_expect_count $readback 1 "readback memories"
 lassign [sca_master_size $::sca_readback_master] readback_width readback_height
-set readback_x [expr {$left + [sca_snap [expr {0.75 * $core_width - $readback_width / 2}] 0.054]}]
+set readback_x $left
 set readback_y [sca_snap [expr {$top - $readback_height}] $::sca_macro_pitch]
-sca_place_macro [lindex $readback 0] $readback_x $readback_y R0
+if {$readback_y < $y_delays_top} {
+  utl::error FLW 922 "The readback memory does not fit above the FFT delay memories."
+}
+sca_place_macro [lindex $readback 0] $readback_x $readback_y MY
 
 # PINS
 # All pins on the north edge, on M5 tracks clear of the supply straps and of
 # the readback memory. Register access, grants and test sit west of the clock,
 # samples, symbols and readback east of it.
 set blocked [list [list [expr {$readback_x - 1.0}] [expr {$readback_x + $readback_width + 1.0}]]]
-for {set x [expr {$left + $::sca_strap_offset}]} {$x < $right} {set x [expr {$x + $::sca_strap_pitch}]} {
+# The grid centers the pair's first strap on the offset, so a pair spans
+# from half a strap width before it. Run slice-r12 counted the span from the
+# offset itself, and three pins stood 36 nm from a strap's edge, where
+# detailed route left three spacing violations on M5.
+for {set x [expr {$left + $::sca_strap_offset - $::sca_strap_width / 2}]} {$x < $right} {set x [expr {$x + $::sca_strap_pitch}]} {
   lappend blocked [list [expr {$x - $::sca_pin_clearance}] \
     [expr {$x + 2 * $::sca_strap_width + $::sca_strap_spacing + $::sca_pin_clearance}]]
 }

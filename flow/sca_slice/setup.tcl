@@ -20,7 +20,8 @@ set ::sca_macro_pitch 0.048
 set ::sca_macro_gap 2.0
 
 # GRID
-# M5 strap pairs (VDD, then VSS); pins keep clear of them
+# M5 strap pairs (VSS, then VDD, the first centered on the offset); pins
+# keep clear of them
 set ::sca_strap_width 0.12
 set ::sca_strap_spacing 0.072
 set ::sca_strap_pitch 5.4
