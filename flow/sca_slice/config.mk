@@ -102,10 +102,13 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # threads, but sign-off read it worse than run slice-r9 on hold (-423 ps),
 # clock-pin slew (799 ps at TT on the u_burst/u_tracker leaf nets) and port
 # skew, and about as bad on setup (-732 ps), since the nets that the repair
-# could not buffer (RSZ-0075) came out longer (runs/slice-r11.rst). The
-# slice stays at run slice-r9's layout, and the ECO passes it on unchanged;
-# run slice-r11's settings were:
-#   SCA_ECO_CLOCK_SLEW = 50, SCA_ECO_RETRIES = 3, SCA_ECO_REROUTE_ALL = 1
+# could not buffer (RSZ-0075) came out longer (runs/slice-r11.rst); its
+# settings were SCA_ECO_CLOCK_SLEW = 50, SCA_ECO_RETRIES = 3 and
+# SCA_ECO_REROUTE_ALL = 1. On run slice-r12's routed slice the repair read
+# -61.2 ps setup and -192.3 ps hold and ended at -1.6 ps and -124.7 ps, and
+# its detailed route stopped on DRT-1231 in its second iteration and began
+# again from its first (runs/slice-r12.rst). Runs slice-r12 and slice-r13
+# pass the routed slice on unchanged.
 export SCA_ECO_END_ITERATION = 12
 export SCA_ECO_NO_REPAIR = 1
 export SCA_ECO_ROUTE = 0
