@@ -215,7 +215,10 @@ figure is an estimate before routing.
      - Mark the trunk, the chains, the hang buffers and the clock buffers of
        the slices with their nets as not to be touched before any repair,
        and read the bar again at the end of the stage, at SS and FF.
-     - run verden_sca-p7
+     - run verden_sca-p8 marks the clock network's 1,993 buffers, inverters
+       and gates before the repair (``flow/verden_sca/repair.tcl``); the
+       nets are not marked, and the bar is not yet read again at the end of
+       the stage
    * - T4
      - The clock gates of the slice are hung at 165.6 to 265.4 ps (mean
        234.1 ps), 111.7 ps before the mean register (345.8 ps at SS), and an
@@ -240,7 +243,10 @@ figure is an estimate before routing.
      - None in run slice-r12. Both figures improve on run slice-r9 (193.7
        and 541.2 ps) and stay failed until the tree is built against the
        targets.
-     - run slice-r12
+     - run slice-r12 on its final layout: 296.4 ps and 503.2 ps, the late
+       end in the ``u_burst/u_records`` subtrees round the readback-point
+       SRAM; run slice-r13, with that SRAM on the west edge: 85.5 ps and
+       343.2 ps, both still failed
    * - T6
      - The port registers of the slice lie 36.4 ps before to 22.1 ps after
        its mean at SS, and 24 of 376 are outside 30 ps (20 of them
