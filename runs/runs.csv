@@ -18,3 +18,5 @@ slice-r11,2026-12-26,6ee1001,"6_final (ECO repair, rerouted from the guides; set
 verden_sca-p6,2026-12-26,6ee1001 to this record's commit,6_final (routed with violations; finished),-357.4 at SS in sign-off (83 endpoints),-6543 at SS in sign-off,-55.8 at FF in sign-off (262 endpoints; -0.7 at SS),29 kept for the detailed router,3707 after detailed-route iterations 0 and 1 (sign-off routing: 3194),not counted,37264 after the tree,verden_sca-p6.rst
 slice-r12,2026-12-27,89d27ff to aa061b5,6_final (routed with 5 violations; ECO passed it on; signoff 1.6d),-43.6 (sign-off; SS),-105 (sign-off; 9 endpoints),-192.3 (sign-off; FF),0,5 (3 M5 spacings at pins; 1 short at an SRAM pin),9760 (cells; 53.397% utilization),60838 (sign-off synthesis),slice-r12.rst
 verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of run slice-r12's tree),-78.0 after the global-route repair,not read,-121.0 after the global-route repair (730 buffers),0,not routed,not read,not counted,verden_sca-p7.rst
+slice-r13,2026-12-27,89d27ff to bb0ccb3 (synthesis of run slice-r12),6_final (ECO passed it on; signoff 1.6d),-5.5 (sign-off; SS),-5.5 (sign-off; 1 endpoint),-8.4 (sign-off; SS),0,"0 (routing, DRC on 54 of 270 windows, LVS pass)",9735 (cells; 53.268% utilization),60838 (sign-off synthesis),slice-r13.rst
+verden_sca-p8,2026-12-27,ce519d7 to abec541,"5_1_grt; detailed route under way (2,466 violations after iteration 1)",-152.5 after the global-route repair,not read,-61.9 after the global-route repair (727 buffers),0,not finished,not read,not counted,verden_sca-p8.rst

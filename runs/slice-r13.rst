@@ -75,3 +75,46 @@ Targets on the final layout
   43.2 ps (run 12: 296.4 ps and 503.2 ps). The earliest and the latest
   registers are both in ``u_trigger/u_queue`` (``g_slot[4]`` and
   ``g_slot[7]``).
+
+Sign-off
+--------
+
+``signoff run signoff/sca_slice.toml -j 8 --record`` (signoff 1.6d,
+1,829 s, commit bb0ccb3; excerpt ``runs/slice-r13-signoff.txt``): SIGNOFF
+FAIL with 23 groups passed, open on slack and electrical. Routing, LVS and
+clocks failed only on their pending rows (``pending/*: nothing fails under
+the pending row``), so those rows are removed; every other item of those
+groups passed.
+
+* ``slack``: setup -5.5 ps at SS on one endpoint
+  (``u_capture/u_reader/head[0]`` to ``u_capture/u_packet/packet_data[53]``);
+  hold -8.4 ps at SS on 11 endpoints, -3.4 ps at TT on 4 and -3.1 ps at FF
+  on 5, the worst from the sample input ``smp_data[29]`` to
+  ``in_smp_data[29]``, in func and in shift.
+* ``electrical``: 40 pins over the 320 ps slew limit at SS (20 at TT, 27
+  at FF), the worst ``u_capture/u_reader/_2029_/A`` at 343.4 ps.
+* ``clocks`` passes: port skew and clock-pin slew within sign-off's limits
+  at every corner (run 12: 77 port registers outside, clock-pin slew 263.7
+  ps).
+* ``routing`` and ``lvs`` pass: no violation and no short.
+* ``drc`` (54 of 270 windows), ``rtl``, ``equiv``, ``gatesim`` (18 of 18),
+  ``bench``, ``coverage``, ``mutants``, ``power`` (97.4 mW), ``ir`` and the
+  rest pass.
+
+No repair ran on the routed slice. The misses left are the ECO stage's to
+take: a few ps of setup and hold and 40 slew pins, where run slice-r12's
+repair met a detailed route that began again from its first iteration.
+
+Scan
+----
+
+``make scan-slice`` on the final netlist: 9 of 9 checks passed (four chains
+of 2,362 flops shift, not inverted, no mismatch).
+
+Not checked
+-----------
+
+No flat timing and no top on this slice: the top of run verden_sca-p8 was
+built on run slice-r12's views, and the slice's pins moved where the pin
+tracks now keep clear of the straps, so the top is to be built again on
+this run's views.

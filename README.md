@@ -12,47 +12,50 @@ eight times under the top level (`verden_sca`).
 
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
-| Slice | 60,952 | 67,357 | slice-r9 |
+| Slice | 60,847 | 67,239 | slice-r13 (synthesis of run slice-r12) |
 | Top, own logic | 20,958 | 37,264 | verden_sca-p6 |
-| Chip, eight slices and the top | 508,574 | 576,120 | slice-r9, verden_sca-p6 |
+| Chip, eight slices and the top | 507,734 | 575,176 | slice-r13, verden_sca-p6 |
 
 Cells are standard cells without macros, taps and fill. The design plan
-takes these figures as the planned size (section Levels).
+takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
+(section Levels); run slice-r13 differs from run slice-r9 by under 0.2%.
 
-![The routed slice, run slice-r9](runs/sca_slice_route.png)
+![The routed slice, run slice-r13](runs/sca_slice-r13_final.png)
 
 **Status: not signed off.** The RTL is frozen (Interface specification,
 section RTL freeze), apart from one change that keeps a register per slot in
-the FFT delay lines so that sign-off can compare them with the RTL. The last
-design with both levels routed is run slice-r9 under run verden_sca-p6, and
-neither level passes sign-off on it. The slice of run slice-r9
-(`runs/slice-r9.rst`) passes 23 checks, routing, DRC, LVS, IR drop and power
-among them, and stays open on timing (setup -709 ps at SS, hold -96 ps),
-clocks, slew and the RTL comparison; the project's targets now fail it on
-utilization (51.7% against 53% within one point), register skew (193.7 ps
-against 60 ps) and insertion (541.2 ps against 300 ps). The top of run
-verden_sca-p6 (`runs/verden_sca-p6.rst`) was routed with 3,707 violations
-left after two router iterations, and misses timing (setup -357 ps on the
-south pass-through, hold -56 ps at FF), clocks, slew and the layout checks.
-Its gate-level simulation fails in the command's Verilator model, where
-gates fed by the APB inputs keep their old values (a `tool:` row in
-`signoff/pending`; `make cross-loops` finds no loop across the levels that
-would explain it, and `make gate-apb` reads and writes registers through
-both final netlists, 6 of 6). The top's drop stand-in (`make ir-top`) reads
-121.5 mV on VDD against a 14 mV share.
+the FFT delay lines so that sign-off can compare them with the RTL.
 
-The next design is under way. The slice of run slice-r12
-(`runs/slice-r12.rst`) has a core of 550 rows (53.0% after its tree), a tree
-whose registers arrive at 255 to 395 ps at SS with placement parasitics
-(the tree builder's latency-aware mode, as in run slice-r9, gave 408 to 496 ps on the same placement), repair after
-global route, and an abstract whose obstructions do not move with its
-routes. Its global route ended with setup -133.6 ps and hold -273.4 ps, the
-hold misses on clock-gate subtrees whose routes run long on M4 and M5. The
-top of run verden_sca-p7 (`runs/verden_sca-p7.rst`) crosses both rows with
-the pass-through over one slice column on M7, gives each strip 31 rows and
-its own clock tap, and on the views of slice-r12's tree ended global route
-with no overflow and its facing registers within -35.3 to +20.7 ps of the
-slices. Neither is routed yet. The open items stand in `signoff/pending`.
+The slice of run slice-r13 (`runs/slice-r13.rst`, sign-off excerpt
+`runs/slice-r13-signoff.txt`) is routed with no violation, and sign-off's
+checks of routing, DRC, LVS, clocks, the RTL comparison, gate-level
+simulation, power and IR drop pass on it (routing, LVS and clocks failed in
+that run only on their pending rows, which nothing failed under any more
+and which are now removed). It stays open on two groups: setup misses by 5.5 ps on
+one endpoint and hold by 8.4 ps on 11 (sample inputs at SS), and 40 pins
+are over the slew limit, since no repair has run on the routed slice yet.
+Run slice-r13 moved the readback-point SRAM out of the middle of the burst
+record registers, whose gated clock subtrees had run round it in run
+slice-r12 (`runs/slice-r12.rst`: setup -43.6 ps, hold -192.3 ps, clock-pin
+slew 264 ps). Its register skew (85.5 ps) and insertion (343.2 ps) at SS
+still miss the project's targets of 60 ps and 300 ps; utilization (53.3%)
+meets its target.
+
+The top has not been routed on run slice-r13. Run verden_sca-p8
+(`runs/verden_sca-p8.rst`) routes the floorplan and clock of run
+verden_sca-p7 on the views of run slice-r12: global route ended with no
+overflow, at setup -152.5 ps and hold -61.9 ps on global-route parasitics,
+both in the stream output stage (`axis_tready` fans out to 137 registers
+whose clocks spread over 133 ps), and its detailed route had 2,466
+violations after its second iteration when this status was written. The
+last top with a sign-off run is verden_sca-p6 (`runs/verden_sca-p6.rst`),
+routed with 3,707 violations after two router iterations and open on
+timing, clocks, slew and the layout checks; its gate-level simulation fails
+in the command's Verilator model (a `tool:` row in `signoff/pending`; `make
+cross-loops` finds no loop across the levels that would explain it, and
+`make gate-apb` reads and writes registers through both final netlists, 6
+of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD
+against a 14 mV share. The open items stand in `signoff/pending`.
 
 ![The routed top, run verden_sca-p6](runs/verden_sca_route.png)
 
@@ -63,14 +66,15 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -709.0 ps at SS (495 endpoints), -251.6 ps at TT, -24.4 ps at FF; hold -86.1 ps at SS, -96.4 ps at FF; no repair ran after the tree | `signoff run signoff/sca_slice.toml`, run slice-r9, runs/slice-r9.rst |
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -5.5 ps at SS (1 endpoint); hold -8.4 ps at SS (11 endpoints), -3.4 ps at TT, -3.1 ps at FF; no repair on the routed slice | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
+| | | run slice-r12: setup -43.6 ps, hold -192.3 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r12, runs/slice-r12.rst |
 | | | routed top in sign-off (the slice as its Liberty view): setup -357.4 ps at SS (83 endpoints, the south pass-through's unrepaired 72.6 fF nets); hold -0.7 ps at SS, -55.8 ps at FF | `signoff run signoff/verden_sca.toml`, run verden_sca-p6, runs/verden_sca-p6.rst |
 | | | flat, both levels' final netlists and SPEF, func at SS: setup -706.7 ps (4,244 endpoints, the slice's own paths in all eight copies), hold -73.1 ps; func at FF hold -96.4 ps | `make flat-timing`, runs verden_sca-p6 and slice-r9, runs/flat-verden_sca-p6.txt |
-| Slice utilization | 53%, within one point | 51.729% on the final layout of run slice-r9 (fails); 53.0% after the tree in run slice-r12, not yet the final layout | `make targets-slice`, runs slice-r9 (runs/slice-r9-targets.txt) and slice-r12 (runs/slice-r12.rst) |
+| Slice utilization | 53%, within one point | 53.268% on the final layout (passes); run slice-r12 53.397% | `make targets-slice`, runs slice-r13 and slice-r12 (runs/slice-r13.rst, runs/slice-r12.rst) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p6 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 193.7 ps and 541.2 ps on the final layout of run slice-r9 (fail); 140.2 ps and 395.4 ps after the tree of run slice-r12, with placement parasitics | `make targets-slice`, runs slice-r9 and slice-r12 |
-| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded); slice on its final layout | `make targets-slice`, run slice-r9 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 85.5 ps and 343.2 ps (fail); run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r13 and slice-r12 |
+| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded); slice on its final layout | `make targets-slice`, run slice-r13 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p6 and slice-r9 | `python3 tests/latency/run.py`, `make gate-latency` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p6 and slice-r9 | `python3 tests/latency/run.py`, `make gate-latency` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
@@ -79,12 +83,12 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r9; chip 15 of 15 on the final netlists of runs verden_sca-p6 and slice-r9 | `make scan-slice scan-top` |
-| Slice detailed route | no violation | 0 after seven iterations | `make route-slice`, run slice-r9 |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r13; chip 15 of 15 on the final netlists of runs verden_sca-p6 and slice-r9 | `make scan-slice scan-top` |
+| Slice detailed route | no violation | 0 after seven iterations (run slice-r12: 5 left after twelve) | `make route-slice`, run slice-r13 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
-| | | no overflow on the views of run slice-r12's tree (trial t6) | run verden_sca-p7, runs/verden_sca-p7.rst |
-| Slice IR drop, power | 1% of the supply, power on the workload | passed in the slice's first whole sign-off run (97.8 mW) | `signoff run signoff/sca_slice.toml`, run slice-r9 |
-| Slice routing, DRC, LVS | clean | passed in the second whole sign-off run, after the ECO stage stopped dropping the router's patches | `signoff run signoff/sca_slice.toml`, run slice-r9 |
+| | | no overflow on the views of run slice-r12's final slice | `make grt-top`, run verden_sca-p8, runs/verden_sca-p8.rst |
+| Slice IR drop, power | 1% of the supply, power on the workload | passed (97.4 mW) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
+| Slice routing, DRC, LVS | clean | passed (DRC on 54 of 270 windows) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
 | Top DRC, LVS | clean | DRC (570 of 2,850 windows) fails 15 rules with 1 to 170 markers each, nearly all at the south pass-through station; run verden_sca-p5's 2,118 M6.W.2 markers on the grid's via stacks are gone; LVS 207 shorts, one joining VDD and VSS | `signoff run signoff/verden_sca.toml`, run verden_sca-p6 |
 | Slice port budgets in all eight placements | every group met | missed on reset (-34.1 ps setup), test (-151.9 ps setup), scan outputs (-12.0 ps setup) and stream hold (-16.6 ps); met on grants, register requests and answers, readback | `make flat-timing`, runs verden_sca-p6 and slice-r9, runs/flat-verden_sca-p6.txt |
 | Top detailed route | no violation | 3,707 after the router's iterations 0 and 1 (516 shorts); sign-off's routing check lists 3,194 | `make route-top`, run verden_sca-p6 |
@@ -144,9 +148,10 @@ through placement with the floorplan check and its two bad reports, followed
 by `signoff run --early` on the placed slice and on the top's netlist
 (synthesized against views of the slice floorplan), the latency test and the
 four-state reset test. It prints each step's time and ends with a line of
-passed and failed steps. On four threads it took 2,718 s in a fresh clone,
-against an aim of 20 minutes (the top's mutants alone take about 2,700 s on
-one thread).
+passed and failed steps. On four threads it took 2,718 s in a fresh clone
+(commit 1fe42f8), and 3,005 s (commit bb0ccb3, 8 of 8 steps passed) with
+flow runs on 14 of the machine's 15 threads beside it, against an aim of 20
+minutes (the top's mutants alone take about 2,700 s on one thread).
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (`make finish-slice finish-top`), runs both fixed latencies on the RTL and
@@ -160,8 +165,10 @@ It takes hours and fails where any step fails. The flow's stages are
 each with `-slice` or `-top`. A stage runs again only when the hash of its
 inputs changes. The `eco` stage (`flow/eco.tcl`) repairs the routed database
 on its own extraction, then routes again in a session of its own. Both
-levels pass their routed databases through it unchanged for now, since the
-slice's repaired layouts (runs slice-r10 and slice-r11) were set aside. The
+levels pass their routed databases through it unchanged for now: the
+slice's repaired layouts of runs slice-r10 and slice-r11 were set aside,
+and on run slice-r12 the repair's detailed route stopped on a pin without
+access point and began again from its first iteration (runs/slice-r12.rst). The
 top is built on the routed slice's views (`build/verden_sca/slice_final`),
 so `make finish-top` builds and finishes the slice first. `build/` may be a
 link to a cache folder.
