@@ -158,6 +158,15 @@ set before [sca_eco_snapshot]
 global_route -start_incremental
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# The ECO's own margins, where the stage should touch fewer endpoints than
+# the repairs before routing
+if {[env_var_exists_and_non_empty SCA_ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(SCA_ECO_SETUP_MARGIN)
+}
+if {[env_var_exists_and_non_empty SCA_ECO_HOLD_MARGIN]} {
+  set hold_margin $::env(SCA_ECO_HOLD_MARGIN)
+}
+utl::info FLW 964 "ECO margins: setup $setup_margin, hold $hold_margin."
 # Clock nets over the slew limit: their drivers go to their loads
 # (flow/clock_eco.tcl)
 if {[env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {

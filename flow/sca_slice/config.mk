@@ -107,10 +107,15 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # SCA_ECO_REROUTE_ALL = 1. On run slice-r12's routed slice the repair read
 # -61.2 ps setup and -192.3 ps hold and ended at -1.6 ps and -124.7 ps, and
 # its detailed route stopped on DRT-1231 in its second iteration and began
-# again from its first (runs/slice-r12.rst). Runs slice-r12 and slice-r13
-# pass the routed slice on unchanged.
-export SCA_ECO_END_ITERATION = 12
-export SCA_ECO_NO_REPAIR = 1
-export SCA_ECO_ROUTE = 0
+# again from its first (runs/slice-r12.rst), after 4,022 cells had changed.
+# Run slice-r12 passes the routed slice on unchanged. On run slice-r13's
+# routed slice sign-off missed setup by 5.5 ps on one endpoint, hold by 8.4
+# ps on 11 sample inputs and the slew limit on 40 pins, so the repair here
+# keeps to small margins (the flow's own timer read the worst hold 4.5 ps
+# worse than sign-off), to touch few nets.
+export SCA_ECO_END_ITERATION = 20
+export SCA_ECO_RETRIES = 3
+export SCA_ECO_SETUP_MARGIN = 3
+export SCA_ECO_HOLD_MARGIN = 8
 
 # FINISH
