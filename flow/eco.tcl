@@ -83,6 +83,16 @@ if {$step eq "repair" && $repair} {
     utl::error FLW 997 "ECO: no extraction $eco_spef (the stage's first session writes it)."
   }
   sca_eco_read_spef $eco_spef
+  # The port budgets count from the mean register arrival (the project's
+  # SDC), which the stage's SDC holds as it was at global route. Read again
+  # on the routed clock, as sign-off reads it: on run slice-r13's routed
+  # slice the stage's SDC put the worst hold at -0.4 ps, where the SDC read
+  # again put it at -12.9 ps (sign-off -8.4 ps), on the sample inputs.
+  if {[env_var_exists_and_non_empty SCA_FLOW_SDC]} {
+    set ::clock_tree_built 1
+    source $::env(SCA_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
   utl::info FLW 998 "ECO: timing before repair, routed parasitics"
   report_worst_slack -max
   report_worst_slack -min
