@@ -111,6 +111,29 @@ Scan
 ``make scan-slice`` on the final netlist: 9 of 9 checks passed (four chains
 of 2,362 flops shift, not inverted, no mismatch).
 
+ECO stage with repair (under way)
+--------------------------------
+
+The ECO stage then ran on this run's routed slice with repair, in a build
+folder of its own (commits 3249b44 and c9f79d0):
+margins of its own (``SCA_ECO_SETUP_MARGIN = 3``, ``SCA_ECO_HOLD_MARGIN =
+8``), and the project's SDC read again on the routed clock before the
+repair. The first attempt used the stage's SDC as written at global route,
+whose mean register arrival came from the unrouted clock: it read the worst
+hold at -0.4 ps, against -12.9 ps with the SDC read again (sign-off -8.4
+ps), so it was stopped and the stage changed.
+
+On the stage's extraction, before repair: setup -5.5 ps, hold -7.2 ps (TNS
+-29.3 ps). ``repair_design`` found 6 nets over the slew limit and inserted
+one buffer; the setup repair then found no violation within its margin, as
+the worst setup path ran through one of those nets; the hold repair
+inserted 59 buffers and ended at +8.0 ps. 140 cells were new, moved or
+resized (the legalizer moved none more than 0.8 um), and the wires of 196
+nets were removed for the router (run slice-r12's repair: 4,022 cells).
+Detailed route (eight threads) had no violation after the first tenth of
+its first iteration, which works over the whole slice again (about five
+minutes a tenth); it had not ended when this record was written.
+
 Not checked
 -----------
 

@@ -64,3 +64,25 @@ committed):
 The registers of ``u_axis_out`` are clocked between 821.7 and 954.7 ps by
 their leaf nets along the east edge, a spread that the port budgets of
 ``axis_tready`` do not allow.
+
+Detailed route
+--------------
+
+``make route-top NUM_CORES=6`` with ``DETAILED_ROUTE_END_ITERATION = 20``:
+14,981 violations after iteration 0 (87.5 minutes; M2 eolKeepOut 3,339,
+M2 recheck 2,117, M3 metal spacing 1,159, M2 shorts 1,296 and M3 shorts
+915 the largest classes; run p5: 16,803), 2,466 after iteration 1 and
+1,780 after iteration 2. The route had not ended when this record was
+written. Finish and a sign-off run on the routed top are scripted to follow
+it, from a checkout at the commit the top was built on.
+
+Open
+----
+
+* The stream output stage: ``axis_tready``'s fanout and the clock spread of
+  ``u_axis_out`` (above).
+* The facing registers of slices 4 to 7 miss the 30 ps bar by up to 16.9 ps
+  after the tree.
+* The bar is not read again at the end of the clock stage (design review
+  T3).
+* The top is to be built again on run slice-r13's views, whose pins moved.

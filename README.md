@@ -33,7 +33,8 @@ simulation, power and IR drop pass on it (routing, LVS and clocks failed in
 that run only on their pending rows, which nothing failed under any more
 and which are now removed). It stays open on two groups: setup misses by 5.5 ps on
 one endpoint and hold by 8.4 ps on 11 (sample inputs at SS), and 40 pins
-are over the slew limit, since no repair has run on the routed slice yet.
+are over the slew limit, since no repair had run on the routed slice. The
+ECO stage with repair is running on it (`runs/slice-r13.rst`).
 Run slice-r13 moved the readback-point SRAM out of the middle of the burst
 record registers, whose gated clock subtrees had run round it in run
 slice-r12 (`runs/slice-r12.rst`: setup -43.6 ps, hold -192.3 ps, clock-pin
@@ -164,11 +165,13 @@ It takes hours and fails where any step fails. The flow's stages are
 `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` and `finish`,
 each with `-slice` or `-top`. A stage runs again only when the hash of its
 inputs changes. The `eco` stage (`flow/eco.tcl`) repairs the routed database
-on its own extraction, then routes again in a session of its own. Both
-levels pass their routed databases through it unchanged for now: the
-slice's repaired layouts of runs slice-r10 and slice-r11 were set aside,
-and on run slice-r12 the repair's detailed route stopped on a pin without
-access point and began again from its first iteration (runs/slice-r12.rst). The
+on its own extraction, then routes again in a session of its own. The top
+passes its routed database through it unchanged. The slice's ECO repairs
+with small margins of its own, after reading the project's SDC again on the
+routed clock, so that it touches few nets (140 cells on run slice-r13's
+routed slice, against 4,022 in the repair on run slice-r12, whose detailed
+route stopped on a pin without access point and began again from its first
+iteration); its run on run slice-r13 had not ended when this was written. The
 top is built on the routed slice's views (`build/verden_sca/slice_final`),
 so `make finish-top` builds and finishes the slice first. `build/` may be a
 link to a cache folder.
