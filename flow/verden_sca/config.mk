@@ -46,7 +46,7 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 # At 0.60 global placement of this floorplan diverges or converges with the
 # port buffers far from their pins (-2.3 ns). On the routed slice's views
-# (run verden_sca-p6, build/lead/p6, four threads) 0.54 ended on its
+# (run verden_sca-p6, a trial, four threads) 0.54 ended on its
 # snapshot of 19.5% overflow with 1,510 port buffers inside the station
 # regions beside their pins, and the repair after placement added 209
 # buffers on 9 nets, as a trial of run verden_sca-p5 had; 0.56 converged

@@ -70,7 +70,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 # (1.514 to 1.592 um under the mesh, 1.124 to 1.146 um under the strips),
 # and the deck allows M6 shapes at most 640 nm tall (M6.W.2): run
 # verden_sca-p5's sign-off found 2,118 of them. Eight rows of cuts leave pads
-# of 0.578 to 0.6 um (build/lead/p6, a trial on the floorplan).
+# of 0.578 to 0.6 um (a trial on the floorplan, not committed).
 set stack_rows 8
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
