@@ -71,10 +71,11 @@ Detailed route
 ``make route-top NUM_CORES=6`` with ``DETAILED_ROUTE_END_ITERATION = 20``:
 14,981 violations after iteration 0 (87.5 minutes; M2 eolKeepOut 3,339,
 M2 recheck 2,117, M3 metal spacing 1,159, M2 shorts 1,296 and M3 shorts
-915 the largest classes; run p5: 16,803), 2,466 after iteration 1 and
-1,780 after iteration 2. The route had not ended when this record was
-written. Finish and a sign-off run on the routed top are scripted to follow
-it, from a checkout at the commit the top was built on.
+915 the largest classes; run p5: 16,803), then 2,466, 1,780, 77, 15, 15
+and none after iteration 6. The stage took 4 hours 25 minutes at six
+threads (peak 19.2 GB), most of it in the first two iterations while other
+runs shared the machine. This is the first top routed with no violation
+(runs p5 and p6 stopped with 3,552 and 3,707).
 
 Open
 ----
