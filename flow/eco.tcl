@@ -211,6 +211,21 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }
 check_placement
+# Access points again for the changed placement, as the flow's global route
+# stage computes them before it routes. On run slice-r12's and run
+# slice-r13's repaired slices the detailed route stopped in its second
+# iteration on the scan enable of a flop beside the new cells (DRT-1231),
+# with the access points of the first global route still in the database.
+set pin_access_args {}
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend pin_access_args -db_process_node $::env(dbProcessNode)
+}
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend pin_access_args $option $::env($variable)
+  }
+}
+log_cmd pin_access {*}$pin_access_args
 } elseif {$step eq "repair"} {
   utl::warn FLW 994 "ECO without repair (SCA_ECO_NO_REPAIR): detailed route only."
 }
