@@ -39,6 +39,14 @@ set tree_nets {clk_trunk_north_out}
 for {set k 0} {$k < 4} {incr k} {
   lappend tree_nets clk_trunk_tap_${k}_out clk_trunk_south_tap_${k}_out
 }
+# The APB clock has no trunk: its port's net is listed itself. Run
+# verden_sca-p8 left it out, and 63 of pclk's 95 clock pins hung on the
+# port's net without a buffer (make targets-top).
+set pclk_net [[$block findBTerm pclk] getNet]
+if {$pclk_net eq "NULL"} {
+  utl::error FLW 963 "No net on the pclk port."
+}
+lappend tree_nets [$pclk_net getName]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
