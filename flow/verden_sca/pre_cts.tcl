@@ -44,7 +44,7 @@ for {set k 0} {$k < 4} {incr k} {
 # port's net without a buffer (make targets-top).
 set pclk_net [[$block findBTerm pclk] getNet]
 if {$pclk_net eq "NULL"} {
-  utl::error FLW 963 "No net on the pclk port."
+  utl::error FLW 918 "No net on the pclk port."
 }
 lappend tree_nets [$pclk_net getName]
 foreach inst [$block getInsts] {
