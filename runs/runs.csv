@@ -19,4 +19,4 @@ verden_sca-p6,2026-12-26,6ee1001 to this record's commit,6_final (routed with vi
 slice-r12,2026-12-27,89d27ff to aa061b5,6_final (routed with 5 violations; ECO passed it on; signoff 1.6d),-43.6 (sign-off; SS),-105 (sign-off; 9 endpoints),-192.3 (sign-off; FF),0,5 (3 M5 spacings at pins; 1 short at an SRAM pin),9760 (cells; 53.397% utilization),60838 (sign-off synthesis),slice-r12.rst
 verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of run slice-r12's tree),-78.0 after the global-route repair,not read,-121.0 after the global-route repair (730 buffers),0,not routed,not read,not counted,verden_sca-p7.rst
 slice-r13,2026-12-27,89d27ff to bb0ccb3 (synthesis of run slice-r12),6_final (ECO passed it on; signoff 1.6d),-5.5 (sign-off; SS),-5.5 (sign-off; 1 endpoint),-8.4 (sign-off; SS),0,"0 (routing, DRC on 54 of 270 windows, LVS pass)",9735 (cells; 53.268% utilization),60838 (sign-off synthesis),slice-r13.rst
-verden_sca-p8,2026-12-27,ce519d7 to abec541,"5_1_grt; detailed route under way (2,466 violations after iteration 1)",-152.5 after the global-route repair,not read,-61.9 after the global-route repair (727 buffers),0,not finished,not read,not counted,verden_sca-p8.rst
+verden_sca-p8,2026-12-27,ce519d7 to 3e80ac5,"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-244.5 (partial sign-off; SS),-18400 (partial sign-off; 180 endpoints),-55.8 (partial sign-off; SS),0,0 (sign-off routing and LVS pass; DRC not run),5519.5 (cells),"32541 (finished, without fill and taps)",verden_sca-p8.rst

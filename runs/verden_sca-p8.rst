@@ -77,6 +77,40 @@ threads (peak 19.2 GB), most of it in the first two iterations while other
 runs shared the machine. This is the first top routed with no violation
 (runs p5 and p6 stopped with 3,552 and 3,707).
 
+Finish and sign-off
+-------------------
+
+The ECO stage passed the routed top on unchanged and finish wrote the final
+database, SPEF and the GDS merged with run slice-r12's slice (``make
+finish-top NUM_CORES=6``, 17 minutes, from a checkout at commit 3e80ac5, the
+flow files the top was built with). Picture: ``runs/verden_sca-p8_final.png``.
+
+A partial sign-off run (``signoff run signoff/verden_sca.toml -j 10 --only``
+with every group but bench, coverage, mutants, gatesim, rtl, power, ir and
+drc; excerpt ``runs/verden_sca-p8-signoff.txt``), so no sign-off:
+
+* ``routing`` and ``lvs`` pass on their items: no violation, no short (run
+  p6: 3,194 violations, 207 shorts). Both groups failed only on their
+  pending rows, which nothing failed under any more, so the rows are
+  removed. DRC was not run.
+* ``slack``: setup -244.5 ps at SS on 180 endpoints, all from
+  ``axis_tready`` into ``u_axis_out``'s skid registers; hold -55.8 ps at SS
+  (21 endpoints) and -46.5 ps at FF (385), from ``axis_tready`` to
+  ``beat_taken`` and similar; removal -56.7 ps in shift at SS from
+  ``presetn`` to ``u_apb_reset_sync`` (run p6: setup -357.4 ps).
+* ``clocks``: ``pclk`` drives 63 registers with no tree between (the tree
+  builder was not given the port's net, fixed for the next run in
+  ``flow/verden_sca/pre_cts.tcl``), which also gives the 80 clock pins over
+  the 60 ps clock-pin slew at TT (134.5 ps on ``u_apb``); port skew at SS
+  128.7 ps, 1,147 of 1,553 port registers more than 47 ps from the mean,
+  the worst the south stations.
+* ``electrical``: 286 pins over the slew limit at SS, the worst the inputs
+  of ``u_core_reset_sync`` at 1.187 ns; ``pclk`` reaches logic with no
+  port buffer.
+* ``levels``: the slice's own sign-off (run slice-r12) says FAIL.
+* lock, size, structure, crossings, placement, equiv, design, grid,
+  parasitics, corners, macros, constrained, exceptions and sdc pass.
+
 Open
 ----
 
@@ -86,4 +120,8 @@ Open
   after the tree.
 * The bar is not read again at the end of the clock stage (design review
   T3).
+* ``pclk`` without a tree, the reset synchronizer's input slew, the port
+  skew of the south stations.
+* DRC, gate-level simulation, power, IR, bench, coverage, mutants and the
+  RTL comparison were not run on this top.
 * The top is to be built again on run slice-r13's views, whose pins moved.

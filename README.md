@@ -13,12 +13,14 @@ eight times under the top level (`verden_sca`).
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
 | Slice | 60,847 | 67,239 | slice-r13 (synthesis of run slice-r12) |
-| Top, own logic | 20,958 | 37,264 | verden_sca-p6 |
-| Chip, eight slices and the top | 507,734 | 575,176 | slice-r13, verden_sca-p6 |
+| Top, own logic | 20,958 | 32,541 | verden_sca-p8 |
+| Chip, eight slices and the top | 507,734 | 570,453 | slice-r13, verden_sca-p8 |
 
 Cells are standard cells without macros, taps and fill. The design plan
 takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
-(section Levels); run slice-r13 differs from run slice-r9 by under 0.2%.
+(section Levels); run slice-r13 differs from run slice-r9 by under 0.2%,
+and run verden_sca-p8 finished with 4,723 fewer cells than run
+verden_sca-p6 (fewer hold buffers).
 
 ![The routed slice, run slice-r13](runs/sca_slice-r13_final.png)
 
@@ -42,23 +44,26 @@ slew 264 ps). Its register skew (85.5 ps) and insertion (343.2 ps) at SS
 still miss the project's targets of 60 ps and 300 ps; utilization (53.3%)
 meets its target.
 
-The top has not been routed on run slice-r13. Run verden_sca-p8
-(`runs/verden_sca-p8.rst`) routes the floorplan and clock of run
-verden_sca-p7 on the views of run slice-r12: global route ended with no
-overflow, at setup -152.5 ps and hold -61.9 ps on global-route parasitics,
-both in the stream output stage (`axis_tready` fans out to 137 registers
-whose clocks spread over 133 ps), and its detailed route had 2,466
-violations after its second iteration when this status was written. The
-last top with a sign-off run is verden_sca-p6 (`runs/verden_sca-p6.rst`),
-routed with 3,707 violations after two router iterations and open on
-timing, clocks, slew and the layout checks; its gate-level simulation fails
-in the command's Verilator model (a `tool:` row in `signoff/pending`; `make
-cross-loops` finds no loop across the levels that would explain it, and
-`make gate-apb` reads and writes registers through both final netlists, 6
-of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD
-against a 14 mV share. The open items stand in `signoff/pending`.
+The top has not been built on run slice-r13 yet. Run verden_sca-p8
+(`runs/verden_sca-p8.rst`, excerpt `runs/verden_sca-p8-signoff.txt`) routes
+the floorplan and clock of run verden_sca-p7 on the views of run slice-r12:
+global route with no overflow and detailed route with no violation after
+its seventh iteration, the first top routed clean (runs p5 and p6 stopped
+with over 3,500). A partial sign-off run (all but bench, coverage, mutants,
+gate-level simulation, the RTL comparison, power, IR and DRC) passes its
+routing and LVS checks and stays open on timing (setup -244.5 ps and hold
+-55.8 ps at SS, both from `axis_tready` into the stream output stage, whose
+137 skid registers' clocks spread over 133 ps), clocks (`pclk` was left
+without a tree, fixed for the next run; port skew 128.7 ps in the south
+stations) and slew (286 pins, the reset synchronizer's inputs at 1.19 ns).
+The top's gate-level simulation fails in the command's Verilator model (a
+`tool:` row in `signoff/pending`, run verden_sca-p6; `make cross-loops`
+finds no loop across the levels that would explain it, and `make gate-apb`
+reads and writes registers through both final netlists, 6 of 6). The
+top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against a 14 mV
+share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
-![The routed top, run verden_sca-p6](runs/verden_sca_route.png)
+![The routed top, run verden_sca-p8](runs/verden_sca-p8_final.png)
 
 ## Targets and results
 
@@ -69,11 +74,11 @@ typical-only SRAM views, so they are estimates.
 |---|---|---|---|
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -5.5 ps at SS (1 endpoint); hold -8.4 ps at SS (11 endpoints), -3.4 ps at TT, -3.1 ps at FF; no repair on the routed slice | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
 | | | run slice-r12: setup -43.6 ps, hold -192.3 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r12, runs/slice-r12.rst |
-| | | routed top in sign-off (the slice as its Liberty view): setup -357.4 ps at SS (83 endpoints, the south pass-through's unrepaired 72.6 fF nets); hold -0.7 ps at SS, -55.8 ps at FF | `signoff run signoff/verden_sca.toml`, run verden_sca-p6, runs/verden_sca-p6.rst |
+| | | routed top, partial sign-off run (the slice of run slice-r12 as its Liberty view): setup -244.5 ps at SS (180 endpoints, `axis_tready` into `u_axis_out`); hold -55.8 ps at SS, -46.5 ps at FF | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p8, runs/verden_sca-p8-signoff.txt |
 | | | flat, both levels' final netlists and SPEF, func at SS: setup -706.7 ps (4,244 endpoints, the slice's own paths in all eight copies), hold -73.1 ps; func at FF hold -96.4 ps | `make flat-timing`, runs verden_sca-p6 and slice-r9, runs/flat-verden_sca-p6.txt |
 | Slice utilization | 53%, within one point | 53.268% on the final layout (passes); run slice-r12 53.397% | `make targets-slice`, runs slice-r13 and slice-r12 (runs/slice-r13.rst, runs/slice-r12.rst) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
-| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p6 |
+| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p8 |
 | Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 85.5 ps and 343.2 ps (fail); run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded); slice on its final layout | `make targets-slice`, run slice-r13 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p6 and slice-r9 | `python3 tests/latency/run.py`, `make gate-latency` |
@@ -90,9 +95,9 @@ typical-only SRAM views, so they are estimates.
 | | | no overflow on the views of run slice-r12's final slice | `make grt-top`, run verden_sca-p8, runs/verden_sca-p8.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.4 mW) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
 | Slice routing, DRC, LVS | clean | passed (DRC on 54 of 270 windows) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
-| Top DRC, LVS | clean | DRC (570 of 2,850 windows) fails 15 rules with 1 to 170 markers each, nearly all at the south pass-through station; run verden_sca-p5's 2,118 M6.W.2 markers on the grid's via stacks are gone; LVS 207 shorts, one joining VDD and VSS | `signoff run signoff/verden_sca.toml`, run verden_sca-p6 |
+| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p8 |
 | Slice port budgets in all eight placements | every group met | missed on reset (-34.1 ps setup), test (-151.9 ps setup), scan outputs (-12.0 ps setup) and stream hold (-16.6 ps); met on grants, register requests and answers, readback | `make flat-timing`, runs verden_sca-p6 and slice-r9, runs/flat-verden_sca-p6.txt |
-| Top detailed route | no violation | 3,707 after the router's iterations 0 and 1 (516 shorts); sign-off's routing check lists 3,194 | `make route-top`, run verden_sca-p6 |
+| Top detailed route | no violation | 0 after seven iterations; sign-off's routing check passes (run verden_sca-p6: 3,707 left after two) | `make route-top`, run verden_sca-p8 |
 
 ## Tools
 
