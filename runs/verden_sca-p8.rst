@@ -111,6 +111,14 @@ drc; excerpt ``runs/verden_sca-p8-signoff.txt``), so no sign-off:
 * lock, size, structure, crossings, placement, equiv, design, grid,
   parasitics, corners, macros, constrained, exceptions and sdc pass.
 
+Latencies
+---------
+
+``make gate-latency`` (from the same checkout) on the final netlists of
+this run and of run slice-r12: 12 of 12 on the RTL and 12 of 12 on the
+netlists; the pass-through at 3 cycles over 882 compared cycles, and every
+port's samples at 6 and 5 edges from pin to bank write.
+
 Open
 ----
 

@@ -81,8 +81,8 @@ typical-only SRAM views, so they are estimates.
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p8 |
 | Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 85.5 ps and 343.2 ps (fail); run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded); slice on its final layout | `make targets-slice`, run slice-r13 |
-| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p6 and slice-r9 | `python3 tests/latency/run.py`, `make gate-latency` |
-| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p6 and slice-r9 | `python3 tests/latency/run.py`, `make gate-latency` |
+| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p8 and slice-r12 (12 of 12 each) | `python3 tests/latency/run.py`, `make gate-latency` |
+| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p8 and slice-r12 | `python3 tests/latency/run.py`, `make gate-latency` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X, 26 of 26 checks | `python3 tests/reset_x/run.py` |
