@@ -117,7 +117,9 @@ Latencies
 ``make gate-latency`` (from the same checkout) on the final netlists of
 this run and of run slice-r12: 12 of 12 on the RTL and 12 of 12 on the
 netlists; the pass-through at 3 cycles over 882 compared cycles, and every
-port's samples at 6 and 5 edges from pin to bank write.
+port's samples at 6 and 5 edges from pin to bank write. ``make scan-top``
+on the same netlists: 15 of 15 (every chain through the eight slices
+shifts, not inverted, no mismatch).
 
 Open
 ----
