@@ -121,6 +121,19 @@ port's samples at 6 and 5 edges from pin to bank write. ``make scan-top``
 on the same netlists: 15 of 15 (every chain through the eight slices
 shifts, not inverted, no mismatch).
 
+Flat timing
+-----------
+
+``make flat-timing`` on this run's final netlist and SPEF with run
+slice-r12's in every slice (``runs/flat-verden_sca-p8.txt``): setup -298.5
+ps at SS in func (``axis_tready`` into ``u_axis_out``), hold -172.7 ps at SS
+and -192.3 ps at FF (run slice-r12's own ``u_burst/u_records`` misses in
+every copy). The slice's port budgets hold in every placement on stream
+(hold +38.2 ps), grants, register requests and answers, readback and reset
+(setup +102.1 ps; run p6: -34.1 ps), and miss on test (-161.1 ps setup,
+``scan_in`` into ``u_slice0``, as in run p6) and on the scan outputs
+(-94.1 ps at ``u_slice5``; run p6: -12.0 ps).
+
 Open
 ----
 
