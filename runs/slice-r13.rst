@@ -130,9 +130,15 @@ the worst setup path ran through one of those nets; the hold repair
 inserted 59 buffers and ended at +8.0 ps. 140 cells were new, moved or
 resized (the legalizer moved none more than 0.8 um), and the wires of 196
 nets were removed for the router (run slice-r12's repair: 4,022 cells).
-Detailed route (eight threads) had no violation after the first tenth of
-its first iteration, which works over the whole slice again (about five
-minutes a tenth); it had not ended when this record was written.
+Detailed route (eight threads) worked over the whole slice again in its
+first iteration (about four minutes a tenth) and left 1,254 violations, then
+stopped in its second on a pin without access point
+(``u_spectrum/u_stage5/g_flops.u_delay/g_slot[2].word[24]/SE``, DRT-1231),
+as the repair on run slice-r12 had. The stage now computes the access
+points again after the repair's placement, as the flow's global route stage
+does (commit 9b4d1ba). Run so (ten threads), the first iteration again left
+1,254 violations, and the second was past half its work at 1,174 without
+the error when this record was written; the stage had not ended.
 
 Not checked
 -----------
