@@ -33,10 +33,11 @@ The slice of run slice-r13 (`runs/slice-r13.rst`, sign-off excerpt
 checks of routing, DRC, LVS, clocks, the RTL comparison, gate-level
 simulation, power and IR drop pass on it (routing, LVS and clocks failed in
 that run only on their pending rows, which nothing failed under any more
-and which are now removed). It stays open on two groups: setup misses by 5.5 ps on
-one endpoint and hold by 8.4 ps on 11 (sample inputs at SS), and 40 pins
+and which are now removed). It stays open on two groups: setup misses by
+5.5 ps on one endpoint and hold by 8.4 ps on 11 (sample inputs at SS), and 40 pins
 are over the slew limit, since no repair had run on the routed slice. The
-ECO stage with repair is running on it (`runs/slice-r13.rst`).
+ECO stage with repair was started on it and had not ended when this was
+written (`runs/slice-r13.rst`).
 Run slice-r13 moved the readback-point SRAM out of the middle of the burst
 record registers, whose gated clock subtrees had run round it in run
 slice-r12 (`runs/slice-r12.rst`: setup -43.6 ps, hold -192.3 ps, clock-pin
@@ -52,8 +53,9 @@ its seventh iteration, the first top routed clean (runs p5 and p6 stopped
 with over 3,500). A partial sign-off run (all but bench, coverage, mutants,
 gate-level simulation, the RTL comparison, power, IR and DRC) passes its
 routing and LVS checks and stays open on timing (setup -244.5 ps and hold
--55.8 ps at SS, both from `axis_tready` into the stream output stage, whose
-137 skid registers' clocks spread over 133 ps), clocks (`pclk` was left
+-55.8 ps at SS, both from `axis_tready` into the stream output stage, which
+fans it out to 137 skid registers and whose registers' clocks spread over
+133 ps), clocks (`pclk` was left
 without a tree, fixed for the next run; port skew 128.7 ps in the south
 stations) and slew (286 pins, the reset synchronizer's inputs at 1.19 ns).
 The top's gate-level simulation fails in the command's Verilator model (a
