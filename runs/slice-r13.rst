@@ -137,8 +137,8 @@ stopped in its second on a pin without access point
 as the repair on run slice-r12 had. The stage now computes the access
 points again after the repair's placement, as the flow's global route stage
 does (commit 9b4d1ba). Run so (ten threads), the first iteration again left
-1,254 violations, and the second was past half its work at 1,174 without
-the error when this record was written; the stage had not ended.
+1,254 violations and the second 859, without the error; the third was
+under way when this record was written, and the stage had not ended.
 
 Not checked
 -----------
