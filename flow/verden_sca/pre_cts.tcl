@@ -16,6 +16,17 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# TIE CELLS
+# Run verden_sca-p8 placed five ties 45 to 166 um from their loads, where they
+# drove the reset synchronizers' and a merge stage's pins at up to 1.19 ns of
+# slew. Each load gets a tie of its own beside it, which the tree stage's
+# legalizer places.
+foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  set cell_name [lindex $::env($variable) 0]
+  set library [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell_name/[lindex $::env($variable) 1]
+}
+
 # SLICE CLOCKS
 source $::env(PROJECT_ROOT)/flow/verden_sca/slice_clock.tcl
 sca_sram_clock_detach {clk}

@@ -20,72 +20,66 @@ module sca_top_axis_out (
 
   localparam int WIDTH = 137;
 
-  logic             stream_rst_n;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_beat;
-  logic [WIDTH-1:0] outgoing;
-  logic             output_free;
-  logic             load;
-  logic             skid_load;
-  logic             outgoing_full;
+  logic                  stream_rst_n;
+  logic [1:0]            occupied;      // one flag per entry
+  logic                  write_select;
+  logic                  read_select;
+  logic                  write;
+  logic                  read;
+  logic [1:0][WIDTH-1:0] outgoing;
+  logic [WIDTH-1:0]      head;
+  logic                  head_full;
 
   // The stream stops as soon as the synchronizer asserts, ahead of the
   // pipeline, so no beat is handed over while the core is going into reset.
   assign stream_rst_n = rst_n & sync_rst_n;
 
   // FLOW
-  // beat_ready is the skid register's empty flag, so the last merge stage
-  // sees a registered ready. A beat that arrives while the stream is held
-  // waits in the skid register.
-  assign beat_ready = ~skid_valid;
-  assign output_free = ~axis_tvalid | axis_tready;
-  assign load = output_free & (skid_valid | beat_valid);
-  assign skid_load = beat_valid & ~skid_valid & ~output_free;
+  // Two entries, written and read in turn. axis_tready arrives late, so it
+  // reaches only the read side's flags. The entries load on beat_valid and
+  // registered flags, and the output select is a register (run
+  // verden_sca-p8 missed setup by 244.5 ps with axis_tready on the enables of
+  // all 274 data registers).
+  assign beat_ready = ~(occupied[0] & occupied[1]);
+  assign write = beat_valid & beat_ready;
+  assign axis_tvalid = occupied[read_select];
+  assign read = axis_tvalid & axis_tready;
 
   always_ff @(posedge clk) begin
     if (!stream_rst_n) begin
-      axis_tvalid <= 1'b0;
+      occupied <= 2'b00;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
       beat_taken <= 1'b0;
     end else begin
-      if (output_free) begin
-        axis_tvalid <= skid_valid | beat_valid;
-      end
-      beat_taken <= axis_tvalid & axis_tready;
+      occupied[0] <= (occupied[0] & ~(read & ~read_select)) | (write & ~write_select);
+      occupied[1] <= (occupied[1] & ~(read & read_select)) | (write & write_select);
+      write_select <= write_select ^ write;
+      read_select <= read_select ^ read;
+      beat_taken <= read;
+    end
+  end
+
+  // ENTRIES
+  // A write always goes to a free entry. Both entries load during reset.
+  always_ff @(posedge clk) begin
+    if ((write && !write_select) || !rst_n) begin
+      outgoing[0] <= beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (skid_valid) begin
-      skid_valid <= ~output_free;
-    end else begin
-      skid_valid <= skid_load;
+    if ((write && write_select) || !rst_n) begin
+      outgoing[1] <= beat;
     end
   end
 
-  // SKID AND OUTPUT REGISTERS
-  // axis_tready arrives late, so it reaches only the enables and the flags,
-  // and the data select depends on a register alone. The enables are plain
-  // muxes, because a clock gate would need axis_tready a gate setup ahead of
-  // the gate's early clock. Both registers load during reset.
-  always_ff @(posedge clk) begin
-    if (skid_load || !rst_n) begin
-      skid_beat <= beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load || !rst_n) begin
-      outgoing <= skid_valid ? skid_beat : beat;
-    end
-  end
-
-  assign axis_tdata = outgoing[127:0];
-  assign outgoing_full = outgoing[128];
-  assign axis_tlast = outgoing[129];
-  assign axis_tuser = outgoing[133:130];
-  assign axis_tid = outgoing[136:134];
-  assign axis_tkeep = {{8{outgoing_full}}, 8'hff};
+  assign head = outgoing[read_select];
+  assign axis_tdata = head[127:0];
+  assign head_full = head[128];
+  assign axis_tlast = head[129];
+  assign axis_tuser = head[133:130];
+  assign axis_tid = head[136:134];
+  assign axis_tkeep = {{8{head_full}}, 8'hff};
 
 endmodule
