@@ -771,7 +771,9 @@ register station per column to the register fabric and put plain enables in
 place of clock gates on the stream output's registers, whose enables follow
 ``axis_tready``. From
 here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+test, named in its commit. The stream output became a two-entry queue after
+the freeze, because ``axis_tready`` into the enables of its 274 data
+registers missed setup by 244.5 ps in run verden_sca-p8.
 
 .. list-table::
    :header-rows: 1

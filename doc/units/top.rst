@@ -39,7 +39,7 @@ specification.
    * - ``sca_top_merge_column``
      - merge stage of columns 1 to 3, with the skid register for beats from the west
    * - ``sca_top_axis_out``
-     - skid register and stream register
+     - two-entry stream output queue
    * - ``sca_top_reset_stage``
      - one stage of the core reset pipeline
 
@@ -509,10 +509,17 @@ beat on offer with a ready bit that is the inverted full flag of its skid
 register. A beat from the west that can't be loaded into the output register
 at once waits in the skid register, and the ready is low for as long as it
 waits. Every hop thus has a register on each side of both the beat and the
-ready, and a stage never holds more than two beats. ``u_axis_out`` works the
-same way with its skid register and the stream register. ``axis_tready``
-reaches only its clock gates and flags, and the data select depends on the
-skid flag alone.
+ready, and a stage never holds more than two beats.
+
+``u_axis_out`` holds two beats as well, in two entries that are written in
+turn and read in turn. Its ready to column 3 is low only while both entries
+are full. ``axis_tvalid`` is the occupied flag of the entry that the read
+pointer selects, and the pointer also selects the data onto ``axis_tdata``.
+``axis_tready`` arrives 470 ps into the cycle, so it reaches only the read
+pointer, the two occupied flags and ``beat_taken``. In run verden_sca-p8 the
+stage had an output register and a skid register whose enables followed
+``axis_tready``, and the fanout to their 274 flip-flops missed setup by
+244.5 ps at sign-off.
 
 Two more signals travel with the bus, one register per column. ``PORT_ENABLE``
 goes east from the fabric, so column k sees a new value k + 1 edges after the

@@ -83,9 +83,11 @@ in each runner's ``--help``.
      - ``axis_tlast``, ``axis_tkeep``, ``axis_tid`` and ``axis_tuser`` fail
    * - ``tests/reset_x/run.py --inject-x dut.u_slice3.u_readback.rb_user``
      - slice 3 fails
+   * - ``tests/reset_x/run.py --inject-x dut.u_axis_out.occupied``
+     - ``axis_tvalid`` fails, and ``axis_tlast``, ``axis_tkeep``, ``axis_tid``
+       and ``axis_tuser`` with it, since the read pointer takes the X
    * - ``--inject-x`` with ``dut.u_grant_input.map_ready``,
-       ``dut.u_axis_out.axis_tvalid``, ``dut.u_apb.apb_pready``,
-       ``dut.u_apb.apb_pslverr`` or ``scan_out``
+       ``dut.u_apb.apb_pready``, ``dut.u_apb.apb_pslverr`` or ``scan_out``
      - the named output fails
    * - ``tests/reset_x/run.py --wrong-read-data``
      - the ``ID`` read fails

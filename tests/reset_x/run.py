@@ -27,8 +27,10 @@ Each check is seen to fail on a bad input:
       fail
   run.py --inject-x dut.u_slice3.u_readback.rb_user
       the same for the rb_user register of slice 3, and slice 3 fails
+  run.py --inject-x dut.u_axis_out.occupied
+      forces the occupied flags of the stream's two entries to X, and
+      axis_tvalid fails, with the data outputs behind the read pointer
   run.py --inject-x dut.u_grant_input.map_ready
-  run.py --inject-x dut.u_axis_out.axis_tvalid
   run.py --inject-x dut.u_apb.apb_pready
   run.py --inject-x dut.u_apb.apb_pslverr
       the named output fails
