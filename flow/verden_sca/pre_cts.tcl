@@ -20,11 +20,23 @@ foreach region [$block getRegions] {
 # Run verden_sca-p8 placed five ties 45 to 166 um from their loads, where they
 # drove the reset synchronizers' and a merge stage's pins at up to 1.19 ns of
 # slew. Each load gets a tie of its own beside it, which the tree stage's
-# legalizer places.
-foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
-  set cell_name [lindex $::env($variable) 0]
+# legalizer places. The stage has dropped the platform's tie settings, so the
+# tie masters come from the design.
+set tie_ports [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      dict set tie_ports [$master getName] [$mterm getName]
+    }
+  }
+}
+dict for {cell_name port} $tie_ports {
   set library [get_name [get_property [lindex [get_lib_cell $cell_name] 0] library]]
-  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell_name/[lindex $::env($variable) 1]
+  repair_tie_fanout $library/$cell_name/$port
 }
 
 # SLICE CLOCKS
