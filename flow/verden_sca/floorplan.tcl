@@ -174,6 +174,16 @@ set y2 [snap_rows [expr {$spine_middle + $band / 2}]]
 make_region passthrough_spine $insts $::pass_left $y1 $::pass_right $y2
 set pass_spine_top $y2
 
+# The core reset synchronizer and the first pipeline stage sit below the
+# spine's pass-through band at the middle channel, half the die from both
+# ends that the synchronizer's output reaches in a cycle. Left to placement,
+# the synchronizer lay at the west end in run verden_sca-p8, and its path to
+# u_axis_out at the east end missed setup by 502.5 ps after the tree in
+# run verden_sca-p9.
+set insts [concat [instances_matching u_core_reset_sync/*] [instances_matching u_reset_spine/*]]
+make_region reset_spine $insts $::pass_left [expr {$y1 - 6 * $::row_height}] \
+  [expr {$::pass_left + 6.048}] $y1
+
 # The APB slave, the crossing and the register fabric take the west end of the
 # spine beside their pins, and the stream output the east end beside the
 # axis_* pins. Both span the spine's height and are as wide as they need.
