@@ -108,19 +108,31 @@ crossing, the merge and later repair buffers.
    * - ``south_station_k``
      - ``u_south_station_k``
      - south strip, across the pins of column k, east of the pass-through span in column 2
+   * - ``reset_spine``
+     - ``u_core_reset_sync``, ``u_reset_spine``
+     - 6.048 x 1.62 um below the spine's pass-through band, at the middle channel
    * - ``reset_column_k``
      - ``u_reset_column_k``
      - 6.048 x 1.62 um in the spine between the ``rst_n`` pins of slices 2k and 2k + 1, above the middle bands
    * - ``spine_column_k``
-     - ``u_spine_station_k``, ``u_grant_column_k``, ``u_register_column_k``, ``u_gather_2k``, ``u_gather_2k+1``
-     - a band across column k in the middle of the spine, as tall as its cells need
+     - ``u_spine_station_k``, ``u_grant_column_k``, ``u_register_column_k``
+     - a band across column k in the middle of the spine, west of the readback group, as tall as its cells need
+   * - ``gather_2k``, ``merge_column_k``, ``gather_2k+1``
+     - ``u_gather_2k``, ``u_merge_column_k``, ``u_gather_2k+1``
+     - the readback group between the readback pins of column k's slices, over the spine's height
+   * - ``spine_west``
+     - ``u_apb``, ``u_apb_core``, ``u_reg_fabric``, ``u_apb_reset_sync``, ``u_core_flag_sync``
+     - west end of the spine beside the APB pins
+   * - ``spine_east``
+     - ``u_axis_out``
+     - east end of the spine beside the ``axis_*`` pins
 
 Each buffer that the flow puts on a port joins the region of the station it
 feeds or is fed by, at the point of the region nearest its pin, before
 global placement (``pre_place.tcl``). The instances are matched by name, so
-the synthesis keeps the hierarchy of the top. ``u_grant_input``, ``u_apb``, ``u_apb_core``, ``u_reg_fabric``,
-``u_merge``, ``u_axis_out`` and the first reset stages have no region yet,
-and the placer puts them by their connections.
+the synthesis keeps the hierarchy of the top. ``u_grant_input`` and the
+second reset stages of the west and east ends have no region, and the placer
+puts them by their connections.
 
 Pins
 ----
