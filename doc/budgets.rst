@@ -1,13 +1,13 @@
 Slice port budgets
 ==================
 
-Every slice input comes from a register of the top and every output goes to
-one, and the slice registers each port one buffer behind its pin. The
-941 ps cycle of a port path is therefore split between the slice and the
-top, and the slice's constraints give each port its budget
+Every slice input comes from a register of the top, and every output goes to
+one. The slice registers each port one buffer behind its pin. The 941 ps
+cycle of a port path is therefore split between the slice and the top, and
+the slice's constraints give each port its budget
 (``constraints/sca_slice_common.sdc``). The budgets count from the mean clock
 arrival at the slice's registers (``at_mean_arrival clk``). They are the same
-in both modes and in all eight placements, since every copy has its pins on
+in both modes and in all eight placements, because every copy has its pins on
 the edge that faces the spine, at the same distance from its top registers.
 
 Budgets
@@ -68,9 +68,9 @@ Budgets
      - 300 / 0
 
 Every port is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
-The slice's func mode holds ``scan_en`` and ``test_mode`` at 0 and its shift
-mode holds them at 1, so the test group times only ``scan_in``, and the scan
-hops carry data only in shift, at 10 ns.
+The slice's func mode holds ``scan_en`` and ``test_mode`` at 0, and its shift
+mode holds them at 1. The test group therefore times only ``scan_in``, and the
+scan hops carry data only in shift, at 10 ns.
 
 Inside and outside shares
 -------------------------
@@ -80,13 +80,13 @@ A late input budget of 300 ps is the top's share. The pin may change up to
 the pin to its input register, with 28 ps of setup uncertainty. A late output
 budget of 300 ps is what the top needs after the pin, and the slice keeps
 613 ps from its output register's clock to the pin. The early budgets of
-0 ps promise that an input does not change before the mean edge, and that
-the slice holds each output until 8 ps (the hold uncertainty) after it.
+0 ps mean that an input does not change before the mean edge and that the
+slice holds each output until 8 ps (the hold uncertainty) after it.
 
 We sized the top's share on a model of one station: an ``SDFHx2`` that
 drives a ``BUFx4``, then 150 um of M5 to the slice pin and the slice's
-``BUFx4`` port buffer. 150 um covers half a slice's width along the spine
-and the depth of the spine. ``make budget-slice``
+``BUFx4`` port buffer. The 150 um length covers half a slice's width along the
+spine and the depth of the spine. ``make budget-slice``
 (``flow/sca_slice/budget.tcl`` in ``sta``) times it with 5% derates and an
 Elmore delay from the platform's M5 resistance and capacitance:
 
@@ -135,19 +135,18 @@ section Clock), inside the 47 ps allowed for here.
 
 The early output budget leaves the hold to the top. In run slice-r5 the
 earliest output changed 56.5 ps after the ideal edge at FF, so the margin was
-there before the tree. The top times the slice's real arcs through its Liberty views, and
-repairs hold on its side of the pins where they fall short.
+there before the tree. The top times the slice's real arcs through its Liberty
+views and repairs hold on its side of the pins where they fall short.
 
 Most of the slice's share goes to the inputs that fan out over the whole
 slice. ``rst_n`` is the synchronous reset of every register that has a
-reset, and ``scan_en`` reaches every scan enable pin, both through buffer
+reset, and ``scan_en`` reaches every scan enable pin. Both pass through buffer
 trees behind the port buffer. The other ports go from the port buffer to a
 single register.
 
-The top's own timing reads each slice through its Liberty views, whose arcs
-carry the slice's side of every port path, so the top's sign-off checks the
-top's side against the slice as built. The flat run checks both sides at
-once.
+The top's timing reads each slice through its Liberty views, whose arcs carry
+the slice's side of every port path. The top's sign-off therefore checks the
+top's side against the slice as built. The flat run checks both sides at once.
 
 Slack in all eight placements
 -----------------------------

@@ -14,8 +14,8 @@ Views
 
 Each level's views go to ``build/handoff/LEVEL/``. The stage is the finish
 stage in every case. Most views are written by an OpenROAD session of
-``scripts/handoff.py`` that reads the final database, and the GDS is the
-finish stage's own stream-out.
+``scripts/handoff.py`` that reads the final database. The GDS is the
+stream-out of the finish stage.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +62,7 @@ Note the following about the views:
   the final layout. The port budgets carry the reference pin that
   ``at_mean_arrival`` chose, and the top's SDC is read with the slice's
   Liberty from this hand-off. ``constraints/`` stays the source, and the
-  written files are never edited.
+  written files are not edited.
 - The slice's LEF and Liberty are written with the same script and inputs as
   ``build/verden_sca/slice_final``, which the top was built on. The check
   requires both sets to be identical.
@@ -76,8 +76,8 @@ Freshness check
 ``build/handoff/manifest.json`` records, for each level, the path and SHA-256
 of the database that the views were written from, and the SHA-256 of every
 view. ``scripts/handoff.py write`` rewrites a level only when its database
-hash or a view differs from the manifest, and a new slice also rewrites the
-top's views, because the top's SDC is written with the slice's Liberty.
+hash or a view differs from the manifest. A new slice also rewrites the top's
+views, because the top's SDC is written with the slice's Liberty.
 ``make handoff-check`` runs the check alone. It fails when:
 
 - a view is missing or empty, does not start as its format does, or differs
@@ -89,8 +89,8 @@ top's views, because the top's SDC is written with the slice's Liberty.
 - ``build/verden_sca/slice_final`` (the slice LEF, Liberty and GDS that the
   top was finished on) differs from the hand-off's slice views
 
-The GDS is tied to its database by date only, since the flow streams it out
-from the DEF in a session of its own.
+The GDS is tied to its database by date only, because the flow streams it out
+from the DEF in a separate session.
 
 ``make test-handoff-check`` shows the check failing on three bad inputs, each
 made as a copy so that ``build/handoff`` is left as written:
@@ -161,20 +161,21 @@ on the RTL. ``tests/gate_latency/tb_gate_latency.sv`` is the latency
 testbench of ``tests/latency`` with its bank taps moved from the RTL wrapper
 ports to the pins of each ``fakeram_256x64`` of the capture rings, which have
 the same names in the RTL and in the slice netlist. It runs in Icarus Verilog,
-and its figures are judged by the checks of ``tests/latency/run.py``: the
-first sample of a ring word stored at edge 6 and the second at edge 5 on all
-eight ports, no store after edge 7, and ``pt_out`` equal to ``pt_in`` of
-exactly three cycles before. The netlists run under the kit's cell models as
-the scan shift simulation builds them, with the timing sections removed and
-the flop primitive replaced by an edge-triggered register. A further check
-requires every bank macro's clock pin to rise at each watched edge.
+and its figures are judged by the checks of ``tests/latency/run.py``. These
+require the first sample of a ring word to be stored at edge 6 and the second
+at edge 5 on all eight ports, no store after edge 7, and ``pt_out`` equal to
+``pt_in`` of exactly three cycles before. The netlists run under the kit's
+cell models as the scan shift simulation builds them, with the timing sections
+removed and the flop primitive replaced by an edge-triggered register. A
+further check requires every bank macro's clock pin to rise at each watched
+edge.
 
 ``make gate-latency`` runs the RTL and then the final netlists, after the
 layouts are finished. ``make signoff`` runs it before the sign-off script, so
-a failure there stops ``make signoff`` before the sign-off command runs. ``make test-gate-latency``
-runs both with port 4's pin edges taken one cycle early and ``pt_in`` driven
-one cycle late, and requires exactly the port 4, port identity and
-pass-through checks to fail.
+a failure there stops ``make signoff`` before the sign-off command runs.
+``make test-gate-latency`` runs both with port 4's pin edges taken one cycle
+early and ``pt_in`` driven one cycle late. It requires exactly the port 4,
+port identity and pass-through checks to fail.
 
 .. list-table::
    :header-rows: 1

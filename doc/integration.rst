@@ -47,13 +47,13 @@ is 56.430 um high (run verden_sca-p6).
   is 411 times 0.432 um wide, and its height of 71 times 2.16 um is a whole
   number of rows and of M4 tracks, so both orientations land on the grids.
 * ``clk`` is in the middle of the pin edge (x = 88.992 to 89.016 um in the
-  slice's own frame), where the top's clock buffer for that slice sits.
+  slice's frame), where the top's clock buffer for that slice is placed.
 
 The top's rows stop 6 um short of each slice on its west and east sides
 (``MACRO_ROWS_HALO_X``) and two rows (0.54 um) short on its north and south
 sides (``MACRO_ROWS_HALO_Y``). The channels are narrower than twice the halo,
-so they hold no rows and no cells, and they are left to routing and the clock
-trunk. The floorplan stops with an error if a channel is wider than 12 um or
+so they hold no rows and no cells and are left to routing and the clock trunk.
+The floorplan stops with an error if a channel is wider than 12 um or
 if the halo would leave rows in it.
 
 Layers
@@ -106,8 +106,8 @@ stay under the deck's 640 nm limit on M6 height (M6.W.2). Run verden_sca-p5,
 whose stacks were as tall as the M8 strap, had 2,118 such markers, and run
 verden_sca-p6 has none.
 
-The supply drop is shared as 1% inside the slice and 2% in the top, 3% from
-the bumps to any cell. The slice's 1% passed in its sign-off run (run
+The supply drop of 3% from the bumps to any cell is split into 1% inside the
+slice and 2% in the top. The slice's 1% passed in its sign-off run (run
 slice-r9). The top's drop has not been measured, because sign-off's
 workload simulation of the top netlist fails in the command's own model and
 gives no activity.
@@ -123,20 +123,22 @@ pin plus that insertion.
 
 The top must clock the registers that face a slice within 30 ps of the
 slice's mean register arrival at SS. These are the top registers that launch
-into a slice input or capture a slice output, in the stations, the grant and
-register columns, the reset stage and the gathers, 304 for each slice. The
-``clk`` pin of each slice must therefore see the mean latency of its facing
-registers less 383.5 ps, and those registers must stay within a 60 ps window
-around that mean. ``make targets-top`` checks the 30 ps bar at SS and at FF.
+into a slice input or capture a slice output. They are in the stations, the
+grant and register columns, the reset stage and the gathers, 304 for each
+slice. The ``clk`` pin of each slice must therefore see the mean latency of its
+facing registers less 383.5 ps, and those registers must stay within a 60 ps
+window around that mean. ``make targets-top`` checks the 30 ps limit at SS and
+at FF.
 
-Each slice's pin hangs on its own ``BUFx12`` beside the pin
-(``u_sliceN_clock_buffer``), fed from the tree net whose latency, plus 35 ps
-for the buffer and the slice's insertion, best meets the mean latency of all
-the top's registers (``flow/verden_sca/slice_clock.tcl``). The flow takes the
-insertion from the slice's slow Liberty view as the mean of its earliest and
-latest register. In run verden_sca-p6 it aimed each pin at 421.9 ps against a
-register mean of 873.8 ps, so it took about 417 ps for the insertion, 33 ps
-more than the 383.5 ps that the targets read on the same slice.
+The ``clk`` pin of each slice is driven by a ``BUFx12`` placed beside the pin
+(``u_sliceN_clock_buffer``). The buffer is fed from the tree net whose latency,
+plus 35 ps for the buffer and the slice's insertion, best meets the mean
+latency of all the top's registers (``flow/verden_sca/slice_clock.tcl``). The
+flow takes the insertion from the slice's slow Liberty view as the mean of its
+earliest and latest register. In run verden_sca-p6 it aimed each pin at
+421.9 ps against a register mean of 873.8 ps. It therefore took about 417 ps
+for the insertion, 33 ps more than the 383.5 ps that the targets read on the
+same slice.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +180,7 @@ more than the 383.5 ps that the targets read on the same slice.
      - 829.5
      - -109.0 to -29.8
 
-Run verden_sca-p6 misses the bar on every slice. The top's facing registers
+Run verden_sca-p6 misses the limit on every slice. The top's facing registers
 are clocked up to 109.4 ps ahead of the slices' registers at SS
 (``u_slice3``'s up to 37.6 ps behind them), and at FF from 62.1 ps ahead to
 47.1 ps behind. The trunk's taps feed the slice pins at 402.3 to 454.5 ps, a
@@ -208,8 +210,8 @@ The slice's ``rst_n`` is a synchronous reset, active low. It comes from
 slice's column, and every slice and top register on ``clk`` sees the same
 reset in the same cycle:
 
-#. The pin asserts, and the synchronizer output falls at once. ``map_ready``
-   falls at the next edge.
+#. The pin is asserted, and the synchronizer output falls at once.
+   ``map_ready`` falls at the next edge.
 #. Stage 1 (``u_reset_spine``) follows at the next edge and stage 2 at the
    edge after, so the slices are in reset from the third edge.
 #. On release the synchronizer rises at the second edge after the pin, and
@@ -223,9 +225,8 @@ synchronizers pass their pins through, and the two pipeline stages still
 add their two edges.
 
 The slice budgets ``rst_n`` like its other inputs (Slice port budgets). Inside
-the slice the pin fans out to every register with a reset, and in the flat
-run of run verden_sca-p6 this group misses setup by up to 34.1 ps in
-``u_slice4``.
+the slice the pin fans out to every register with a reset. In the flat timing
+of run verden_sca-p6 this group misses setup by up to 34.1 ps in ``u_slice4``.
 
 Scan
 ----
@@ -260,13 +261,12 @@ The order of the slices is fixed in the RTL of ``verden_sca``, and the top
 chains 4 and 5 are stitched after placement. The slice chains meet with no
 top flop between two slices, so each hop is a wire through the port buffers
 of both slices and any buffers that the top's repair adds. A hop crosses the
-spine from a south slice to the north slice of the same column, or runs
-along the spine to the next column, about one column pitch. All scan
-ports sit on the west edge, so the hop from ``u_slice7`` back to
-``scan_out[c]`` spans the width of the die. The flip-flops of the reset
-synchronizers and the first stages of the clock-domain synchronizers are left
-out of the chains. In test mode the SRAM enables are held low, so shift and
-capture never write a bank.
+spine from a south slice to the north slice of the same column, or it runs
+about one column pitch along the spine to the next column. All scan ports are
+on the west edge, so the hop from ``u_slice7`` back to ``scan_out[c]`` spans
+the width of the die. The flip-flops of the reset synchronizers and the first
+stages of the clock-domain synchronizers are left out of the chains. In test
+mode the SRAM enables are held low, so shift and capture cannot write a bank.
 
 ``make scan-top`` passed 15 of 15 checks on the final netlists of runs
 verden_sca-p6 and slice-r9, in a simulation without delays. The hops' hold

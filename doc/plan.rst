@@ -3,9 +3,9 @@ VERDEN-SCA design plan
 
 VERDEN-SCA is the upstream spectrum capture and burst analyzer of a cable
 headend receiver. It watches all eight upstream RF ports at once. For each port
-it keeps the last 2,048 samples in a ring, captures windows of that ring when a
-MAP grant that software has armed comes due, computes an averaged and a
-peak-held 256-point power spectrum of every frame, and measures the modulation
+it keeps the last 2,048 samples in a ring and captures windows of that ring
+when a MAP grant armed by software comes due. It computes an averaged and a
+peak-held 256-point power spectrum of every frame and measures the modulation
 error ratio of every burst from the demodulator's equalized symbols. Software
 reaches the block over APB, and the results leave on one 128-bit AXI4-Stream to
 the chip's DMA.
@@ -15,7 +15,7 @@ port slice, ``sca_slice``, is hardened once and placed eight times under the
 top level ``verden_sca``.
 
 The ports, registers, packets and latencies are specified in the Interface
-specification. The units are specified in their own sections:
+specification. The units are specified in separate documents:
 
 .. toctree::
    :maxdepth: 1
@@ -79,8 +79,8 @@ clock trees and of the timing repair.
 
 The first estimate, 30,000 placed cells a slice and 14,000 for the top, was
 about half of the slice's size and two thirds of the top's. Most of the
-slice's cells are in the spectrum unit, whose multipliers no FFT length
-removes (section Sizing parameter). The sign-off size check takes 60,000
+slice's cells are in the spectrum unit, whose multipliers are needed at every
+FFT length (section Sizing parameter). The sign-off size check takes 60,000
 cells for the slice and 28,000 for the top as planned and allows 1.5 times
 that in synthesis.
 
@@ -110,8 +110,8 @@ In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0, and in
 ``shift`` at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both modes.
 Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets
 and extracted parasitics. The SRAM views are typical only, so their arcs carry
-a further 10% derate at sign-off. We plan the SRAM paths with the kit's own SS
-to TT ratio of about 1.5 instead (325 ps access and 75 ps setup at SS), since a
+a further 10% derate at sign-off. We plan the SRAM paths with the kit's SS to
+TT ratio of about 1.5 instead (325 ps access and 75 ps setup at SS), because a
 10% derate understates them. All figures that rest on these abstract SRAM views
 are estimates.
 
@@ -123,7 +123,7 @@ synchronized on entry.
 Stage budget
 ------------
 
-At SS a RVT gate level costs about 42 ps with its wire. A flip-flop's
+At SS an RVT gate level costs about 42 ps with its wire. A flip-flop's
 clock-to-output is about 60 ps and its setup about 25 ps, and the budget keeps
 28 ps of uncertainty and 5% derate. That leaves about 780 ps of logic, so a
 stage holds about 16 RVT levels (20 levels would need about 1,035 ps). Deeper
@@ -132,8 +132,8 @@ Multipliers and 64-bit adders are pipelined to this budget.
 
 The bank read path takes one cycle, for the SRAM access (about 325 ps at SS),
 the 4:1 bank select and the wire to the register after it. With 75 ps of
-register setup and margin this leaves about 400 ps for the select and the wire,
-which is why the banks sit close to the capture logic.
+register setup and margin this leaves about 400 ps for the select and the wire.
+The banks are therefore placed close to the capture logic.
 
 Sample path
 -----------
@@ -167,10 +167,9 @@ A sample passes five registers and is stored by the bank's clock edge:
 
 The second sample of a word goes from the input register straight into the
 write register, so it is stored at edge 5. The bound of 7 cycles therefore
-keeps one cycle of margin. Both rows pass the same two stations, because each
-port bus is registered in the south strip, runs north over the south-row slice
-on M7, and is registered again in the spine before it enters its slice from the
-spine side.
+keeps one cycle of margin. Both rows pass the same two stations. Each port bus
+is registered in the south strip, runs north over the south-row slice on M7 and
+is registered again in the spine. It then enters its slice from the spine side.
 
 Floorplan
 ---------
@@ -181,8 +180,8 @@ slices (placed MX) and a north strip. Every slice therefore has its pins on the
 edge that faces the spine. Column k carries ports 2k (south row) and 2k + 1
 (north row), so the south pins stay in port order.
 
-The sizes follow from the slice's measured area. Physical design of the
-slice derives its outline.
+The sizes follow from the slice's measured area. The slice outline is derived
+in Physical design of the slice.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +213,9 @@ the spine and the two strips.
 
 Inside the slice the four capture banks sit along the edge away from the
 spine in two mirrored pairs, with their pin edges facing the logic between
-them. The FFT delay memories sit beside the
-window and the first FFT stages, the average and peak memories beside the FFT
-output, and the burst-quality SRAM near the spine edge with the readback logic.
+them. The FFT delay memories are placed beside the window and the first FFT
+stages, and the average and peak memories beside the FFT output. The
+burst-quality SRAM is placed near the spine edge with the readback logic.
 
 The ``clk`` pin enters at the middle of the south edge and runs up the centre
 channel to the root at the middle of the spine, so no sink is more than about
@@ -227,18 +226,19 @@ tree.
 
 The slice grid has M1 and M2 rails and M5 straps over the macros, which join
 the macros' M4 supply stripes. The slice's supply pins are its M5 straps. The
-top grid is M8 and M9 over its own rails and M5 straps in the spine and the
-strips, with via stacks down to its own straps and to the slice straps. M6 and M7 carry signals apart from those
-stacks. The 3% IR-drop bar is split into 1% inside the slice and 2% at the top.
+top grid is M8 and M9 over the top's rails and M5 straps in the spine and the
+strips. Via stacks join it to those straps and to the slice straps. M6 and M7
+carry signals apart from those stacks. The 3% IR-drop limit is split into 1%
+inside the slice and 2% at the top.
 
 Sizing parameter
 ----------------
 
 The FFT length is 256 points. A 512-point FFT would need 256-word average and
-peak memories, and the kit's deepest 1R1W macro has 128 words, so 512 would
-break the count of nine macros per slice. The trial synthesis decided between
-128 and 256 by the slice's cell count. The slice came to about 61,000 cells
-at 256 points, most of them in the multipliers, and 128 points would save
-only about 3,000 (an estimate, since no 128-point netlist was built), so we
-keep 256 points. The run record "FFT length after the first synthesis" has
-the figures.
+peak memories. The kit's deepest 1R1W macro has 128 words, so 512 points would
+exceed the count of nine macros per slice. The choice between 128 and 256
+points was made on the slice's cell count after a trial synthesis. At 256
+points the slice came to about 61,000 cells, most of them in the multipliers.
+A 128-point FFT would save only about 3,000 cells, so we keep 256 points. The
+saving is an estimate, because no 128-point netlist was built. The run record
+"FFT length after the first synthesis" has the figures.

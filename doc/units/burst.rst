@@ -9,8 +9,8 @@ SID and the order form a record, and the unit sends the record as a burst
 record packet (type 4). The first 256 symbols of a burst can be kept in the
 point memory and sent with the record.
 
-The Interface specification, sections Burst quality and Packets, stays
-binding, and this section refines it.
+This document refines the Interface specification, sections Burst quality
+and Packets, which remains binding.
 
 Ports
 -----
@@ -100,9 +100,10 @@ Slicer and powers
 For order m the points of each axis lie at odd multiples of
 ``d = 2^(15-m)``. For an axis value x (signed 16 bits) the decision is
 ``p = (2 * clamp(floor(x / 2d), -2^(m-1), 2^(m-1) - 1) + 1) * d`` and the error
-is ``e = x - p``. For a 16-bit x the clamp never changes the value, so p is x
-with its low 16 - m bits replaced by a one followed by zeros, and e is the low
-16 - m bits of x with the top one of them inverted, read as a signed number.
+is ``e = x - p``. For a 16-bit x the clamp does not change the value. The
+decision p is then x with its low 16 - m bits replaced by a one followed by
+zeros, and e is the low 16 - m bits of x with the top one of them inverted,
+read as a signed number.
 
 Per symbol the error power is ``eI^2 + eQ^2`` and the signal power is
 ``pI^2 + pQ^2``.
@@ -126,8 +127,7 @@ Per symbol the error power is ``eI^2 + eQ^2`` and the signal power is
      - 32 bits, saturating at ``0xffffffff``
 
 The sums cannot wrap before ``2^33`` symbols, and the count saturates only for
-a burst of more than ``2^32 - 1`` symbols. Both are given so that the
-behaviour is defined in every case.
+a burst of more than ``2^32 - 1`` symbols.
 
 Records
 -------
@@ -138,9 +138,9 @@ the sixth cycle on the record counts in ``records_waiting`` and can be sent.
 ``records_waiting`` is the number of complete records whose trailer has not
 yet been accepted. Records are sent in the order of their last symbols.
 
-A last symbol that finds all four slots taken, by records that wait, are being
-sent or are still being summed, discards its record and adds one to
-``LOST_RECORDS``. A record never overwrites another.
+A last symbol that finds all four slots taken (by records that wait, are being
+sent or are still being summed) discards its record and adds one to
+``LOST_RECORDS``. A record does not overwrite another.
 
 Every burst that ends gets a sequence number, the number of bursts that have
 ended since reset with this one included, modulo ``2^32``. A burst ends at its
@@ -160,7 +160,7 @@ The point memory is a ``fakeram7_256x32`` macro behind the wrapper
 ``sca_sram_256x32``. Point i of a burst is its symbol word i, stored unchanged
 at address i for i below 256.
 
-A burst takes the memory at its first symbol if nobody holds it. The burst
+A burst takes the memory at its first symbol if the memory is free. The burst
 holds the memory while it is open, and its record holds it until the record's
 trailer is accepted. The memory is freed earlier when the burst is ended by a
 first symbol, when it is abandoned, and when its record is discarded. A burst
@@ -174,7 +174,7 @@ only after the burst has ended and the record is complete. The testbench
 checks that no cycle has both a write and a read request.
 
 In test mode the wrapper holds the macro enable low, so scan shift and capture
-never write it.
+cannot write it.
 
 Packet
 ------
@@ -230,9 +230,8 @@ and both sums go out in consecutive cycles. A point word is offered no
 earlier than four cycles after the header or the previous point word is first
 offered, because every point word takes two reads of the single-port memory.
 The trailer follows the last point word, or the signal sum when there are no
-points. The
-next header is offered no earlier than the second cycle after a trailer is
-accepted.
+points. The next header is offered no earlier than the second cycle after a
+trailer is accepted.
 
 When requests meet
 ------------------
@@ -242,9 +241,9 @@ fall of ``burst_enable``, the symbol, then ``clear_counters``.
 
 * A burst that starts while records wait is taken as usual. It gets the point
   memory only if no record holds it.
-* A last symbol that finds the four slots taken discards its record, as
-  described under Records. If the burst held the point memory, the memory is
-  freed in that cycle.
+* A last symbol that finds the four slots taken discards its record (section
+  Records). If the burst held the point memory, the memory is freed in that
+  cycle.
 * A symbol with ``symbol_first`` inside a burst ends that burst without a
   record, numbers it and counts it in ``LOST_RECORDS``. The symbol starts the
   new burst in the same cycle. If the ended burst held the point memory, the
@@ -266,11 +265,14 @@ fall of ``burst_enable``, the symbol, then ``clear_counters``.
 Implementation
 --------------
 
-The unit has five parts: the tracker (``sca_burst_tracker``) for burst state,
-slots, memory ownership and counters, the power path (``sca_burst_power``,
-with ``sca_burst_square``), the record slots (``sca_burst_records``), the
-memory port (``sca_burst_points``) and the packet sender
-(``sca_burst_sender``).
+The unit has five parts:
+
+* the tracker (``sca_burst_tracker``) for burst state, slots, memory
+  ownership and counters
+* the power path (``sca_burst_power``, with ``sca_burst_square``)
+* the record slots (``sca_burst_records``)
+* the memory port (``sca_burst_points``)
+* the packet sender (``sca_burst_sender``)
 
 With the symbol taken in cycle c, the work is spread as follows.
 
@@ -301,9 +303,9 @@ cycles apart.
 
 The slicer keeps each error as a ones' complement magnitude g and a sign s,
 so the square is ``g^2 + s * (2g + 1)``. The squarer forms the partial
-products of the 14-bit magnitude, folds rows whose columns do not overlap into
-nine rows and reduces them with four levels of 3:2 compressors to two rows,
-which are registered. The signal power per axis is built from the decision
+products of the 14-bit magnitude and folds rows whose columns do not overlap
+into nine rows. Four levels of 3:2 compressors reduce them to two rows, which
+are registered. The signal power per axis is built from the decision
 level r as ``(4r(r + 1) + 1) * 2^(30-2m)``, so it needs only a 5-bit product.
 One squarer and one level product serve I and Q in turn.
 

@@ -103,7 +103,7 @@ word just written), never for three.
 The read path is one cycle long. The macro is clocked at the end of the issue
 cycle, and in the next cycle its output goes straight into the reader's slot
 register for that bank, or through the 4:1 bank select into the feed's word
-buffer. Nothing else sits in that cycle. In test mode the bank wrapper holds
+buffer. No other logic is in that cycle. In test mode the bank wrapper holds
 the macro enable low.
 
 Spectrum feed
@@ -140,8 +140,8 @@ Time base
 * ``sample_count``, the index of the sample in the input register in this
   cycle (or of the next valid one)
 * ``sync_index``, the sample index recorded by the last ``grant_sync``
-* ``map_count``, the MAP time of the sample in the input register, kept as
-  its own counter so the trigger never subtracts the two
+* ``map_count``, the MAP time of the sample in the input register, kept as a
+  separate counter so that the trigger does not subtract the two
 
 A ``grant_sync`` sets ``sync_index`` to ``sample_count`` of its cycle and
 restarts ``map_count``. ``base_valid`` is clear from reset to the first pulse.
@@ -179,7 +179,7 @@ Stage T + 1 computes:
 * ``first = first_time + offset``, where ``offset`` is ``sync_index``, or
   ``sample_count`` when a ``grant_sync`` is in the same cycle
 
-Each is a two-operand 32-bit sum in a stage of its own, because a
+Each is a two-operand 32-bit sum in a separate stage, because a
 three-operand sum and the compare after it would not fit one stage. Stage
 T + 2 then only compares ``D`` against -1,792 and resolves the match.
 
@@ -208,14 +208,14 @@ after. The open decision in cycle X only compares this registered age:
 * in that cycle the head is dropped and counted instead when the age exceeds
   1,792
 
-The earliest open decision for a grant is X = T + 5, and ``reference_count``
+The earliest open decision for a grant is X = T + 5. ``reference_count``
 lags so that the age refers to the sample in the input register in cycle
-X - 5, exactly the depth of that pipeline. A grant that opens at once is
+X - 5, which is the depth of that pipeline. A grant that opens at once is
 therefore judged against the same sample as on arrival, and its age equals
 ``-D``. This keeps the edge of the ring the same in both checks, so
-``D = -1792`` is kept and opens and ``D = -1793`` is dropped on arrival. A grant that waits
-behind a window is checked again against the sample index of its own open
-cycle, five cycles back.
+``D = -1792`` is kept and opens and ``D = -1793`` is dropped on arrival. A
+grant that waits behind a window is checked again against the sample index of
+its own open cycle, five cycles back.
 
 The open decision loads the window fields from the head slot. In cycle X + 1
 the capture unit starts the reader and samples ``CAPTURE_LENGTH``, and the
@@ -243,8 +243,8 @@ It sustains one word per cycle for three reasons:
   taken from it, so a bank can be asked on any of three cycles before its
   word is needed
 * no bank is busy for three cycles in a row
-* slots that lost a cycle are refilled together afterwards, since every free
-  bank is read in the same cycle
+* slots that lost a cycle are refilled together afterwards, because every
+  free bank is read in the same cycle
 
 ``available``, the number of stored words from the head on, is kept as a
 12-bit counter (plus one per store, minus one per word taken). Only values up
@@ -293,8 +293,9 @@ Overrun-free limit
 The Interface specification states the limit (section Capture ring and
 windows). With every port sending, each slice gets two words every eight
 cycles, and a window of length L whose first sample is a samples old when it
-opens never overruns if ``L + a <= 1472``. We derive it here. The writer is taken at full rate,
-which is the worst case, and the merge's own buffering is left out.
+opens never overruns if ``L + a <= 1472``. The limit is derived below with the
+writer at full rate, which is the worst case, and without the merge's
+buffering.
 
 Let X be the open decision cycle, ``odd`` the parity of ``first``, and j the
 offset of a ring word from ``first >> 1``. The age a refers to the sample in
@@ -307,7 +308,8 @@ slice, m = -1 being the header. The output, skid and window output registers
 hold three packet words and the slots four ring words. Ring word j is given a
 slot when ring word j - 4 is taken, one cycle after word ``j - 7 - odd`` left
 the slice, and it is read at most two cycles later because no bank is busy
-for three cycles in a row. So word j is fetched by ``S(j - 7 - odd) + 3``.
+for three cycles in a row. Word j is therefore fetched by
+``S(j - 7 - odd) + 3``.
 
 At two words per eight cycles, ``S(m) <= S(-1) + 4(m + 1) + 4``. The
 condition becomes ``2j <= 2061 - a + 3 odd - H`` with ``H = S(-1) - X``, and
@@ -326,7 +328,7 @@ Then H <= 544 and
 
 ``L + a <= 1519``
 
-So the specification's 1,472 holds with 47 samples to spare. A spectrum
+The specification's 1,472 therefore holds with 47 samples to spare. A spectrum
 snapshot is 130 words long and gives a little more room. A window that opens
 without being blocked can be about 530 samples longer.
 
@@ -336,9 +338,10 @@ Capture-window packet
 ``sca_capture_packet`` builds the packet in a single output register. It
 loads the header when the window opens and the register is free, then one
 payload word per word taken from the reader, then the trailer once the
-reader has finished. The trailer takes ``DROPPED_GRANTS`` as it is in the cycle the
-trailer is loaded, and that cycle closes the window. ``CAPTURE_LENGTH`` 0 is
-taken as 2, so the shortest window has one payload word.
+reader has finished. The trailer takes ``DROPPED_GRANTS`` as it is in the
+cycle the trailer is loaded, and that cycle closes the window.
+``CAPTURE_LENGTH`` 0 is taken as 2, so the shortest window has one payload
+word.
 
 Register block
 --------------
@@ -408,11 +411,12 @@ Where requests meet
 Clock gating
 ------------
 
-These register groups have their own clock gates, each enabled by its load
-condition ORed with ``~rst_n`` and with ``test_enable`` tied to ``scan_en``:
-the packing and write registers, the four reorder slots, the three feed
-buffer words, the eight queue slots, the window fields, the trigger's stage
-registers and the MATCH and MASK registers of each entry.
+The following register groups have separate clock gates: the packing and
+write registers, the four reorder slots, the three feed buffer words, the
+eight queue slots, the window fields, the trigger's stage registers and the
+MATCH and MASK registers of each entry. Each gate is enabled by its load
+condition ORed with ``~rst_n``, and its ``test_enable`` is tied to
+``scan_en``.
 
 Verification
 ------------
@@ -424,16 +428,16 @@ the kit's clock-gate model and the SRAM models, and compares the stream and
 every register answer with ``model/capture.py``. The model computes the
 trigger, the queue, the opening cycle of each window, the age checks and the
 packet words, and takes from the run only the cycle in which each window's
-trailer leaves the reader. Each case also states its own expected outcome,
-and ``--wrong claim`` replaces that with the outcome the rule excludes, which
-must make every case fail. Samples carry ``index * 0x9e3779b1``.
+trailer leaves the reader. Each case also states its expected outcome.
+``--wrong claim`` replaces that with the outcome the rule excludes, which must
+make every case fail. Samples carry ``index * 0x9e3779b1``.
 
-Run as ``python3 tests/slice/run_capture_tests.py --stub-dir DIR``, with DIR
-holding a stand-in for the spectrum unit (which has no part in the
-measurement), the ``throughput`` case measured 700 payload words in 700
-cycles, one word per cycle. The spectrum feed delivered 3,840 samples
-without a gap in 15 whole frames, the last one finished after
-``spectrum_enable`` fell.
+The ``throughput`` case was run as
+``python3 tests/slice/run_capture_tests.py --stub-dir DIR``, with DIR holding
+a stand-in for the spectrum unit (which has no part in the measurement). It
+measured 700 payload words in 700 cycles, one word per cycle. The spectrum
+feed delivered 3,840 samples without a gap in 15 whole frames, the last one
+finished after ``spectrum_enable`` fell.
 
 .. list-table::
    :header-rows: 1

@@ -66,8 +66,8 @@ resynthesize the slice.
      - procedures: scan swap and stitching, macro and pin placement, SRAM clock pins, reports
 
 The floorplan script runs as ORFS's footprint script because ORFS then leaves
-the pins where the script put them. Since every pin is placed, ORFS also skips
-its first placement, so ``place.tcl`` places the cells once itself before it
+the pins where the script put them. Because every pin is placed, ORFS also
+skips its first placement, and ``place.tcl`` places the cells once before it
 stitches the chains.
 
 Synthesis
@@ -104,8 +104,8 @@ The outline follows from the measured area at a utilization of 53%, counted
 as standard cells with taps and macros over the core area. The first
 outline was sized from run 2's synthesis and the area that placement adds.
 Run 6 (``runs/slice-r6.rst``) then measured the area after the clock tree,
-with its hold buffers, at 56.54% of that core, and the outline grew to 53% of
-that area with some room for routing repair.
+with its hold buffers, at 56.54% of that core. The outline grew to 53% of
+that area, with some room for routing repair.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,7 @@ that area with some room for routing repair.
      - 52.03%
 
 Run slice-r12 takes the core down to 550 rows (177.120 x 148.500 um =
-26,302.3 um2, die 177.552 x 149.040 um), since run slice-r9 finished at
+26,302.3 um2, die 177.552 x 149.040 um), because run slice-r9 finished at
 51.7%. After its tree the targets script read 53.0%.
 
 The die width is a multiple of 0.432 um, so that the slice stays on both the
@@ -148,10 +148,11 @@ Macro placement
 
 Macros are found by their master's name and sorted by instance name, so the
 order follows the RTL's indices. Every macro is upright (R0) or mirrored
-about the vertical axis (MY), since the kit's SRAM pins all lie on the left
+about the vertical axis (MY), because the kit's SRAM pins all lie on the left
 edge on M4. Each macro's lower edge is on a multiple of 0.048 um, so its pins
-meet the M4 tracks. The macros are fixed, and the tap step cuts the rows
-1 um around each one (``MACRO_ROWS_HALO_X`` and ``_Y``), which is the keep-out.
+meet the M4 tracks. The macros are fixed. The tap step cuts the rows 1 um
+around each one (``MACRO_ROWS_HALO_X`` and ``_Y``), and this halo is the
+keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -177,23 +178,23 @@ meet the M4 tracks. The macros are fixed, and the tap step cuts the rows
      - west edge, above the FFT delay memories, against the north edge
      - MY
 
-The reasons are these.
-
-* The capture banks are the largest macros and the ring logic reads all four
-  each cycle. They sit along the edge away from the spine in two mirrored
-  pairs, and each pair's pins face the channel between them (51.7 um wide),
-  where the bank access logic and the hold buffers on their inputs go. The
-  backs of the two inner banks meet, so no short rows are left between them.
-* The FFT delay memories of the first stages sit beside the banks that feed
-  the window, and the average and peak memories at the other side, beside the
-  FFT output and the snapshot logic. Both pairs face the middle of the core.
-* The burst point memory sits on the west edge above the FFT delay
+* The capture banks are the largest macros, and the ring logic reads all four
+  each cycle. They are placed along the edge away from the spine in two
+  mirrored pairs. Each pair's pins face the channel between them (51.7 um
+  wide), which holds the bank access logic and the hold buffers on their
+  inputs. The backs of the two inner banks meet, so no short rows are left
+  between them.
+* The FFT delay memories of the first stages are placed beside the banks that
+  feed the window. The average and peak memories are at the other side,
+  beside the FFT output and the snapshot logic. Both pairs face the middle of
+  the core.
+* The burst point memory is placed on the west edge above the FFT delay
   memories, flush with the north edge. Run slice-r12 placed it against the
-  north edge at three quarters of the width, near the readback pins, where
-  its 42 um stood in the middle of the ``u_burst/u_records`` registers. Their
-  gated clock subtrees ran round its south end, which made that run's
+  north edge at three quarters of the width, near the readback pins. There
+  its 42 um stood in the middle of the ``u_burst/u_records`` registers, and
+  their gated clock subtrees ran round its south end. This gave that run's
   latest registers (503 ps at SS), its worst hold (-192 ps) and its
-  clock-pin slew (264 ps at TT); with the memory on the west edge, global
+  clock-pin slew (264 ps at TT). With the memory on the west edge, global
   route of run slice-r13 read +0.7 ps setup and +3.4 ps hold.
 * Every macro is flush with the core edge or at least 14 um from it, and from
   any macro beside it, so that no row beside a macro is too short for a tap.
@@ -246,8 +247,8 @@ Every flop is a scan flop and the slice has four chains.
 
 * After the floorplan, ``sca_scan_swap`` rebuilds each ``DFFHQNx*`` as the
   ``SDFHx*`` of the same drive and ties its SE pin to ``scan_en``. odb cannot
-  swap masters with different pin counts, so each flop is recreated under its
-  own name with the same connections.
+  swap masters with different pin counts, so each flop is recreated with the
+  same name and connections.
 * After the first placement, ``sca_scan_stitch`` cuts the core into four
   vertical stripes with equal flop counts. Each chain starts at the north
   edge, runs down the west half of its stripe and back up the east half, in a
@@ -277,13 +278,13 @@ Modes and constraints
      - scan shift: 10 ns, ``scan_en`` and ``test_mode`` held at 1
 
 Both modes have 28 ps of setup and 8 ps of hold uncertainty, 5% early and
-late derates on cell and net delays, and 10% on the SRAMs' cell delays, since
-their Liberty has only a typical view. Setup is judged at SS and hold at SS
-and FF (``CORNERS = slow fast``, each with the SRAM views).
+late derates on cell and net delays, and 10% on the SRAMs' cell delays,
+because their Liberty has only a typical view. Setup is judged at SS and hold
+at SS and FF (``CORNERS = slow fast``, each with the SRAM views).
 
 The flow times the shift paths at the functional period, which is stricter
-than shift, so the flow's repairs hold for both modes. The modes' case
-analysis stands only in the mode files.
+than shift, so the flow's repairs hold for both modes. The case analysis of
+each mode is set only in its mode file.
 
 Port budgets
 ------------
@@ -302,10 +303,10 @@ The figures below are from run 5 (``make ci-flow``, then ``make
 timing-slice``, on commit 8060458 of the slice RTL). The routed slice's
 timing is in its run records. ``make timing-slice`` times the global
 placement (``3_3_place_gp.odb``) and the placed database (``3_place.odb``) at
-SS with the scan flops and clock gates in place, with 5% derates, 10% on the
-SRAMs, 28 ps of setup uncertainty and ideal clocks, in the flow's constraints
-(``scan_en`` and ``test_mode`` free) and in the functional mode. Hold is at
-FF with ideal clocks, so it is not yet meaningful.
+SS with the scan flops and clock gates in place. It uses 5% derates, 10% on
+the SRAMs, 28 ps of setup uncertainty and ideal clocks, and it times both the
+flow's constraints (``scan_en`` and ``test_mode`` free) and the functional
+mode. Hold is at FF with ideal clocks, so it is not yet meaningful.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +331,7 @@ FF with ideal clocks, so it is not yet meaningful.
      - 369.7 ps
 
 The target of -47 ps at global placement is met with 63 ps to spare. The
-worst setup paths at global placement, grouped by what they are:
+worst setup paths at global placement fall into these groups:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +381,7 @@ The placed design uses 52.96% of the core: 8,916.0 um2 of cells, 86.3 um2 of
 taps and 4,190.0 um2 of macros over 24,908.2 um2. ``make ci-flow`` took 20
 minutes on four threads, of which global placement took 7.3, resizing 2.8,
 detailed placement 2.8 and synthesis 3.5. The placer's congestion estimate
-ended at 1.16 without reaching its target, which the routing stage must watch
+ended at 1.16 without reaching its target. The routing stage must watch this
 on M1 to M5.
 
 The early sign-off (``make early-slice``, ``signoff run signoff/sca_slice.toml
@@ -429,18 +430,18 @@ Clock tree and routing
        clock wire estimate to M4. The tree builder makes clusters of 20 sinks
        within 30 um and buffers every 60 um (``BUFx12`` only), without its
        latency-aware delay buffers (``-no_insertion_delay``, run slice-r12).
-       ``cts.tcl`` hangs the SRAM clock pins and the clock gates on the tree
-       at the ungated registers' mean, each load on a net counting as 3 ps
-       of miss so that they spread over a level
-       (``flow/lib/clock_balance.tcl``), reads
-       ``constraints/sca_slice_flow.sdc`` with ``::clock_tree_built`` set, and
+       ``cts.tcl`` attaches the SRAM clock pins and the clock gates to the
+       tree at the ungated registers' mean (``flow/lib/clock_balance.tcl``).
+       Each load on a net counts as 3 ps of miss, so that the loads spread
+       over a level. The script then reads
+       ``constraints/sca_slice_flow.sdc`` with ``::clock_tree_built`` set and
        repairs setup and hold (``HOLD_SLACK_MARGIN`` 15 ps).
    * - Global route
      - ``make grt-slice``
      - ``pre_grt.tcl`` holds back 45% of M2, 35% of M3 and 15% of M4 and M5,
        keeps clock nets on M4 and M5, and repairs design and setup (200
        iterations) on global-route parasitics. Hold is repaired after the
-       tree only, since the hold repair here did not keep to its bound in
+       tree only, because the hold repair here did not keep to its bound in
        run slice-r12 (``runs/slice-r12.rst``).
    * - Detailed route and fill cells
      - ``make route-slice``
@@ -449,57 +450,59 @@ Clock tree and routing
      - ``make eco-slice``
      - ``flow/eco.tcl`` in two sessions. The first extracts the routed
        wires into ``5_4_eco_in.spef``. The second reads it for each corner,
-       since the timer takes an extraction only once the SPEF is read back.
-       It moves each clock buffer whose loads read more than
+       because the timer takes an extraction only once the SPEF is read
+       back. It moves each clock buffer whose loads read more than
        ``SCA_ECO_CLOCK_SLEW`` (50 ps at SS) to their centroid
-       (``flow/clock_eco.tcl``), runs ``repair_design``, setup repair and
-       hold repair (with ``-max_passes 100``, which the hold loop of run
-       slice-r9 lacked), places the new cells, routes the changed nets
-       again and runs detailed route once more. The session that writes the
-       database never extracts before it writes, since an extraction drops
-       the router's patches from the database in memory (run slice-r9's
-       first sign-off). In run slice-r10 the hold repair ended after 1,180
-       iterations at -13.3 ps on one scan input, and the detailed route
-       after the repair stopped twice on pins without access (DRT-1231) and
-       did not end within the session. The slice therefore passes its
-       routed database on unchanged for now (``SCA_ECO_NO_REPAIR`` and
-       ``SCA_ECO_ROUTE = 0``, run record of run slice-r10).
+       (``flow/clock_eco.tcl``). It then runs ``repair_design``, setup
+       repair and hold repair (with ``-max_passes 100``, which the hold loop
+       of run slice-r9 lacked). Finally it places the new cells, routes the
+       changed nets again and runs detailed route once more. The session
+       that writes the database does not extract before it writes, because
+       an extraction drops the router's patches from the database in memory
+       (run slice-r9's first sign-off). In run slice-r10 the hold repair
+       ended after 1,180 iterations at -13.3 ps on one scan input. The
+       detailed route after the repair stopped twice on pins without access
+       (DRT-1231) and did not end within the session. The slice therefore
+       passes its routed database on unchanged for now
+       (``SCA_ECO_NO_REPAIR`` and ``SCA_ECO_ROUTE = 0``, run record of run
+       slice-r10).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge
 
-* The SRAM clock pins hang first on the nearest net of the ungated tree that
-  clocks flops (``sca_sram_clock_attach``), where they read up to 186 ps of
-  slew at SS. The tree builder treats a clock gate's clock pin as a leaf and
-  builds the gated registers a subtree below it, so those registers came
-  about 90 ps after the ungated ones. ``sca_balance_tree`` then gives each
-  gate and each SRAM pin a ``BUFx12`` of its own, fed from the net of the
-  ungated tree whose latency brings the gate's registers (or the SRAM pin)
-  to the ungated registers' mean, and moves them three times as their loads
-  slow the tree. On the placement of run slice-r9 the registers then spread
-  379 to 513 ps from the 1st to the 99th percentile at SS, against 402 to
-  590 ps with the flow's tree, and the largest clock-pin slew fell to 70 ps
-  (``runs/slice-r9.rst``). The gates are clocked earlier than before, so
-  their enables have less of the cycle.
+* The SRAM clock pins are first attached to the nearest net of the ungated
+  tree that clocks flops (``sca_sram_clock_attach``). There they read up to
+  186 ps of slew at SS. The tree builder treats a clock gate's clock pin as a
+  leaf and builds the gated registers a subtree below it, so those registers
+  came about 90 ps after the ungated ones. ``sca_balance_tree`` then gives
+  each gate and each SRAM pin a separate ``BUFx12``. Each buffer is fed from
+  the net of the ungated tree whose latency brings the gate's registers (or
+  the SRAM pin) to the ungated registers' mean. The procedure moves them
+  three times as their loads slow the tree. On the placement of run slice-r9
+  the registers then spread 379 to 513 ps from the 1st to the 99th
+  percentile at SS, against 402 to 590 ps with the flow's tree. The largest
+  clock-pin slew fell to 70 ps (``runs/slice-r9.rst``). The gates are clocked
+  earlier than before, so their enables have less of the cycle.
 * The port budgets use ``at_mean_arrival``, so the SDC is read again after
   the tree (``SKIP_CTS_REPAIR_TIMING = 1`` and the ``POST_CTS_TCL`` above).
 * ``constraints/sca_slice_flow.sdc`` is the common file with one addition
   for the flow alone, which makes the setup paths from ``scan_en`` and
   ``test_mode`` false. The flow leaves both inputs live so that the scan
-  paths get hold repair, and no mode times them as data, because func holds
-  both at 0 and shift at 1. Without it the repair after the tree stopped on 1,357 SE and
-  enable pins (run 6, ``runs/slice-r6.rst``).
-* The clock gates sit 180 to 350 ps into a tree whose flops see about 400
-  ps, and the ICGx2 needs 60 to 80 ps of setup at SS, so gate enables are the
-  tightest setup paths after the tree. The worst came from ``rst_n`` through
-  the placement's buffers. The repair met them with resizing.
+  paths get hold repair. No mode times them as data, because func holds both
+  at 0 and shift at 1. Without this addition the repair after the tree
+  stopped on 1,357 SE and enable pins (run 6, ``runs/slice-r6.rst``).
+* The clock gates are 180 to 350 ps into a tree whose flops see about
+  400 ps, and the ICGx2 needs 60 to 80 ps of setup at SS. Gate enables are
+  therefore the tightest setup paths after the tree. The worst came from
+  ``rst_n`` through the placement's buffers. The repair met them with
+  resizing.
 * Global route keeps only non-leaf clock nets on M4 and M5 and routes leaf
   nets as signals. In run 6 leaf nets detoured through crowded M2 and M3
   around the burst logic (one net of 20 um ran over 90 um, with 322 ps of
   slew at a flop), and hold read -164 ps after global route. Run 7 (the
   larger outline) still needed 22 extra iterations and read -222 ps. Run 8,
-  with 15% held back instead of 25%, needed 9 and read -109 ps, and its
-  repair ended at -42.9 ps against the 15 ps margin (-27.9 ps of slack) on
+  with 15% held back instead of 25%, needed 9 and read -109 ps. Its repair
+  ended at -42.9 ps against the 15 ps margin (-27.9 ps of slack) on
   ``u_burst/u_power/held_symbol[25]``.
 * Hold repair after the tree inserts about 7,700 buffers (4% of the area),
   most on scan hops between flops of different tree branches and on SRAM

@@ -5,13 +5,13 @@ Latency and reset tests
 -----------------------
 
 Two project tests look inside the full ``verden_sca`` RTL, which the sign-off
-testbench can't do from the ports. Both simulate the top level with all eight
+testbench cannot do from the ports. Both simulate the top level with all eight
 real slices in Icarus Verilog, with the SRAM models of ``sim/models`` and the
 kit's model of the clock-gating cell read from the platform. They build under
 ``build/tests``. Each runner prints one line per check and a summary line
 ``N passed, N failed``, and exits non-zero on any miss. A missing tool or
 source file, a compile error, a time-out, a testbench that stops before its
-report, and an output line that the runner can't parse all count as misses.
+report, and an output line that the runner cannot parse all count as misses.
 The tests run with ``make test-latency`` and ``make test-reset-x``, which call
 ``python3 tests/latency/run.py`` and ``python3 tests/reset_x/run.py``.
 
@@ -22,8 +22,8 @@ Sample latency and pass-through
 once, first 256 back to back and then 256 as word pairs with random gaps of 0
 to 3 cycles between words, drawn separately for each port. It watches the
 enable, write, address and data ports of the four ring bank wrappers in every
-slice through hierarchical references. For each sample it counts the rising edges
-from the one that samples the pin (edge 1) to the one at which its bank
+slice through hierarchical references. For each sample it counts the rising
+edges from the one that samples the pin (edge 1) to the one at which its bank
 stores it. Gaps fall only between words, because the first sample of a word
 waits in the packing register for the second one and would otherwise be
 stored later.
@@ -85,7 +85,7 @@ in each runner's ``--help``.
      - slice 3 fails
    * - ``tests/reset_x/run.py --inject-x dut.u_axis_out.occupied``
      - ``axis_tvalid`` fails, and ``axis_tlast``, ``axis_tkeep``, ``axis_tid``
-       and ``axis_tuser`` with it, since the read pointer takes the X
+       and ``axis_tuser`` with it, because the read pointer takes the X
    * - ``--inject-x`` with ``dut.u_grant_input.map_ready``,
        ``dut.u_apb.apb_pready``, ``dut.u_apb.apb_pslverr`` or ``scan_out``
      - the named output fails
@@ -207,7 +207,7 @@ exclusions, appended to both configurations, leave out the saturating arms of
 the burst symbol count, ``LOST_RECORDS``, ``DROPPED_GRANTS`` and
 ``FRAME_COUNT``, because each needs 2^32 events. The earlier figures come
 from the bench before the checks above and without exclusions. Both levels
-are above the bars of 90 % of lines and of branches.
+are above the limits of 90 % of lines and of branches.
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +233,10 @@ Two points stay uncovered at both levels:
 * ``sca_burst_tracker``, a record dropped while its burst owns the point
   memory. It needs four records waiting, none of them owning the memory,
   when a new burst starts. That happens only if the owning record leaves the
-  slice while the records behind it are still held, which depends on the
+  slice while the records behind it are still held. This depends on the
   buffer depth between the slice and the pins, so no run aims at it.
-* ``sca_spectrum_update``, the power saturation. No known input reaches it,
-  as the section Power of the spectrum arithmetic explains.
+* ``sca_spectrum_update``, the power saturation. No known input reaches it
+  (Spectrum arithmetic, section Power).
 
 Mutants
 ~~~~~~~
@@ -278,8 +278,8 @@ the design, so no test was written for them:
 * ``sca_top_apb_core``, the ``settled`` term of the wait after reset. It
   matters only if the request is high within two cycles of the core leaving
   reset. The APB side drops the request at most two ``pclk`` edges after the
-  ``rst_n`` pin falls, well inside the minimum reset, and raises a new one at
-  the earliest two ``pclk`` edges after the pin rises, while the core leaves
+  ``rst_n`` pin falls, well inside the minimum reset. It raises a new one two
+  ``pclk`` edges after the pin rises at the earliest, while the core leaves
   reset a few ``clk`` cycles after it. This holds at the specified clocks and
   reset lengths only, so the proof, which allows any input, does not close.
 
@@ -343,9 +343,9 @@ Shift
 The testbench ``tests/scan/tb_scan.sv`` holds ``scan_en`` and ``test_mode``
 at 1 and runs ``clk`` and ``pclk`` at 10 ns, with ``pclk`` 2.5 ns behind
 ``clk``. Both resets stay released. With ``test_mode`` high the synchronized
-resets follow their pins, and a reset held low would open every clock gate
-through the reset term of its enable, which would hide a gate whose test
-enable is lost. The scan outputs are read 0.5 ns before the end of each cycle.
+resets follow their pins. A reset held low would open every clock gate through
+the reset term of its enable and so hide a gate whose test enable is lost. The
+scan outputs are read 0.5 ns before the end of each cycle.
 
 Each chain gets its own stream. It starts with a walking one and a walking
 zero (eight zeros, a one, eight zeros, eight ones, a zero, eight ones) and
@@ -353,16 +353,16 @@ continues with pseudo-random bits from a generator seeded for the chain. The
 run lasts 2L + 98 cycles for the longest chain L, so that every output is
 compared over more cycles than its chain is long. A chain of L flops must
 return its input of L - 1 cycles before, inverted when the count of flops and
-inverters on it is odd, because SDFH has only a QN output. Any mismatch, X or Z fails
-the chain. On a miss the runner searches for the scan input, length and
-polarity that the output does follow, and prints them.
+inverters on it is odd, because SDFH has only a QN output. Any mismatch, X or
+Z fails the chain. On a miss the runner searches for the scan input, length
+and polarity that the output does follow, and prints them.
 
 Cell models
 ~~~~~~~~~~~
 
 The kit has Verilog models of its RVT cells only. The runner writes copies of
 them into its build folder, one set for each threshold-voltage suffix in the
-netlist, with the cell names changed, since the LVT cells have the same
+netlist, with the cell names changed, because the LVT cells have the same
 functions. The copies differ from the kit's files in two places:
 
 * The timing section of each model (its specify block and the gates that feed
@@ -417,8 +417,8 @@ thread.
 Bad inputs
 ~~~~~~~~~~
 
-``tests/cases/scan_break.py`` writes a copy of a good netlist with one fault,
-at test time, since netlists are not kept in the repository.
+``tests/cases/scan_break.py`` writes a copy of a good netlist with one fault
+at test time, because netlists are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -533,18 +533,18 @@ simulation does, and runs ``tests/gate_apb/tb_apb.sv`` in Verilator. The
 testbench applies both resets and checks ``map_ready``, reads of ``ID`` and
 ``PORT_ENABLE``, a write and a read of ``SCRATCH``, and a read of port 0's
 ``CAPTURE_LENGTH`` through slice 0, each against the Interface
-specification, section APB and registers. It
-stands in for the sign-off's gate-level simulation of the top, which fails in
-the command's own Verilator model (``signoff/pending``). On the final
-netlists of runs verden_sca-p5 and slice-r9 it passed 6 of 6 (build 292 s),
-and again on those of runs verden_sca-p6 and slice-r9. ``make
-test-gate-apb`` ties ``apb_psel`` low in the wrapper, and the check then
-fails, with no answer to the ``ID`` read and 5 of 6 checks failed.
+specification, section APB and registers. It stands in for the sign-off's
+gate-level simulation of the top, which fails in the command's own Verilator
+model (``signoff/pending``). On the final netlists of runs verden_sca-p5 and
+slice-r9 it passed 6 of 6 (build 292 s), and again on those of runs
+verden_sca-p6 and slice-r9. ``make test-gate-apb`` ties ``apb_psel`` low in
+the wrapper. The check then fails, with no answer to the ``ID`` read and 5 of
+6 checks failed.
 
 Loops across the levels
 -----------------------
 
-Each level's own structure check looks for combinational loops inside one
+The structure check of each level looks for combinational loops inside one
 netlist, with the slices as boxes at the top. A loop that leaves the top
 through a slice input and comes back through a slice output also needs a path
 through logic inside the slice, so neither level can see it alone.
@@ -593,7 +593,7 @@ paths and without.
 ``reg_ack`` in the slice, is fed from ``reg_req`` instead, and inverter
 ``u_register_column_1/_244_``, which drives ``reg_req`` of ``u_slice3``, is
 fed from that slice's ``reg_ack``. Neither level then holds a loop of its
-own. The check must fail with exit code 1, and it reports one loop of two
+own. The check must fail with exit code 1. It reports one loop of two
 nets, from ``request_column_1[1]`` through ``u_slice3`` (``reg_req`` to
 ``reg_ack``) and back through the inverter, while the slice and top checks
 pass. With the slice's half alone the runner must pass and list the arc
@@ -607,9 +607,9 @@ Sign-off's power and drop analyses of the top need the workload on the top's
 gate-level model, which fails there (``signoff/pending``). Until it runs,
 ``scripts/ir_top/run.py`` (``make ir-top``) gives the static drop of the top's
 grid with a stated activity instead of a simulated one. Its first line and
-its verdicts say that it is a stand-in. The slices are placed at the power of
-their own sign-off run, and the 3% IR drop bar is split as the design plan
-gives it, 1% inside the slice and 2% at the top.
+its verdicts say that it is a stand-in. Each slice is given the power of its
+sign-off run. The 3% IR drop limit is split as in the VERDEN-SCA design plan,
+1% inside the slice and 2% at the top.
 
 The OpenROAD session reads the top's final database and SPEF, the kit's
 Liberty at TT and the slice's typical abstract, and the functional SDC with
@@ -638,16 +638,16 @@ propagated clocks. These inputs are used:
 
 The flow's supply pins cover the whole M9 straps, so PDNSim would feed the
 grid along every strap. The session therefore removes them and makes pins at
-the feed points instead, and it never writes the database. PDNSim joins a
+the feed points instead. It does not write the database. PDNSim joins a
 macro's current to one node that is tied to every shape of the macro's
 supply pins, so each slice draws its current through all of its M5 straps as
-if they were joined inside it. The drop inside the slice belongs to the
-slice's own 1%.
+if they were joined inside it. The drop inside the slice counts against the
+slice's 1%.
 
 ``run.py`` judges each rail by the larger of the solver's worst drop and the
 worst instance pin in its voltage file, and requires the solver's total power
 to match the power that was given within 2%. It exits with 1 when a rail is
-over its bar and with 2 when it cannot finish (a missing input, a failed or
+over its limit and with 2 when it cannot finish (a missing input, a failed or
 timed-out session, a record or report that it cannot read).
 
 .. list-table::
@@ -696,11 +696,11 @@ SPEF, against these targets:
      - at most 300 ps
 
 Skew and insertion fail when the record comes from another database than
-``6_final`` or was timed without SPEF. The top keeps its own bars (channels
+``6_final`` or was timed without SPEF. The top has separate limits (channels
 of at most 12 um and top registers within 30 ps of the mean register arrival
 of the slice they face).
 
-``make test-targets`` runs the judge on prepared bad records. Besides the
+``make test-targets`` runs the check on prepared bad records. Besides the
 records in ``tests/cases``, ``tests/targets_limits/records.py`` writes three
 slice records at test time: one at 52.02%, 60.0 ps and 300.0 ps, which must
 pass, one at 51.98%, 60.1 ps and 300.1 ps, which must fail all three targets,
@@ -728,13 +728,13 @@ These are known gaps, found by the unit work or by reading the tests:
   ``make flat-timing``.
 * No run writes a trigger entry in the same cycle as a matching grant,
   because APB timing cannot hit that cycle from the pins.
-* Counter saturation and the 64-bit sum wrap are not simulated, since they
+* Counter saturation and the 64-bit sum wrap are not simulated, because they
   take too many events for a short run.
 * The core side of the APB crossing waits for the request to fall after its
   own reset. With the minimum reset lengths the request is always already
   low, so that wait is never exercised.
-* In test mode only the resets and register accesses are checked. That the
-  banks are not written is not observed.
+* In test mode only the resets and register accesses are checked. No check
+  observes that the banks are not written.
 * The top's static drop has only the stand-in above, with a stated activity
   and the slices as single loads, and on run verden_sca-p6 it misses the
   top's 2% by about eight times on both rails.
