@@ -111,20 +111,16 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
-# flow/eco.tcl. check_placement needs the wrapper here too. Were the ECO to
-# repair, it would repair setup only: the top's hold misses come from the
-# spread of its tree, which buffers within the repair's limit did not cover
-# after the tree (runs verden_sca-p3 to p5).
+# flow/eco.tcl. check_placement needs the wrapper here too. The routed top
+# goes on as the router left it, without repair. Global route has ended
+# without overflow since run verden_sca-p8, so an incremental route after a
+# repair is possible now, but the top's detailed route took 4 hours 25
+# minutes at six threads in run p8, and the router's first iteration after a
+# repair works over the whole die again (in the slice's ECO it did), so the
+# top has no repair after detailed route.
 export SCA_ECO_PRE_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl
 export SCA_ECO_SETUP_ONLY = 1
-# The top's global route keeps some overflow in the south strip, and an
-# incremental route with overflow either stops (GRT-0116) or drops its routes
-# (run verden_sca-p5), so the ECO cannot route repaired nets: it runs the
-# detailed router again over what the first left, without repair.
 export SCA_ECO_NO_REPAIR = 1
-# The top's detailed route took about an hour an iteration at eight threads
-# in run verden_sca-p5 (16,803 violations after the first), so the ECO does
-# not run it again: the routed top goes on as the router left it.
 export SCA_ECO_ROUTE = 0
 export SCA_ECO_END_ITERATION = 12
 
