@@ -207,9 +207,6 @@ if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
 detailed_placement
 sca_eco_unroute_touched $before
 global_route -end_incremental
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-}
 check_placement
 # Access points again for the changed placement, as the flow's global route
 # stage computes them before it routes. On run slice-r12's and run
@@ -328,6 +325,16 @@ for {set attempt 0} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
   error "Design has unrouted nets after the ECO."
+}
+
+# Fill goes in after detailed route, as in the flow's own route stage. With
+# fill placed before it in the ECO of run slice-r13, 857 of the router's 859
+# violations were metal spacing between clock nets and VDD or VSS on M1 and
+# M2, with decap fillers beside the clock buffers at those read, and all 859
+# stayed from its fourth iteration to its twentieth.
+if {$repair && [env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
