@@ -111,8 +111,8 @@ Scan
 ``make scan-slice`` on the final netlist: 9 of 9 checks passed (four chains
 of 2,362 flops shift, not inverted, no mismatch).
 
-ECO stage with repair (under way)
---------------------------------
+ECO stage with repair
+---------------------
 
 The ECO stage then ran on this run's routed slice with repair, in a build
 folder of its own (commits 3249b44 and c9f79d0):
@@ -137,8 +137,28 @@ stopped in its second on a pin without access point
 as the repair on run slice-r12 had. The stage now computes the access
 points again after the repair's placement, as the flow's global route stage
 does (commit 9b4d1ba). Run so (ten threads), the first iteration again left
-1,254 violations and the second 859, without the error; the third was
-under way when this record was written, and the stage had not ended.
+1,254 violations and the second 859, without the error. The session ended
+in the third.
+
+The stage ran again from its start in the next session (eight threads,
+beside the top's detailed route), with the same repair (1 buffer on 6 slew
+nets, 59 hold buffers, 140 cells, 196 nets). Iterations 0 and 1 left 1,254
+and 859 violations, and iteration 2 stopped on DRT-1231 at the same pin,
+although the router's pin access had found access points for every pin at
+its start (``#stdCellPinNoAp = 0``). The stage's second attempt, with the
+wires of that flop's five nets removed, left 2,106, 1,718, 1,718 and 864
+violations, and then 859 in each of its iterations 4 to 20. 857 of them were
+metal spacing on M1 and M2 between clock nets and VDD or VSS, and at the
+three that were read a decap filler stood beside a clock buffer
+(``clkbuf_0_u_spectrum/u_stage1/g_pair.u_delay/upper_clk`` beside
+``FILLER_177_290``, a DECAPx4). The stage had placed fill before its
+detailed route, where the flow's own route stage places it after, so the
+router saw the fillers' supply shapes. The stage does not fail on
+violations, and the finish stage had begun on this database when it was
+stopped.
+
+The stage now places fill after its detailed route (commit 1b9cb67,
+``flow/eco.tcl``) and was run again.
 
 Not checked
 -----------
