@@ -306,3 +306,40 @@ row of slices at an 11.465 um pitch, every one of them across the M5 straps
 of the slice. The 316 slice pins keep their x positions and M5 tracks, and
 the obstructions of the abstract over the whole die cover no pin or strap
 that those of run slice-r9 left open.
+
+Review of the stream output queue
+---------------------------------
+
+This round worked cases through ``sca_top_axis_out`` as changed for run
+verden_sca-p9, a two-entry queue in place of the output and skid registers.
+An Icarus testbench around the module alone ran 400,000 cycles on each of
+three seeds over ten patterns of ``beat_valid``, ``axis_tready`` and both
+resets, against a reference queue, with checks of the stream's hold rule,
+``beat_taken``, X at the outputs, occupancy and the ready. No beat was lost,
+duplicated or reordered, with both inputs high one beat passed per cycle,
+and four broken copies of the module were each caught. One case failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``core_sync_n`` asserts asynchronously and resets five flops of the
+       queue (both occupied flags, both pointers and ``beat_taken``). With
+       both entries full and ``axis_tready`` low, an assertion 0.05 ns
+       before an edge that the pointers take and the flags miss changes
+       ``axis_tdata`` from beat 2 to beat 3 while ``axis_tvalid`` stays
+       high, for one cycle. The old stage reset only ``axis_tvalid`` and
+       ``beat_taken`` from it, and its data could not change under a held
+       valid.
+     - minor
+     - Let one flop take ``rst_n & sync_rst_n`` (``stream_on``), gate
+       ``axis_tvalid`` with it, and reset the flags, pointers and
+       ``beat_taken`` from ``rst_n & stream_on``, one edge later. Not yet
+       made, since run verden_sca-p9 was routed with the queue as reviewed.
+     - open; the next top run, with a test of the partial capture

@@ -153,7 +153,7 @@ register stages then carry it to every consumer.
      - Drives
    * - synchronizer
      - ``u_core_reset_sync``
-     - stage 1, ``map_ready`` and the stream valid bit
+     - stage 1, ``map_ready`` and the stream output's flags and pointers
    * - 1
      - ``u_reset_spine``
      - every stage 2 register
@@ -188,8 +188,9 @@ releases, so it is high only while every slice is out of reset. A grant
 accepted in the first cycle of ``map_ready`` reaches its slice's input register
 two edges later.
 
-The stream output clears ``axis_tvalid`` from the synchronizer output in the
-same way, so no beat is handed over while the core is going into reset.
+The stream output clears its two occupied flags, its pointers and
+``beat_taken`` from the synchronizer output, so ``axis_tvalid`` falls at the
+first edge and no beat is handed over while the core is going into reset.
 
 ``presetn`` enters ``u_apb_reset_sync`` and resets the APB side directly.
 ``rst_n`` also enters ``u_core_flag_sync`` on ``pclk``, which gives the APB side
@@ -557,7 +558,7 @@ cycle. Column 0 has no beat from the west and takes ports 0 and 1 in turn.
 A beat is on the stream after edge e + 6 - k when the slice of a port in column
 k hands over the beat's last word at edge e and the bus is idle. That is one
 edge into the gather's queue, one into the stage of column k, one in each stage
-further east and one into the stream register.
+further east and one into an entry of the stream output.
 
 Beat format
 ~~~~~~~~~~~
