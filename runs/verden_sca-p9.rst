@@ -1,0 +1,66 @@
+Top run 9: run slice-r13's views, the two-entry stream output and the reset region
+=================================================================================
+
+Run 9 builds the top from synthesis on the views of run slice-r13's routed
+slice (LEF abstract and Liberty at SS, TT and FF, written one corner a
+session with ``make slice-final`` from the slice's ``6_final.odb`` and SPEF
+before its ECO stage). Its pins moved against run slice-r12's (312 of 382),
+so the top of run verden_sca-p8 no longer fits the slice. The slice's ECO
+stage ran beside this run and changes none of the abstract's pins or
+obstructions, but its timing views differ slightly. The top's stages through
+detailed route read the views from before that ECO (``make`` was kept from
+rebuilding them with ``-o`` on the slice's finish stamp), so a clean
+``make`` builds this top again on the final views.
+
+Changes against run verden_sca-p8, each from a report of that run:
+
+* ``u_axis_out`` holds its two beats in two entries written and read in
+  turn (commit 88c7ce0). ``axis_tready`` reaches the read pointer, the two
+  occupied flags and ``beat_taken`` only; in run p8 it reached the enables of
+  the 274 data registers and missed setup by 244.5 ps at sign-off.
+  ``tests/top/run.py`` passed 25 of 25 and ``tests/reset_x/run.py`` 26;
+  ``signoff run --only design,bench,coverage,mutants`` passed 4 of 4 groups
+  (bench 13 of 13, mutants in 990 s at three threads).
+* The clock stage gives each tie load a tie of its own beside it after the
+  regions are dropped (50 TIELO and 17 TIEHI cells). Run p8 left five ties 45
+  to 166 um from their loads, which drove the reset synchronizers' pins at up
+  to 1.19 ns of slew.
+* ``pclk`` has a tree of its own (63 registers, ``pclk_regs``).
+* A region ``reset_spine`` (6.048 x 1.62 um) holds ``u_core_reset_sync`` and
+  ``u_reset_spine`` below the spine's pass-through band at the middle
+  channel. The first placement of this run, without it, put the synchronizer
+  at the west end, and after the tree its path to ``u_axis_out`` at the east
+  end read -502.5 ps (placement parasitics, before repair; the setup repair
+  stopped at -154.5 ps on it). The run was stopped and placed again.
+
+The stages ran with ``make grt-top NUM_CORES=6`` (placement pinned at four
+threads) and ``make route-top NUM_CORES=8``, beside the slice's ECO at eight
+threads.
+
+Clock tree
+----------
+
+The slice's clock record of run slice-r13 gives an insertion of 286.6 ps.
+The columns' ungated registers sat at 593.4 to 642.1 ps before their delay
+stages (5 to 7 each). The south strip's registers were chained from 536.5 to
+738.2 ps (mean) and the north strip's from 424.0 to 742.1 ps, and 110 clock
+gates were hung for 818.8 ps. The slices' clock pins came at 552.4 to 562.8
+ps and their registers at 839.1 to 849.5 ps. After the third pass of the
+facing gates the top registers that face each slice lay -37.7 to +18.0 ps
+from it (run p8: -46.9 to +25.3 ps); ``u_slice6`` misses the 30 ps bar by
+7.7 ps, the other seven are within it.
+
+The repair after the tree inserted 156 buffers on 87 slew violations, took
+setup from -343.3 ps to +0.2 ps, and inserted 4,103 hold buffers (run p8:
+2,100), after which the legalized tree database read setup -71.5 ps and hold
+-89.0 ps with placement parasitics.
+
+Global route
+------------
+
+No overflow on any layer (M2 16.0%, M3 14.7%, M7 4.8% used). The repair on
+global-route parasitics inserted 86 buffers on 66 slew violations and took
+setup from -136.8 ps (226 endpoints, the worst into an entry of
+``u_axis_out``) to +0.2 ps; its bounded hold pass inserted 730 buffers and
+stopped at -50.4 ps (``u_gather_3`` scan input, a shift path). Run p8 ended
+this stage at setup -152.5 ps and hold -61.9 ps.

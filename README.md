@@ -25,45 +25,45 @@ verden_sca-p6 (fewer hold buffers).
 ![The routed slice, run slice-r13](runs/sca_slice-r13_final.png)
 
 **Status: not signed off.** The RTL is frozen (Interface specification,
-section RTL freeze), apart from one change that keeps a register per slot in
-the FFT delay lines so that sign-off can compare them with the RTL.
+section RTL freeze), apart from two changes with a reason from a report: a
+register per slot in the FFT delay lines, so that sign-off can compare them
+with the RTL, and the stream output stage as a two-entry queue, because
+`axis_tready` into the enables of its 274 data registers missed setup by
+244.5 ps in run verden_sca-p8.
 
 The slice of run slice-r13 (`runs/slice-r13.rst`, sign-off excerpt
 `runs/slice-r13-signoff.txt`) is routed with no violation, and sign-off's
 checks of routing, DRC, LVS, clocks, the RTL comparison, gate-level
-simulation, power and IR drop pass on it (routing, LVS and clocks failed in
-that run only on their pending rows, which nothing failed under any more
-and which are now removed). It stays open on two groups: setup misses by
-5.5 ps on one endpoint and hold by 8.4 ps on 11 (sample inputs at SS), and 40 pins
-are over the slew limit, since no repair had run on the routed slice. The
-ECO stage with repair was started on it and had not ended when this was
-written (`runs/slice-r13.rst`).
-Run slice-r13 moved the readback-point SRAM out of the middle of the burst
-record registers, whose gated clock subtrees had run round it in run
-slice-r12 (`runs/slice-r12.rst`: setup -43.6 ps, hold -192.3 ps, clock-pin
-slew 264 ps). Its register skew (85.5 ps) and insertion (343.2 ps) at SS
-still miss the project's targets of 60 ps and 300 ps; utilization (53.3%)
-meets its target.
+simulation, power and IR drop pass on it. It stays open on two groups:
+setup misses by 5.5 ps on one endpoint and hold by 8.4 ps on 11 (sample
+inputs at SS), and 40 pins are over the slew limit, since no repair had run
+on the routed slice. The ECO stage repairs them with one slew buffer and 59
+hold buffers, but its detailed route has not yet ended clean: it stops in
+its third iteration on a pin without access point (DRT-1231, the same flop
+each time) and goes on in a second attempt, and with fill placed before the
+route it held 859 violations for 16 iterations. Fill now goes in after the
+route (`runs/slice-r13.rst`). Its register skew (85.5 ps) and insertion
+(343.2 ps) at SS miss the project's targets of 60 ps and 300 ps;
+utilization (53.3%) meets its target.
 
-The top has not been built on run slice-r13 yet. Run verden_sca-p8
-(`runs/verden_sca-p8.rst`, excerpt `runs/verden_sca-p8-signoff.txt`) routes
-the floorplan and clock of run verden_sca-p7 on the views of run slice-r12:
-global route with no overflow and detailed route with no violation after
-its seventh iteration, the first top routed clean (runs p5 and p6 stopped
-with over 3,500). A partial sign-off run (all but bench, coverage, mutants,
-gate-level simulation, the RTL comparison, power, IR and DRC) passes its
-routing and LVS checks and stays open on timing (setup -244.5 ps and hold
--55.8 ps at SS, both from `axis_tready` into the stream output stage, which
-fans it out to 137 skid registers and whose registers' clocks spread over
-133 ps), clocks (`pclk` was left
-without a tree, fixed for the next run; port skew 128.7 ps in the south
-stations) and slew (286 pins, the reset synchronizer's inputs at 1.19 ns).
-The top's gate-level simulation fails in the command's Verilator model (a
-`tool:` row in `signoff/pending`, run verden_sca-p6; `make cross-loops`
-finds no loop across the levels that would explain it, and `make gate-apb`
-reads and writes registers through both final netlists, 6 of 6). The
-top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against a 14 mV
-share (run verden_sca-p6). The open items stand in `signoff/pending`.
+The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`) is built on run
+slice-r13's views with the new stream output, a tie beside each tie load,
+a tree for `pclk` and the core reset synchronizer placed at the middle of
+the spine. Its global route has no overflow and ends at setup +0.2 ps and
+hold -50.4 ps (a scan path) on global-route parasitics, against -152.5 ps
+and -61.9 ps in run verden_sca-p8. Its detailed route was under way when
+this was written. Run verden_sca-p8 (`runs/verden_sca-p8.rst`, excerpt
+`runs/verden_sca-p8-signoff.txt`), on run slice-r12's views, was the first
+top routed with no violation; a partial sign-off run passed its routing and
+LVS checks and stayed open on timing (setup -244.5 ps, hold -55.8 ps at SS
+from `axis_tready`), clocks (`pclk` without a tree, port skew 128.7 ps)
+and slew (286 pins). The top's gate-level simulation fails in the command's
+Verilator model (a `tool:` row in `signoff/pending`, tried again on the
+synthesized netlist of run verden_sca-p9 with the same result; `make
+cross-loops` finds no loop across the levels that would explain it, and
+`make gate-apb` reads and writes registers through both final netlists, 6
+of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
+a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
 ![The routed top, run verden_sca-p8](runs/verden_sca-p8_final.png)
 
