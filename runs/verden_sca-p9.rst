@@ -64,3 +64,10 @@ setup from -136.8 ps (226 endpoints, the worst into an entry of
 ``u_axis_out``) to +0.2 ps; its bounded hold pass inserted 730 buffers and
 stopped at -50.4 ps (``u_gather_3`` scan input, a shift path). Run p8 ended
 this stage at setup -152.5 ps and hold -61.9 ps.
+
+Detailed route
+--------------
+
+``make route-top NUM_CORES=8``, up to its 20th iteration: 14,428
+violations after iteration 0 (88 minutes, beside the slice's ECO at seven
+threads; run p8: 14,981), 2,499 after iteration 1 (run p8: 2,466).
