@@ -68,6 +68,8 @@ this stage at setup -152.5 ps and hold -61.9 ps.
 Detailed route
 --------------
 
-``make route-top NUM_CORES=8``, up to its 20th iteration: 14,428
-violations after iteration 0 (88 minutes, beside the slice's ECO at seven
-threads; run p8: 14,981), 2,499 after iteration 1 (run p8: 2,466).
+``make route-top NUM_CORES=8``, up to its 20th iteration: 11,544
+violations after iteration 0 (75 minutes, beside the slice's ECO at seven
+threads; run p8: 14,981), then 2,499, 2,110, 164, 19, 1 and none after
+iteration 6 (run p8: 2,466, 1,780, 77, 15, 15, 0). The stage took 3 hours 46
+minutes at eight threads, peak 14.4 GB, 358,051 vias.

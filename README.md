@@ -51,8 +51,9 @@ slice-r13's views with the new stream output, a tie beside each tie load,
 a tree for `pclk` and the core reset synchronizer placed at the middle of
 the spine. Its global route has no overflow and ends at setup +0.2 ps and
 hold -50.4 ps (a scan path) on global-route parasitics, against -152.5 ps
-and -61.9 ps in run verden_sca-p8. Its detailed route was under way when
-this was written. Run verden_sca-p8 (`runs/verden_sca-p8.rst`, excerpt
+and -61.9 ps in run verden_sca-p8. Its detailed route ends with no
+violation after its seventh iteration (3 hours 46 minutes at eight
+threads); finish and sign-off had not run when this was written. Run verden_sca-p8 (`runs/verden_sca-p8.rst`, excerpt
 `runs/verden_sca-p8-signoff.txt`), on run slice-r12's views, was the first
 top routed with no violation; a partial sign-off run passed its routing and
 LVS checks and stayed open on timing (setup -244.5 ps, hold -55.8 ps at SS
