@@ -1,12 +1,14 @@
 # CI
-# The steps run side by side in three lanes, each on its own share of
-# CI_THREADS: the slice's function checks, the top's function checks, and the
-# slice flow followed by both early runs and the latency and reset tests.
-# Every step runs, and ci fails at the end if any step failed.
-CI_THREADS ?= 4
+# The steps run side by side in four lanes, each on its own share of
+# CI_THREADS: the slice's function checks, the top's function checks, the
+# slice flow with its early run, and, once the slice's floorplan is there,
+# the top's early run with the latency and reset tests. Every step runs, and
+# ci fails at the end if any step failed.
+CI_THREADS ?= 12
 CI_OUT = $(PROJECT_ROOT)/build/ci
 CI_FLOW_THREADS = $(shell echo $$(( $(CI_THREADS) / 2 > 1 ? $(CI_THREADS) / 2 : 1 )))
-CI_LANE_THREADS = $(shell echo $$(( $(CI_THREADS) / 4 > 1 ? $(CI_THREADS) / 4 : 1 )))
+CI_TOP_THREADS = $(shell echo $$(( $(CI_THREADS) / 3 > 1 ? $(CI_THREADS) / 3 : 1 )))
+CI_LANE_THREADS = $(shell echo $$(( $(CI_THREADS) / 6 > 1 ? $(CI_THREADS) / 6 : 1 )))
 CI_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = slice-function latency reset-x top-function slice-floorplan slice-flow slice-early top-early
 
@@ -25,9 +27,9 @@ endef
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
-	@echo "CI on $(CI_THREADS) threads: flow lane $(CI_FLOW_THREADS), other lanes $(CI_LANE_THREADS) each"
+	@echo "CI on $(CI_THREADS) threads: slice flow $(CI_FLOW_THREADS), top function $(CI_TOP_THREADS), other lanes $(CI_LANE_THREADS) each"
 	@start=`date +%s`; \
-	$(MAKE) --no-print-directory -j 3 $(addprefix ci-,slice-function top-function reset-x); \
+	$(MAKE) --no-print-directory -j 4 $(addprefix ci-,slice-function top-function slice-early reset-x); \
 	echo "ci took $$(( `date +%s` - $$start )) s"
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
@@ -39,15 +41,15 @@ ci:
 	test -z "$$failed"
 
 # FUNCTION OF BOTH LEVELS
-# The top's mutants take longest of all steps, so the short steps go into the
-# flow lane.
+# The top's mutants take longest of the function checks, so the top gets the
+# larger share.
 ci-slice-function:
 	$(call ci_step,slice-function,signoff run signoff/sca_slice.toml --only $(CI_CHECKS) \
 	  -j $(CI_LANE_THREADS) --out $(CI_OUT)/signoff-slice)
 
 ci-top-function:
 	$(call ci_step,top-function,signoff run signoff/verden_sca.toml --only $(CI_CHECKS) \
-	  -j $(CI_LANE_THREADS) --out $(CI_OUT)/signoff-top)
+	  -j $(CI_TOP_THREADS) --out $(CI_OUT)/signoff-top)
 
 # FLOW OF THE SLICE THROUGH PLACEMENT, AND ITS EARLY RUN
 ci-slice-floorplan:
@@ -71,9 +73,9 @@ CI_SLICE_VIEWS = $(TOP_WORK)/slice_views_floorplan
 CI_SLICE_VIEW_FILES = $(CI_SLICE_VIEWS)/sca_slice.lef $(CI_SLICE_VIEWS)/sca_slice_slow.lib \
   $(CI_SLICE_VIEWS)/sca_slice_typical.lib $(CI_SLICE_VIEWS)/sca_slice_fast.lib
 
-ci-top-early: ci-slice-early
+ci-top-early: ci-slice-floorplan
 	$(call ci_step,top-early,grep -q '^PASS' $(CI_OUT)/slice-floorplan.result && \
-	  $(MAKE) -j 1 early-top-synth SLICE_VIEWS=$(CI_SLICE_VIEWS) NUM_CORES=$(CI_FLOW_THREADS))
+	  $(MAKE) -j 1 early-top-synth SLICE_VIEWS=$(CI_SLICE_VIEWS) NUM_CORES=$(CI_LANE_THREADS))
 
 ci-latency: ci-top-early
 	$(call ci_step,latency,$(PYTHON) tests/latency/run.py)

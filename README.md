@@ -151,16 +151,20 @@ them.
 ## Running
 
 `make ci` is the test command, and `.ci/run` calls it. It runs its steps in
-three lanes side by side on `CI_THREADS` threads (default 4): `signoff run
---only lock,design,bench,mutants,coverage` on each level, and the slice flow
-through placement with the floorplan check and its two bad reports, followed
-by `signoff run --early` on the placed slice and on the top's netlist
-(synthesized against views of the slice floorplan), the latency test and the
-four-state reset test. It prints each step's time and ends with a line of
-passed and failed steps. On four threads it took 2,718 s in a fresh clone
-(commit 1fe42f8), and 3,005 s (commit bb0ccb3, 8 of 8 steps passed) with
-flow runs on 14 of the machine's 15 threads beside it, against an aim of 20
-minutes (the top's mutants alone take about 2,700 s on one thread).
+four lanes side by side on `CI_THREADS` threads (default 12): `signoff run
+--only lock,design,bench,mutants,coverage` on each level (the top's with a
+third of the threads, the slice's with a sixth), the slice flow through
+placement with the floorplan check and its two bad reports followed by
+`signoff run --early` on the placed slice (half the threads), and, once the
+slice's floorplan is there, `signoff run --early` on the top's netlist
+(synthesized against views of the slice floorplan), the latency test and
+the four-state reset test. It prints each step's time and ends with a line
+of passed and failed steps. In a fresh clone with an empty HOME it passed 8
+of 8 steps in 3,027 s at `CI_THREADS=4` (commit f4ff66f with this lane
+plan), while flow runs took all 15 of the machine's threads beside it; it
+has not been timed at its default of 12 threads on an idle machine. The aim
+is 20 minutes, and the top's mutants alone take about 2,700 s on one
+thread.
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (`make finish-slice finish-top`), runs both fixed latencies on the RTL and
