@@ -327,11 +327,7 @@ if {![design_is_routed]} {
   error "Design has unrouted nets after the ECO."
 }
 
-# Fill goes in after detailed route, as in the flow's own route stage. With
-# fill placed before it in the ECO of run slice-r13, 857 of the router's 859
-# violations were metal spacing between clock nets and VDD or VSS on M1 and
-# M2, with decap fillers beside the clock buffers at those read, and all 859
-# stayed from its fourth iteration to its twentieth.
+# Fill goes in after detailed route, as in the flow's own route stage.
 if {$repair && [env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
   check_placement

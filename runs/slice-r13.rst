@@ -157,8 +157,23 @@ router saw the fillers' supply shapes. The stage does not fail on
 violations, and the finish stage had begun on this database when it was
 stopped.
 
-The stage now places fill after its detailed route (commit 1b9cb67,
-``flow/eco.tcl``) and was run again.
+The stage now places fill after its detailed route, as the flow's route
+stage does (commit 1b9cb67, ``flow/eco.tcl``), and was run again with
+seven threads. The repair was the same. Iterations 0 and 1 left 1,115 and
+737 violations, iteration 2 stopped on DRT-1231 at the same pin, and the
+second attempt left 1,862, 1,474, 1,474 and 742, and then 737 in each of
+iterations 4 to 20. Fill was therefore not the cause: 735 of the 737 are
+again metal spacing on M1 and M2 between clock nets and VDD or VSS, at the
+same places (the first again beside
+``clkbuf_0_u_spectrum/u_stage1/g_pair.u_delay/upper_clk``). None of the
+cells there moved in the repair. The clock nets carry the tree stage's
+non-default rules (``CTS_NDR_0`` to ``_3`` in the database), and the first
+detailed route, from the guides, ended with no violation on the same
+wires. Why the router reads them as violations in the ECO session and can't
+clear them was not traced. The slice of this stage was not finished or
+signed off; sign-off stays that of the routed slice without the ECO
+(above).
+
 
 Not checked
 -----------

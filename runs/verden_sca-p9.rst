@@ -73,3 +73,33 @@ violations after iteration 0 (75 minutes, beside the slice's ECO at seven
 threads; run p8: 14,981), then 2,499, 2,110, 164, 19, 1 and none after
 iteration 6 (run p8: 2,466, 1,780, 77, 15, 15, 0). The stage took 3 hours 46
 minutes at eight threads, peak 14.4 GB, 358,051 vias.
+
+Finish and sign-off
+-------------------
+
+The ECO stage passed the routed top on unchanged (the top has no repair
+after detailed route) and finish wrote the final database, SPEF and the GDS
+merged with the slice's GDS of the same views (``make finish-top
+NUM_CORES=8``, 12 minutes). Picture: ``runs/verden_sca-p9_final.png``.
+
+A partial sign-off run (``signoff run signoff/verden_sca.toml -j 8 --only``
+with every group but bench, coverage, mutants, gatesim, rtl, power, ir and
+drc, as for run p8; excerpt ``runs/verden_sca-p9-signoff.txt``), so no
+sign-off:
+
+* ``slack``: setup -34.0 ps at SS on one endpoint, from
+  ``u_merge_column_2/last_port[1]`` to ``u_merge_column_2/east_beat[102]``
+  (run p8: -244.5 ps on 180 endpoints from ``axis_tready``). Hold -49.2 ps at
+  SS (53 endpoints), -55.1 ps at TT (142) and -56.7 ps at FF (383), the worst
+  into the scan input of ``u_gather_3/g_entry[1].low_q[23]`` (run p8: -55.8
+  ps at SS). Removal in shift -33.9 ps at SS from ``presetn`` to
+  ``u_apb_reset_sync`` (run p8: -56.7 ps).
+* ``electrical``: 168 pins over the slew limit at SS (run p8: 286), the worst
+  the ``test_mode`` inputs of ``u_core_reset_sync`` at 1.101 ns. The
+  synchronizer now sits at the middle of the spine, about 370 um from the
+  ``test_mode`` pin on the west edge, and no repair buffered
+  ``test_mode_buffered``. The net is constant under the flow's case
+  analysis (``test_mode`` at 0), which is the likely reason; it was not
+  traced. The tie slews of run p8 are gone.
+* lock, size, structure, crossings, placement, design, grid, equiv,
+  parasitics, corners and macros pass.
