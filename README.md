@@ -38,11 +38,12 @@ simulation, power and IR drop pass on it. It stays open on two groups:
 setup misses by 5.5 ps on one endpoint and hold by 8.4 ps on 11 (sample
 inputs at SS), and 40 pins are over the slew limit, since no repair had run
 on the routed slice. The ECO stage repairs them with one slew buffer and 59
-hold buffers, but its detailed route has not yet ended clean: it stops in
-its third iteration on a pin without access point (DRT-1231, the same flop
-each time) and goes on in a second attempt, and with fill placed before the
-route it held 859 violations for 16 iterations. Fill now goes in after the
-route (`runs/slice-r13.rst`). Its register skew (85.5 ps) and insertion
+hold buffers, but its detailed route has not ended clean: it stops in its
+third iteration on a pin without access point (DRT-1231, the same flop each
+time) and goes on in a second attempt, which then holds 737 violations from
+its fourth iteration to its twentieth, nearly all spacing between clock
+nets and the rails on M1 and M2 at places that the first route left clean.
+The cause was not traced (`runs/slice-r13.rst`). Its register skew (85.5 ps) and insertion
 (343.2 ps) at SS miss the project's targets of 60 ps and 300 ps;
 utilization (53.3%) meets its target.
 
