@@ -101,5 +101,41 @@ sign-off:
   ``test_mode_buffered``. The net is constant under the flow's case
   analysis (``test_mode`` at 0), which is the likely reason; it was not
   traced. The tie slews of run p8 are gone.
-* lock, size, structure, crossings, placement, design, grid, equiv,
-  parasitics, corners and macros pass.
+* ``clocks``: ``pclk`` has its tree (95 pins, skew 17.6 ps at SS). Port skew
+  137.6 ps at SS, with 1,037 of 1,554 port registers more than 47 ps from
+  the mean, the worst in the south stations
+  (``u_south_station_0/smp_valid_out[1]`` at 616.2 ps against a mean of
+  753.8 ps; run p8: 128.7 ps, 1,147 registers). 17 clock pins are over 60
+  ps of slew at TT, the worst ``u_register_column_1/ack_out`` at 99.1 ps
+  (run p8: 80 pins, 134.5 ps on ``u_apb``).
+* ``routing``: one Corner_Spacing violation on M3 between ``net11158`` and
+  ``net16024`` at 6.291, 172.197 um, at the west end of the spine, where
+  the detailed router had reported none. A row for it is in the pending
+  list. The check notes that nets with a non-default rule were held to the
+  LEF's spacing.
+* ``lvs`` passes (no short, no open), as do lock, size, structure,
+  crossings, placement, design, grid, equiv, parasitics, corners, macros,
+  sdc, constrained and exceptions.
+* ``levels``: the slice's own sign-off has not passed. ``goals`` reads no
+  bench figure, as the bench did not run. ``record``: cell area and setup
+  slack differ from the figures recorded for run p6.
+
+Targets and latencies
+---------------------
+
+``make targets-top`` on the final layout (excerpt
+``runs/verden_sca-p9-targets.txt``): channels 11.664 um and no SLVT
+(pass), a tree on both clocks (pass). Top registers on ``clk`` lie at 616.2
+to 837.4 ps at SS (skew 221.1 ps) and the slices' clock pins at 504.4 to
+539.4 ps. The top registers that face each slice lie -45.4 to +16.2 ps from
+its mean register arrival at SS. Six of the eight slices miss the 30 ps bar
+(the worst ``u_slice7`` at -45.4 ps; after the tree all but ``u_slice6``
+were within it), and at FF all are within 26.6 ps. The clock-hierarchy item
+fails because the slice's clock record was written from run slice-r13's
+final database in another build folder.
+
+``python3 tests/gate_latency/run.py`` on the RTL and on the final netlists
+of this run and of run slice-r13 (before its ECO): 12 of 12 each. The
+pass-through is 3 cycles over 882 compared cycles, and every port's samples
+are stored 6 and 5 edges after the pin, the same on all eight ports.
+
