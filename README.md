@@ -13,14 +13,15 @@ eight times under the top level (`verden_sca`).
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
 | Slice | 60,847 | 67,239 | slice-r13 (synthesis of run slice-r12) |
-| Top, own logic | 20,958 | 32,541 | verden_sca-p8 |
-| Chip, eight slices and the top | 507,734 | 570,453 | slice-r13, verden_sca-p8 |
+| Top, own logic | 21,222 | 32,892 | verden_sca-p9 |
+| Chip, eight slices and the top | 507,998 | 570,804 | slice-r13, verden_sca-p9 |
 
 Cells are standard cells without macros, taps and fill. The design plan
 takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
 (section Levels); run slice-r13 differs from run slice-r9 by under 0.2%,
-and run verden_sca-p8 finished with 4,723 fewer cells than run
-verden_sca-p6 (fewer hold buffers).
+and run verden_sca-p9 finished with 4,372 fewer cells than run
+verden_sca-p6 (fewer hold buffers). The top's figures are sign-off's
+synthesized count and the final cells without fill, decap and taps.
 
 ![The routed slice, run slice-r13](runs/sca_slice-r13_final.png)
 
@@ -47,19 +48,23 @@ The cause was not traced (`runs/slice-r13.rst`). Its register skew (85.5 ps) and
 (343.2 ps) at SS miss the project's targets of 60 ps and 300 ps;
 utilization (53.3%) meets its target.
 
-The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`) is built on run
-slice-r13's views with the new stream output, a tie beside each tie load,
-a tree for `pclk` and the core reset synchronizer placed at the middle of
-the spine. Its global route has no overflow and ends at setup +0.2 ps and
-hold -50.4 ps (a scan path) on global-route parasitics, against -152.5 ps
-and -61.9 ps in run verden_sca-p8. Its detailed route ends with no
-violation after its seventh iteration (3 hours 46 minutes at eight
-threads); finish and sign-off had not run when this was written. Run verden_sca-p8 (`runs/verden_sca-p8.rst`, excerpt
-`runs/verden_sca-p8-signoff.txt`), on run slice-r12's views, was the first
-top routed with no violation; a partial sign-off run passed its routing and
-LVS checks and stayed open on timing (setup -244.5 ps, hold -55.8 ps at SS
-from `axis_tready`), clocks (`pclk` without a tree, port skew 128.7 ps)
-and slew (286 pins). The top's gate-level simulation fails in the command's
+The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`, excerpt
+`runs/verden_sca-p9-signoff.txt`) is built on run slice-r13's views with
+the new stream output, a tie beside each tie load, a tree for `pclk` and
+the core reset synchronizer at the middle of the spine. Global route has no
+overflow, and detailed route ends with no violation after its seventh
+iteration. A partial sign-off run (all but bench, coverage, mutants,
+gate-level simulation, the RTL comparison, power, IR and DRC) passes LVS,
+equivalence, crossings, structure and the constraint checks, and stays
+open on timing (setup -34.0 ps on one endpoint in a merge stage, against
+-244.5 ps on 180 in run verden_sca-p8; hold -56.7 ps at FF; removal -33.9
+ps in shift at the APB reset synchronizer), clocks (port skew 137.6 ps in
+the south stations, 17 clock pins over 60 ps of slew at TT), slew (168
+pins, the worst the `test_mode` inputs of the core reset synchronizer at
+1.10 ns) and one M3 corner-spacing violation. The top has no repair after
+detailed route. The registers that face six of the eight slices miss the
+30 ps bar on the final layout (up to -45.4 ps).
+The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
 synthesized netlist of run verden_sca-p9 with the same result; `make
 cross-loops` finds no loop across the levels that would explain it, and
@@ -67,7 +72,7 @@ cross-loops` finds no loop across the levels that would explain it, and
 of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
 a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
-![The routed top, run verden_sca-p8](runs/verden_sca-p8_final.png)
+![The routed top, run verden_sca-p9](runs/verden_sca-p9_final.png)
 
 ## Targets and results
 
@@ -78,15 +83,15 @@ typical-only SRAM views, so they are estimates.
 |---|---|---|---|
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -5.5 ps at SS (1 endpoint); hold -8.4 ps at SS (11 endpoints), -3.4 ps at TT, -3.1 ps at FF; no repair on the routed slice | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
 | | | run slice-r12: setup -43.6 ps, hold -192.3 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r12, runs/slice-r12.rst |
-| | | routed top, partial sign-off run (the slice of run slice-r12 as its Liberty view): setup -244.5 ps at SS (180 endpoints, `axis_tready` into `u_axis_out`); hold -55.8 ps at SS, -46.5 ps at FF | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p8, runs/verden_sca-p8-signoff.txt |
+| | | routed top, partial sign-off run (the slice of run slice-r13 before its ECO as its Liberty view): setup -34.0 ps at SS (1 endpoint, in `u_merge_column_2`); hold -49.2 ps at SS, -56.7 ps at FF (scan inputs of `u_gather_3`); removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
 | | | flat, both levels' final netlists and SPEF, func at SS: setup -298.5 ps (368 endpoints, `axis_tready` into `u_axis_out`), hold -172.7 ps (run slice-r12's `u_records` in every copy); func at FF hold -192.3 ps | `make flat-timing`, runs verden_sca-p8 and slice-r12, runs/flat-verden_sca-p8.txt |
 | Slice utilization | 53%, within one point | 53.268% on the final layout (passes); run slice-r12 53.397% | `make targets-slice`, runs slice-r13 and slice-r12 (runs/slice-r13.rst, runs/slice-r12.rst) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
-| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p8 |
+| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p9 |
 | Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 85.5 ps and 343.2 ps (fail); run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded); slice on its final layout | `make targets-slice`, run slice-r13 |
-| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p8 and slice-r12 (12 of 12 each) | `python3 tests/latency/run.py`, `make gate-latency` |
-| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p8 and slice-r12 | `python3 tests/latency/run.py`, `make gate-latency` |
+| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r13 (12 of 12 each) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
+| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r13 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X, 26 of 26 checks | `python3 tests/reset_x/run.py` |
@@ -96,12 +101,12 @@ typical-only SRAM views, so they are estimates.
 | Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r13; chip 15 of 15 on the final netlists of runs verden_sca-p8 and slice-r12 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after seven iterations (run slice-r12: 5 left after twelve) | `make route-slice`, run slice-r13 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
-| | | no overflow on the views of run slice-r12's final slice | `make grt-top`, run verden_sca-p8, runs/verden_sca-p8.rst |
+| | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.4 mW) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
 | Slice routing, DRC, LVS | clean | passed (DRC on 54 of 270 windows) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
-| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p8 |
+| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9 |
 | Slice port budgets in all eight placements | every group met | met on stream, grants, register requests and answers, readback and reset; missed on test (-161.1 ps setup, `scan_in` into `u_slice0`) and scan outputs (-94.1 ps setup) | `make flat-timing`, runs verden_sca-p8 and slice-r12, runs/flat-verden_sca-p8.txt |
-| Top detailed route | no violation | 0 after seven iterations; sign-off's routing check passes (run verden_sca-p6: 3,707 left after two) | `make route-top`, run verden_sca-p8 |
+| Top detailed route | no violation | 0 after seven iterations; sign-off's routing check finds one M3 corner spacing (run verden_sca-p8: none) | `make route-top`, run verden_sca-p9 |
 
 ## Tools
 
