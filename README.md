@@ -98,7 +98,7 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r13; chip 15 of 15 on the final netlists of runs verden_sca-p8 and slice-r12 | `make scan-slice scan-top` |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r13; chip 15 of 15 on the final netlists of runs verden_sca-p9 and slice-r13 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after seven iterations (run slice-r12: 5 left after twelve) | `make route-slice`, run slice-r13 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
