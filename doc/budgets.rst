@@ -157,9 +157,10 @@ four runs and the eight slices. A figure is the slack of a whole path
 through the group's pins, under the top's constraints, not a slack against
 the budget. A group fails when it has a negative figure or no path.
 
-The table below is from run verden_sca-p6 with run slice-r9 in all eight
-slices (``runs/flat-verden_sca-p6.txt``). It will be replaced after the final
-run.
+The table below is from run verden_sca-p9 with run slice-r13's routed slice,
+before its ECO, in all eight slices (``runs/flat-verden_sca-p9.txt``). The
+flat script heads that run as a development run, because the slice's netlist
+was given from another build folder. Every group holds in every placement.
 
 .. list-table::
    :header-rows: 1
@@ -170,65 +171,54 @@ run.
      - Hold, ps
      - Where
    * - stream
-     - 291.7
-     - ``u_slice3``, func, SS
-     - -16.6
-     - ``u_slice5``, func, FF
-   * - grant
-     - 400.9
-     - ``u_slice3``, func, SS
-     - 4.3
+     - 404.2
+     - ``u_slice2``, func, SS
+     - 35.8
      - ``u_slice1``, func, FF
+   * - grant
+     - 358.2
+     - ``u_slice7``, func, SS
+     - 64.9
+     - ``u_slice7``, func, FF
    * - register request
-     - 324.3
-     - ``u_slice0``, func, SS
-     - 25.1
-     - ``u_slice6``, func, FF
-   * - register answer
-     - 244.3
-     - ``u_slice1``, func, SS
-     - 54.2
-     - ``u_slice3``, func, FF
-   * - readback ready
-     - 168.8
+     - 427.1
      - ``u_slice4``, func, SS
-     - 30.6
+     - 56.4
+     - ``u_slice7``, func, FF
+   * - register answer
+     - 149.0
+     - ``u_slice7``, func, SS
+     - 64.8
+     - ``u_slice7``, func, FF
+   * - readback ready
+     - 181.8
+     - ``u_slice2``, func, SS
+     - 68.3
      - ``u_slice6``, func, FF
    * - readback
-     - 449.9
-     - ``u_slice6``, func, SS
-     - 32.5
+     - 492.2
+     - ``u_slice3``, func, SS
+     - 27.3
      - ``u_slice3``, func, FF
    * - reset
-     - -34.1
-     - ``u_slice4``, func, SS
-     - 57.8
-     - ``u_slice6``, func, FF
-   * - test
-     - -151.9
+     - 173.1
      - ``u_slice0``, func, SS
-     - 32.6
-     - ``u_slice0``, func, FF
+     - 64.3
+     - ``u_slice7``, func, FF
+   * - test
+     - 35.2
+     - ``u_slice0``, func, SS
+     - 28.3
+     - ``u_slice0``, shift, FF
    * - scan out
-     - -12.0
-     - ``u_slice1``, func, SS
-     - 40.5
-     - ``u_slice0``, func, FF
+     - 107.3
+     - ``u_slice5``, func, SS
+     - 99.3
+     - ``u_slice2``, func, FF
 
-Four groups miss:
-
-* Stream hold misses by 16.6 ps at ``u_slice5``. The top registers that face
-  ``u_slice5`` are clocked 3.8 to 50.2 ps before its registers at FF, and
-  the early margin above allows for 47 ps.
-* Reset setup misses by up to 34.1 ps, at ``u_slice4``.
-* The test miss of 151.9 ps is the path from the chip's ``scan_in[3]`` pin,
-  which has an input budget of 470 ps, through the top's and the slice's port
-  buffers into a scan input in ``u_slice0`` (the flat run's boundary report
-  of func at SS). The top's func constraints make the paths to the slices'
-  ``scan_in`` pins false, but the flat run still timed this one.
-* The scan out miss of 12.0 ps is the hop from ``u_slice1``'s chain into
-  ``u_slice2``, which is also the test group's worst path at ``u_slice2``.
-
-The test and scan out paths carry data only in shift, where their setup
-slack is above 4.7 ns. They are listed as misses all the same, because the
-flat run times them in func.
+Run verden_sca-p6 with run slice-r9 missed four groups: stream hold by
+16.6 ps, reset setup by 34.1 ps, test setup by 151.9 ps (the chip's
+``scan_in[3]`` pin into ``u_slice0``) and scan out setup by 12.0 ps. Run
+verden_sca-p8 still missed test (-161.1 ps) and scan out (-94.1 ps). The
+test and scan out paths carry data only in shift, and the flat run times
+them in func as well.

@@ -139,3 +139,18 @@ of this run and of run slice-r13 (before its ECO): 12 of 12 each. The
 pass-through is 3 cycles over 882 compared cycles, and every port's samples
 are stored 6 and 5 edges after the pin, the same on all eight ports.
 
+
+Flat timing
+-----------
+
+``scripts/flat/flat_timing.py --budget`` on this run's final netlist and
+SPEF with run slice-r13's routed slice, before its ECO, in every copy (two
+sessions at a time, one thread each; ``runs/flat-verden_sca-p9.txt``). The
+script heads the summary as a development run, because the slice's netlist
+was given from another build folder. Setup -34.0 ps at SS in func (17
+endpoints, the top's own ``u_merge_column_2``), hold -49.2 ps at SS and
+-56.7 ps at FF in func (scan inputs in ``u_gather_3``), -35.0 and -24.7 ps in
+shift; run p8: -298.5 ps setup, -192.3 ps hold. Every slice port group
+holds in all eight placements, the least being test at +35.2 ps setup
+(``scan_in`` into ``u_slice0``) and readback at +27.3 ps hold. Run p8
+missed test by 161.1 ps and the scan outputs by 94.1 ps.

@@ -84,7 +84,7 @@ typical-only SRAM views, so they are estimates.
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | routed slice in sign-off: setup -5.5 ps at SS (1 endpoint); hold -8.4 ps at SS (11 endpoints), -3.4 ps at TT, -3.1 ps at FF; no repair on the routed slice | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
 | | | run slice-r12: setup -43.6 ps, hold -192.3 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r12, runs/slice-r12.rst |
 | | | routed top, partial sign-off run (the slice of run slice-r13 before its ECO as its Liberty view): setup -34.0 ps at SS (1 endpoint, in `u_merge_column_2`); hold -49.2 ps at SS, -56.7 ps at FF (scan inputs of `u_gather_3`); removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
-| | | flat, both levels' final netlists and SPEF, func at SS: setup -298.5 ps (368 endpoints, `axis_tready` into `u_axis_out`), hold -172.7 ps (run slice-r12's `u_records` in every copy); func at FF hold -192.3 ps | `make flat-timing`, runs verden_sca-p8 and slice-r12, runs/flat-verden_sca-p8.txt |
+| | | flat, both levels' final netlists and SPEF (run slice-r13 before its ECO in every copy), func at SS: setup -34.0 ps (17 endpoints, `u_merge_column_2`), hold -49.2 ps; func at FF hold -56.7 ps (scan inputs of `u_gather_3`); shift hold -35.0 ps at SS | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r13, runs/flat-verden_sca-p9.txt |
 | Slice utilization | 53%, within one point | 53.268% on the final layout (passes); run slice-r12 53.397% | `make targets-slice`, runs slice-r13 and slice-r12 (runs/slice-r13.rst, runs/slice-r12.rst) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p9 |
@@ -105,7 +105,7 @@ typical-only SRAM views, so they are estimates.
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.4 mW) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
 | Slice routing, DRC, LVS | clean | passed (DRC on 54 of 270 windows) | `signoff run signoff/sca_slice.toml`, run slice-r13 |
 | Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9 |
-| Slice port budgets in all eight placements | every group met | met on stream, grants, register requests and answers, readback and reset; missed on test (-161.1 ps setup, `scan_in` into `u_slice0`) and scan outputs (-94.1 ps setup) | `make flat-timing`, runs verden_sca-p8 and slice-r12, runs/flat-verden_sca-p8.txt |
+| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback, reset, test (setup +35.2 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r13, runs/flat-verden_sca-p9.txt |
 | Top detailed route | no violation | 0 after seven iterations; sign-off's routing check finds one M3 corner spacing (run verden_sca-p8: none) | `make route-top`, run verden_sca-p9 |
 
 ## Tools
