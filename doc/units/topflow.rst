@@ -181,9 +181,10 @@ This is the first draft. The north-row buses cross their column's south slice
 on M7, above the slice's M1 to M5. In the spine, the buses that run east and
 west use M6 and M4, and the short drops into the slice pins use M5. The last
 column is the worst slack over all eight slices and the four flat runs
-(func and shift at SS and FF) of ``make flat-timing`` on run verden_sca-p6
-with run slice-r9 in every copy (``runs/flat-verden_sca-p6.txt``), by the
-slice's port groups; negative figures are misses.
+(func and shift at SS and FF) of the flat timing of run verden_sca-p9 with
+run slice-r13's routed slice, before its ECO, in every copy
+(``runs/flat-verden_sca-p9.txt``), by the slice's port groups; negative
+figures are misses.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ slice's port groups; negative figures are misses.
      - ``u_south_station_k``, ``u_spine_station_k``
      - south pins into the strip, north over ``u_slice2k`` on M7, then down into the slice's pins at the spine's south side
      - 2 to the slice input register
-     - 291.7 / -16.6 (group stream, both ports)
+     - 404.2 / 35.8 (group stream, both ports)
    * - Samples and symbols of port 2k + 1
      - 86
      - ``u_south_station_k``, ``u_spine_station_k``
@@ -211,31 +212,31 @@ slice's port groups; negative figures are misses.
      - ``u_passthrough_south``, ``_spine``, ``_north``
      - straight north over ``u_slice4`` and ``u_slice5`` on M7 in the span, with M6 for the short jogs, south pins to north pins
      - 3
-     - not among the ten worst paths of any flat run; the top's own sign-off of run verden_sca-p6 reads setup -357.4 ps at SS from ``u_passthrough_south`` to ``u_passthrough_spine`` (72.6 fF on an SDFHx1, not repaired)
+     - not among the ten worst setup paths of any flat run; hold in shift misses from ``u_passthrough_south`` to ``u_passthrough_spine`` by up to 9.7 ps at SS and 24.3 ps at FF
    * - MAP grants
      - 66 in, 1 out
      - ``u_grant_input``, ``u_grant_column_k``
      - west pins, then east along the spine
      - 2 to the slice input register
-     - 400.9 / 4.3 (group grant)
+     - 358.2 / 64.9 (group grant)
    * - Register requests and answers
      - 48 out and 33 back for each slice
      - ``u_apb``, ``u_apb_core``, ``u_reg_fabric``, ``u_register_column_k``
      - west end of the spine, then along it to each column
      - as in the Top level section
-     - requests 324.3 / 25.1, answers 244.3 / 54.2
+     - requests 427.1 / 56.4, answers 149.0 / 64.8
    * - Readback
      - 70 and a ready for each slice
      - ``u_gather_j``, ``u_merge``, ``u_axis_out``
      - from each slice into the spine band of its column, along the spine to the middle and to the east pins
      - as in the Top level section
-     - data 449.9 / 32.5, ready 168.8 / 30.6
+     - data 492.2 / 27.3, ready 181.8 / 68.3
    * - Scan chains 0 to 3
      - 4
      - none
      - through the slices in order 0 to 7, hop by hop along the spine
      - not timed in functional mode
-     - scan outputs -12.0 / 40.5 (the slice's scan outputs in func at SS); test inputs -151.9 / 32.6
+     - scan outputs 107.3 / 99.3; test inputs 35.2 / 28.3
 
 Pass-through span
 ~~~~~~~~~~~~~~~~~
@@ -271,9 +272,9 @@ carries only ``clk`` and ``rst_n``.
 
 Two stages of the core reset pipeline carry ``rst_n`` from the middle of the
 spine to every column, as the Top level section describes. In the flat run of
-run verden_sca-p6 the slices' reset inputs miss setup by up to 34.1 ps
-(group reset, func at SS; 173.5 ps in run verden_sca-p5) and hold by none
-(57.8 ps at worst).
+run verden_sca-p9 the slices' reset inputs keep 173.1 ps of setup (group
+reset, func at SS) and 64.3 ps of hold; run verden_sca-p6 missed setup by
+34.1 ps.
 
 Clock plan
 ----------
