@@ -20,4 +20,4 @@ slice-r12,2026-12-27,89d27ff to aa061b5,6_final (routed with 5 violations; ECO p
 verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of run slice-r12's tree),-78.0 after the global-route repair,not read,-121.0 after the global-route repair (730 buffers),0,not routed,not read,not counted,verden_sca-p7.rst
 slice-r13,2026-12-27,89d27ff to bb0ccb3 (synthesis of run slice-r12),6_final (ECO passed it on; signoff 1.6d),-5.5 (sign-off; SS),-5.5 (sign-off; 1 endpoint),-8.4 (sign-off; SS),0,"0 (routing, DRC on 54 of 270 windows, LVS pass)",9735 (cells; 53.268% utilization),60838 (sign-off synthesis),slice-r13.rst
 verden_sca-p8,2026-12-27,ce519d7 to 3e80ac5,"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-244.5 (partial sign-off; SS),-18400 (partial sign-off; 180 endpoints),-55.8 (partial sign-off; SS),0,0 (sign-off routing and LVS pass; DRC not run),5519.5 (cells),"32541 (finished, without fill and taps)",verden_sca-p8.rst
-verden_sca-p9,2026-12-27,88c7ce0 to dcc886b (stream output queue),"5_3_fillcell (detailed route 0 violations; signoff not run)",+0.2 after the global-route repair,not read,-50.4 after the global-route repair (730 buffers; a scan path),0,0 (detailed route),not read,not counted,verden_sca-p9.rst
+verden_sca-p9,2026-12-27,88c7ce0 to dcc886b (stream output queue),"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-34.0 (partial sign-off; SS),-34.0 (partial sign-off; 1 endpoint),-56.7 (partial sign-off; FF),0,"1 (sign-off routing: M3 corner spacing; LVS pass; DRC not run)",5492.9 (cells),"32892 (finished, without fill, decap and taps)",verden_sca-p9.rst

@@ -63,7 +63,10 @@ the south stations, 17 clock pins over 60 ps of slew at TT), slew (168
 pins, the worst the `test_mode` inputs of the core reset synchronizer at
 1.10 ns) and one M3 corner-spacing violation. The top has no repair after
 detailed route. The registers that face six of the eight slices miss the
-30 ps bar on the final layout (up to -45.4 ps).
+30 ps bar on the final layout (up to -45.4 ps). Flat timing of this top
+with run slice-r13 in every copy holds every slice port budget in all eight
+placements for the first time, and misses only in the top's own stages
+(setup -34.0 ps, hold -56.7 ps at FF; `runs/flat-verden_sca-p9.txt`).
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
 synthesized netlist of run verden_sca-p9 with the same result; `make
