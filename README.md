@@ -30,7 +30,9 @@ section RTL freeze), apart from two changes with a reason from a report: a
 register per slot in the FFT delay lines, so that sign-off can compare them
 with the RTL, and the stream output stage as a two-entry queue, because
 `axis_tready` into the enables of its 274 data registers missed setup by
-244.5 ps in run verden_sca-p8.
+244.5 ps in run verden_sca-p8. A review of the queue found one minor case
+at reset entry (Design review, section Review of the stream output queue,
+S1), which stays open for the next top run.
 
 The slice of run slice-r13 (`runs/slice-r13.rst`, sign-off excerpt
 `runs/slice-r13-signoff.txt`) is routed with no violation, and sign-off's
