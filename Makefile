@@ -150,6 +150,8 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
 	SCA_ECO_STEP=extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	SCA_ECO_STEP=repair $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	SCA_ECO_STEP=route $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	SCA_ECO_STEP=routed_extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_routed_extract
+	SCA_ECO_STEP=vt $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc
 	cp $< $@
 

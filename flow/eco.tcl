@@ -5,10 +5,12 @@
 # left after its last iteration. Reads 5_3_fillcell.odb and writes
 # 5_route.odb and 5_route.sdc for the finish stage.
 #
-# The stage runs in three sessions (SCA_ECO_STEP):
+# The stage runs in up to four sessions (SCA_ECO_STEP):
 # - extract: extracts the routed wires into 5_4_eco_in.spef;
 # - repair: reads that SPEF for each corner, repairs, places the new cells,
 #   routes the changed nets globally and writes 5_4_eco_repaired.odb;
+# - shift: repairs hold once more in the shift mode, when SCA_ECO_SHIFT_SDC
+#   names its constraints, and writes 5_4_eco_repaired.odb again (below);
 # - route: reads 5_4_eco_repaired.odb and runs detailed route.
 # extract_parasitics drops the router's patches from the database in memory
 # (below), so no session extracts before it writes. The detailed router runs
@@ -20,9 +22,11 @@ set repair [expr {![info exists ::env(SCA_ECO_NO_REPAIR)] || !$::env(SCA_ECO_NO_
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 set eco_repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set step [expr {[info exists ::env(SCA_ECO_STEP)] ? $::env(SCA_ECO_STEP) : "repair"}]
-if {$step ni {extract repair route}} {
-  utl::error FLW 985 "ECO: unknown step $step (extract, repair or route)."
+if {$step ni {extract repair shift route routed_extract vt}} {
+  utl::error FLW 985 "ECO: unknown step $step (extract, repair, shift, route, routed_extract or vt)."
 }
+set vt_swap [expr {$repair && [env_var_exists_and_non_empty SCA_ECO_VT_SWAP] && $::env(SCA_ECO_VT_SWAP)}]
+set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 set pass_through [expr {[info exists ::env(SCA_ECO_ROUTE)] && !$::env(SCA_ECO_ROUTE) && !$repair}]
 if {$step eq "extract"} {
   file delete -force $eco_spef
@@ -36,7 +40,46 @@ if {$step eq "extract"} {
   }
   exit
 }
-if {$step eq "route"} {
+# - routed_extract and vt (SCA_ECO_VT_SWAP): after the route, its wires are
+#   extracted in a session of their own, and the next session reads that
+#   SPEF for each corner and swaps each cell that drives a net over the
+#   slew limit, or has an output pin over it, to the LVT flavor of the same
+#   cell. The flavors share their layout, so no wire changes. In run
+#   slice-r14 the route from the guides left two pins of
+#   u_capture/u_reader over the limit at SS (345.0 and 332.8 ps against 320)
+#   on nets that the repair before it had not seen over.
+if {$step eq "routed_extract"} {
+  file delete -force $routed_spef
+  if {$vt_swap} {
+    load_design 5_route.odb 5_route.sdc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $routed_spef
+  } else {
+    utl::info FLW 956 "ECO: no flavor swap after the route."
+  }
+  exit
+}
+if {$step eq "vt" && !$vt_swap} {
+  utl::info FLW 956 "ECO: no flavor swap after the route."
+  exit
+}
+# - shift (SCA_ECO_SHIFT_SDC): a hold repair of the repaired database in the
+#   shift mode, in a session of its own with only the shift constraints
+#   read, as sign-off reads each mode. In run verden_sca-p9 sign-off read
+#   -33.9 ps of removal in shift from presetn to the APB reset synchronizer,
+#   which the functional constraints leave out (their input delay on the
+#   reset ports counts from the ideal edge).
+if {$step eq "shift"} {
+  if {!$repair || ![env_var_exists_and_non_empty SCA_ECO_SHIFT_SDC]} {
+    utl::info FLW 957 "ECO: no repair in the shift mode."
+    exit
+  }
+  file copy -force $::env(SCA_ECO_SHIFT_SDC) $::env(RESULTS_DIR)/5_4_eco_shift.sdc
+  load_design 5_4_eco_repaired.odb 5_4_eco_shift.sdc
+} elseif {$step eq "vt"} {
+  load_design 5_route.odb 5_route.sdc
+} elseif {$step eq "route"} {
   if {$pass_through} {
     utl::info FLW 984 "ECO without repair and detailed route: nothing to route."
     exit
@@ -78,7 +121,93 @@ proc sca_eco_read_spef {file} {
     read_spef $file
   }
 }
-if {$step eq "repair" && $repair} {
+# The constraints of the session's mode
+set mode_sdc [expr {$step eq "shift" ? $::env(SCA_ECO_SHIFT_SDC) : ([env_var_exists_and_non_empty SCA_FLOW_SDC] ? $::env(SCA_FLOW_SDC) : "")}]
+proc sca_eco_read_sdc {} {
+  if {$::mode_sdc ne ""} {
+    set ::clock_tree_built 1
+    source $::mode_sdc
+    set_propagated_clock [all_clocks]
+  }
+}
+proc sca_eco_find_iterm {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set term [string range $name [expr {$split + 1}] end]
+  foreach variant [list $inst_name [string map {\\[ [ \\] ]} $inst_name]] {
+    set inst [$block findInst $variant]
+    if {$inst ne "NULL"} {
+      return [$inst findITerm $term]
+    }
+  }
+  return "NULL"
+}
+proc sca_eco_vt_swap {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set iterm [sca_eco_find_iterm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 955 "ECO: no pin $pin in the database."
+    }
+    if {![$iterm isOutputSignal]} {
+      set driver "NULL"
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        utl::warn FLW 954 "ECO: no driver of $pin."
+        continue
+      }
+      set iterm $driver
+    }
+    dict set drivers [[$iterm getInst] getName] $pin
+  }
+  set swapped 0
+  dict for {name pin} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} flavor]} {
+      utl::warn FLW 953 "ECO: $name ($master, over the slew limit at $pin) has no LVT flavor to take."
+      continue
+    }
+    set new [[ord::get_db] findMaster $flavor]
+    if {$new eq "NULL" || [$inst isDoNotTouch]} {
+      utl::warn FLW 952 "ECO: $name ($master) is not swapped."
+      continue
+    }
+    $inst swapMaster $new
+    utl::info FLW 951 "ECO: $name $master to $flavor (slew at $pin)."
+    incr swapped
+  }
+  return $swapped
+}
+if {$step eq "vt"} {
+  if {![file exists $routed_spef]} {
+    utl::error FLW 950 "ECO: no extraction $routed_spef of the route."
+  }
+  sca_eco_read_spef $routed_spef
+  sca_eco_read_sdc
+  utl::info FLW 949 "ECO: the routed database before the flavor swap"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  set swapped [sca_eco_vt_swap]
+  utl::info FLW 948 "ECO: $swapped cells swapped to LVT."
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  # Written before any extraction in this session, with the route's SDC
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+if {$step in {repair shift} && $repair} {
   if {![file exists $eco_spef]} {
     utl::error FLW 997 "ECO: no extraction $eco_spef (the stage's first session writes it)."
   }
@@ -88,12 +217,8 @@ if {$step eq "repair" && $repair} {
   # on the routed clock, as sign-off reads it: on run slice-r13's routed
   # slice the stage's SDC put the worst hold at -0.4 ps, where the SDC read
   # again put it at -12.9 ps (sign-off -8.4 ps), on the sample inputs.
-  if {[env_var_exists_and_non_empty SCA_FLOW_SDC]} {
-    set ::clock_tree_built 1
-    source $::env(SCA_FLOW_SDC)
-    set_propagated_clock [all_clocks]
-  }
-  utl::info FLW 998 "ECO: timing before repair, routed parasitics"
+  sca_eco_read_sdc
+  utl::info FLW 998 "ECO: timing before repair in the $step session, routed parasitics"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -162,7 +287,7 @@ proc sca_eco_unroute_touched {before} {
   utl::info FLW 992 "ECO: [dict size $touched] cells new, moved or resized; wires of $unrouted nets removed."
 }
 
-if {$step eq "repair" && $repair} {
+if {$step in {repair shift} && $repair} {
 remove_fillers
 set before [sca_eco_snapshot]
 global_route -start_incremental
@@ -179,7 +304,7 @@ if {[env_var_exists_and_non_empty SCA_ECO_HOLD_MARGIN]} {
 utl::info FLW 964 "ECO margins: setup $setup_margin, hold $hold_margin."
 # Clock nets over the slew limit: their drivers go to their loads
 # (flow/clock_eco.tcl)
-if {[env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {
+if {$step eq "repair" && [env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {
   source $::env(PROJECT_ROOT)/flow/lib/clock_balance.tcl
   source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
   sca_clock_slew_move $::env(SCA_ECO_CLOCK_SLEW)
@@ -187,10 +312,24 @@ if {[env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {
 # Slew, capacitance and fanout first: in run slice-r9, 894 pins were over the
 # slew limit at SS, and the worst setup path (-709 ps) ran through four nets
 # of about 31 fF with slews of 250 to 590 ps.
-if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
+# Ports that the flow's constraints hold constant (SCA_ECO_FREE_CASE) are
+# freed for repair_design, which leaves a constant net unbuffered: in run
+# verden_sca-p9 test_mode reached the core reset synchronizer at the middle
+# of the spine at 1.101 ns of slew, which sign-off reads. The constraints
+# are read again afterwards.
+if {$step eq "repair" && (![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY))} {
+  if {[env_var_exists_and_non_empty SCA_ECO_FREE_CASE]} {
+    foreach port $::env(SCA_ECO_FREE_CASE) {
+      unset_case_analysis [get_ports $port]
+    }
+    utl::info FLW 963 "ECO: case analysis off on $::env(SCA_ECO_FREE_CASE) for repair_design."
+  }
   repair_design -verbose
+  if {[env_var_exists_and_non_empty SCA_ECO_FREE_CASE]} {
+    sca_eco_read_sdc
+  }
 }
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose} message]} {
+if {$step eq "repair" && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose} message]} {
   utl::warn FLW 990 "Setup repair stopped: $message"
 }
 if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
@@ -200,9 +339,14 @@ if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
   # its 1,000th pass to its 1,730th, when it was stopped; -max_iterations did
   # not bound it. -max_passes bounds it here, and it may not trade setup
   # slack for hold.
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_passes 100 -verbose} message]} {
+  set buffer_percent [expr {[env_var_exists_and_non_empty SCA_ECO_HOLD_BUFFER_PERCENT] ? $::env(SCA_ECO_HOLD_BUFFER_PERCENT) : 5}]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -max_passes 100 -verbose} message]} {
     utl::warn FLW 991 "Hold repair stopped: $message"
   }
+  utl::info FLW 961 "ECO: timing after repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance
 }
 detailed_placement
 sca_eco_unroute_touched $before
@@ -227,8 +371,8 @@ log_cmd pin_access {*}$pin_access_args
   utl::warn FLW 994 "ECO without repair (SCA_ECO_NO_REPAIR): detailed route only."
 }
 
-# The repaired database, before detailed route, for the route session
-if {$step eq "repair"} {
+# The repaired database, before detailed route, for the next session
+if {$step in {repair shift}} {
   orfs_write_db $eco_repaired
   exit
 }
@@ -253,6 +397,41 @@ if {[env_var_exists_and_non_empty SCA_ECO_REROUTE_ALL] && $::env(SCA_ECO_REROUTE
     }
   }
   utl::info FLW 983 "ECO: wires of all $unrouted routed signal nets removed; detailed route from the guides."
+}
+
+# With SCA_ECO_CLEAR_NDR, the clock nets lose the tree's non-default rules
+# before the route, and the router holds them to the LEF's spacing, as
+# sign-off's routing check does. On run slice-r13's repaired slice the
+# router, reading the routed clock wires with their rules, found 731 metal
+# spacing violations between clock nets and the rails on M1 and M2 where
+# the first route had left none, and held them from its fourth iteration to
+# its twentieth (runs/slice-r13.rst). The wires stay where they were.
+if {$step eq "route" && [env_var_exists_and_non_empty SCA_ECO_CLEAR_NDR] && $::env(SCA_ECO_CLEAR_NDR)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 960 "ECO: non-default rules taken off $cleared nets before detailed route."
+}
+
+# Nets named in SCA_ECO_UNROUTE_NETS lose their wires and are routed again:
+# sign-off's routing check found one M3 corner spacing between two nets of
+# run verden_sca-p9 that the detailed router had not reported.
+if {$step eq "route" && [env_var_exists_and_non_empty SCA_ECO_UNROUTE_NETS]} {
+  foreach name $::env(SCA_ECO_UNROUTE_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 959 "ECO: no net $name to route again."
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 958 "ECO: wires of $::env(SCA_ECO_UNROUTE_NETS) removed."
 }
 
 # In run slice-r10 the first detailed route after the repair stopped eight
@@ -311,17 +490,24 @@ if {[env_var_exists_and_non_empty SCA_ECO_END_ITERATION]} {
 }
 set retries [expr {[env_var_exists_and_non_empty SCA_ECO_RETRIES] ? $::env(SCA_ECO_RETRIES) : 0}]
 set session_log $::env(LOG_DIR)/5_4_eco_route.log
-for {set attempt 0} {1} {incr attempt} {
+# The loop ends on a flag: with a break in it, this session's script ended
+# with "invoked break outside of a loop" once its database was written
+# (run slice-r14).
+set attempt 0
+set routed 0
+while {!$routed} {
   set offset [expr {[file exists $session_log] ? [file size $session_log] : 0}]
   if {![catch {log_cmd detailed_route {*}$arguments} message]} {
-    break
+    set routed 1
+  } else {
+    set names [sca_eco_no_access_instances $session_log $offset]
+    if {$attempt >= $retries || ![llength $names]} {
+      error "ECO detailed route stopped: $message"
+    }
+    utl::warn FLW 986 "ECO: detailed route stopped ($message) on [llength $names] instances without pin access; attempt [expr {$attempt + 2}] follows."
+    sca_eco_unroute_instances $names
+    incr attempt
   }
-  set names [sca_eco_no_access_instances $session_log $offset]
-  if {$attempt >= $retries || ![llength $names]} {
-    error "ECO detailed route stopped: $message"
-  }
-  utl::warn FLW 986 "ECO: detailed route stopped ($message) on [llength $names] instances without pin access; attempt [expr {$attempt + 2}] follows."
-  sca_eco_unroute_instances $names
 }
 if {![design_is_routed]} {
   error "Design has unrouted nets after the ECO."

@@ -448,24 +448,23 @@ Clock tree and routing
      - at most twelve iterations (``DETAILED_ROUTE_END_ITERATION``)
    * - ECO
      - ``make eco-slice``
-     - ``flow/eco.tcl`` in two sessions. The first extracts the routed
-       wires into ``5_4_eco_in.spef``. The second reads it for each corner,
-       because the timer takes an extraction only once the SPEF is read
-       back. It moves each clock buffer whose loads read more than
-       ``SCA_ECO_CLOCK_SLEW`` (50 ps at SS) to their centroid
-       (``flow/clock_eco.tcl``). It then runs ``repair_design``, setup
-       repair and hold repair (with ``-max_passes 100``, which the hold loop
-       of run slice-r9 lacked). Finally it places the new cells, routes the
-       changed nets again and runs detailed route once more. The session
-       that writes the database does not extract before it writes, because
-       an extraction drops the router's patches from the database in memory
-       (run slice-r9's first sign-off). In run slice-r10 the hold repair
-       ended after 1,180 iterations at -13.3 ps on one scan input. The
-       detailed route after the repair stopped twice on pins without access
-       (DRT-1231) and did not end within the session. The slice therefore
-       passes its routed database on unchanged for now
-       (``SCA_ECO_NO_REPAIR`` and ``SCA_ECO_ROUTE = 0``, run record of run
-       slice-r10).
+     - ``flow/eco.tcl`` in sessions of its own. The first extracts the
+       routed wires into ``5_4_eco_in.spef``. The second reads it for each
+       corner, because the timer takes an extraction only once the SPEF is
+       read back, and reads the project's SDC again on the routed clock. It
+       runs ``repair_design``, setup repair and hold repair (with
+       ``-max_passes 100``, which the hold loop of run slice-r9 lacked), with
+       margins of its own (3 ps setup, 8 ps hold), so that it touches few
+       nets, places the new cells and routes the changed nets globally. The
+       session that writes the database does not extract before it writes,
+       because an extraction drops the router's patches from the database
+       in memory (run slice-r9's first sign-off). The last session removes
+       every signal wire and runs detailed route from the guides
+       (``SCA_ECO_REROUTE_ALL``), then places fill. On run slice-r13's
+       routed slice a detailed route that started from the routed wires
+       stopped once on a pin without access point (DRT-1231) and then held
+       737 violations, nearly all spacing between clock nets, which carry
+       the tree's non-default rules, and the rails (``runs/slice-r13.rst``).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

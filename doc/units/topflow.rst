@@ -527,7 +527,7 @@ a stage runs again only when the hash of its inputs changes.
    * - ``cts-top``
      - the clock tree, the slices' clock buffers, the SDC read again and repair
    * - ``grt-top``, ``route-top``, ``eco-top``, ``finish-top``
-     - global route with repair of design, setup and hold on its parasitics (overflow, if any, left to the detailed router), detailed route and fill cells, the ECO on the routed database (``flow/eco.tcl``, setup only), density fill, final report and the merged GDS
+     - global route with repair of design, setup and hold on its parasitics (overflow, if any, left to the detailed router), detailed route and fill cells, the ECO on the routed database (``flow/eco.tcl``: repair of design, setup and hold on the routed extraction with ``test_mode`` freed for ``repair_design``, a hold repair in the shift mode in a session of its own, and an incremental detailed route with the tree's non-default rules taken off), density fill, final report and the merged GDS
    * - ``bumps-top``
      - the power sources of the bump array for sign-off
    * - ``report-top``

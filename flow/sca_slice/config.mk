@@ -113,8 +113,22 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # ps on 11 sample inputs and the slew limit on 40 pins, so the repair here
 # keeps to small margins (the flow's own timer read the worst hold 4.5 ps
 # worse than sign-off), to touch few nets.
+# On run slice-r13's repaired slice (140 cells changed, 196 nets unrouted)
+# the router, starting from the routed wires, read 1,132 violations after its
+# first iteration and held 737 from its fourth to its twentieth, 731 of them
+# metal spacing on M1 and M2 between clock nets, which carry the tree's
+# non-default rules, and the rails, at places that the first route had left
+# clean; it also stopped once on DRT-1231 at a scan enable pin that the
+# repair had not touched (runs/slice-r13.rst). The route session therefore
+# removes every signal wire and routes from the guides, as the first detailed
+# route did, with the non-default rules in place.
+export SCA_ECO_REROUTE_ALL = 1
 export SCA_ECO_END_ITERATION = 20
 export SCA_ECO_RETRIES = 3
+# After the route, drivers of nets over the slew limit take the LVT flavor
+# of their cell, which needs no new wire: in run slice-r14 the route from the
+# guides left two pins over it that the repair before it had not seen
+export SCA_ECO_VT_SWAP = 1
 export SCA_ECO_SETUP_MARGIN = 3
 export SCA_ECO_HOLD_MARGIN = 8
 

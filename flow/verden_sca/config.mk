@@ -111,18 +111,33 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
-# flow/eco.tcl. check_placement needs the wrapper here too. The routed top
-# goes on as the router left it, without repair. Global route has ended
-# without overflow since run verden_sca-p8, so an incremental route after a
-# repair is possible now, but the top's detailed route took 4 hours 25
-# minutes at six threads in run p8, and the router's first iteration after a
-# repair works over the whole die again (in the slice's ECO it did), so the
-# top has no repair after detailed route.
+# flow/eco.tcl on the routed top, on its extraction read back for each
+# corner. check_placement needs the wrapper here too. Run verden_sca-p9 went
+# on without repair after detailed route and sign-off read setup -34.0 ps on
+# one endpoint, hold -56.7 ps at FF on the scan inputs of u_gather_3 (383
+# endpoints), removal -33.9 ps in shift from presetn, and 168 slew pins, the
+# worst the test_mode inputs of the core reset synchronizer at 1.101 ns
+# (runs/verden_sca-p9.rst). repair_design runs with test_mode freed from its
+# case analysis, and the hold repair may add up to 8% of the cells as
+# buffers (the repair at global route stopped at -50.4 ps on the gather scan
+# inputs). A session of its own repairs hold in the shift mode, where
+# presetn's removal is timed. The router starts from the routed wires with
+# the tree's non-default rules taken off (flow/eco.tcl).
 export SCA_ECO_PRE_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl
-export SCA_ECO_SETUP_ONLY = 1
-export SCA_ECO_NO_REPAIR = 1
-export SCA_ECO_ROUTE = 0
-export SCA_ECO_END_ITERATION = 12
+export SCA_ECO_FREE_CASE = test_mode
+export SCA_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
+export SCA_ECO_HOLD_BUFFER_PERCENT = 8
+export SCA_ECO_SETUP_MARGIN = 3
+export SCA_ECO_HOLD_MARGIN = 8
+export SCA_ECO_CLEAR_NDR = 1
+# The two nets of the M3 corner spacing that sign-off found at the west end
+# of the spine in run verden_sca-p9, where the router had reported none
+export SCA_ECO_UNROUTE_NETS = net11158 net16024
+export SCA_ECO_END_ITERATION = 20
+export SCA_ECO_RETRIES = 3
+# Drivers of nets over the slew limit after the route take the LVT flavor of
+# their cell (flow/eco.tcl)
+export SCA_ECO_VT_SWAP = 1
 
 # FINISH
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl

@@ -63,7 +63,8 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/grt.config \
   $(PROJECT_ROOT)/flow/verden_sca/pre_grt.tcl $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl \
   $(PROJECT_ROOT)/flow/verden_sca/repair.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/route.config
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl \
+  $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
 TOP_FINISH_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.config $(SLICE_FINAL_VIEWS)
 
 .PHONY: slice-views synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top
@@ -177,7 +178,10 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb
 	SCA_ECO_STEP=extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	SCA_ECO_STEP=repair $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SCA_ECO_STEP=shift $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	SCA_ECO_STEP=route $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	SCA_ECO_STEP=routed_extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_routed_extract
+	SCA_ECO_STEP=vt $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 	test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc
 	cp $< $@
 
