@@ -1,11 +1,11 @@
 Integration of the slice
 ========================
 
-The port slice ``sca_slice`` is a hard block of 177.552 x 153.360 um that
+The port slice ``sca_slice`` is a hard block of 177.552 x 149.040 um that
 ``verden_sca`` places eight times. The top reads the routed slice through its
 LEF abstract, its Liberty views at SS, TT and FF and its GDS, which
 ``make slice-final`` writes from the slice's final database. The figures in
-these notes come from run slice-r9 (the slice) and run verden_sca-p6 (the
+these notes come from run slice-r14 (the slice) and run verden_sca-p9 (the
 top) unless a line names another run. Timing figures that pass through the
 SRAM macros rest on their typical-only views and are estimates.
 
@@ -22,29 +22,29 @@ copy so that this edge faces the spine.
      - Row
      - Orientation
      - Pin edge in the top
-     - Lower edge (run verden_sca-p6)
+     - Lower edge (run verden_sca-p9)
    * - ``u_slice0``, ``u_slice2``, ``u_slice4``, ``u_slice6``
      - south
      - R0
      - north
-     - y = 5.400 um
+     - y = 9.450 um
    * - ``u_slice1``, ``u_slice3``, ``u_slice5``, ``u_slice7``
      - north
      - MX
      - south
-     - y = 215.190 um
+     - y = 215.460 um
 
 Slice N stands in column N / 2 (rounded down), and the columns start at
 x = 1.296, 190.512, 379.728 and 568.944 um. The column pitch of 189.216 um
 is the slice width plus an 11.664 um channel, and the spine between the rows
-is 56.430 um high (run verden_sca-p6).
+is 56.970 um high (run verden_sca-p9).
 
 * Only R0 and MX are used. Both keep the pins in the same order from west to
   east, so the top's buses meet every copy in the same order. MY or R180
   would reverse it.
 * Columns lie on multiples of 0.432 um, which keeps the slice's sites
   (0.054 um) and its M5 pins (0.048 um pitch) on the top's grids. The slice
-  is 411 times 0.432 um wide, and its height of 71 times 2.16 um is a whole
+  is 411 times 0.432 um wide, and its height of 69 times 2.16 um is a whole
   number of rows and of M4 tracks, so both orientations land on the grids.
 * ``clk`` is in the middle of the pin edge (x = 88.992 to 89.016 um in the
   slice's frame), where the top's clock buffer for that slice is placed.
@@ -60,8 +60,9 @@ Layers
 ~~~~~~
 
 The slice routes on M1 to M5, and its abstract blocks M1 to M5 and the Vt
-implant layers over its whole core (0.216 to 177.336 um by 0.067 to
-153.360 um). Over a slice the top may use:
+implant layers over its whole outline (0 to 177.552 um by 0 to 149.040 um,
+written from the fixed outline, so that a reroute of the slice leaves the
+abstract as it is). Over a slice the top may use:
 
 * M6 and M7 for signals. The top routes up to M7, and the sample and symbol
   buses of the north-row ports cross their column's south slice on M7.
@@ -116,29 +117,28 @@ Clock
 -----
 
 The slice clocks its registers through its own tree. From its ``clk`` pin to
-the mean of its registers it adds 383.5 ps at SS and 207.4 ps at FF
-(``make targets-top`` on run verden_sca-p6, reading run slice-r9's clock
-records). A slice's registers therefore arrive at the latency of its ``clk``
-pin plus that insertion.
+the mean of its registers it adds 285.7 ps at SS and 152.0 ps at FF, after
+18.2 ps and 10.1 ps at its clock entry (``make targets-top`` on run
+verden_sca-p9's final layout, reading run slice-r14's clock records). A
+slice's registers therefore arrive at the latency of its ``clk`` pin plus
+that insertion. Its own registers spread over 88.4 ps at SS (257.3 to 345.6
+ps from the pin, ``make targets-slice``, run slice-r14).
 
 The top must clock the registers that face a slice within 30 ps of the
 slice's mean register arrival at SS. These are the top registers that launch
 into a slice input or capture a slice output. They are in the stations, the
 grant and register columns, the reset stage and the gathers, 304 for each
 slice. The ``clk`` pin of each slice must therefore see the mean latency of its
-facing registers less 383.5 ps, and those registers must stay within a 60 ps
-window around that mean. ``make targets-top`` checks the 30 ps limit at SS and
-at FF.
+facing registers less the slice's insertion, and those registers must stay
+within a 60 ps window around that mean. ``make targets-top`` checks the 30 ps
+limit at SS and at FF.
 
 The ``clk`` pin of each slice is driven by a ``BUFx12`` placed beside the pin
-(``u_sliceN_clock_buffer``). The buffer is fed from the tree net whose latency,
-plus 35 ps for the buffer and the slice's insertion, best meets the mean
-latency of all the top's registers (``flow/verden_sca/slice_clock.tcl``). The
-flow takes the insertion from the slice's slow Liberty view as the mean of its
-earliest and latest register. In run verden_sca-p6 it aimed each pin at
-421.9 ps against a register mean of 873.8 ps. It therefore took about 417 ps
-for the insertion, 33 ps more than the 383.5 ps that the targets read on the
-same slice.
+(``u_sliceN_clock_buffer``). The buffer is fed from the tree net whose
+latency, plus the buffer and the slice's insertion, best meets the mean
+latency of the registers that face that slice
+(``flow/verden_sca/slice_clock.tcl``). The flow takes the insertion from the
+slice's own clock record at SS.
 
 .. list-table::
    :header-rows: 1
@@ -148,43 +148,44 @@ same slice.
      - Mean register arrival at SS, ps
      - Facing top registers against that mean, ps
    * - ``u_slice0``
-     - 402.3
-     - 785.8
-     - -46.5 to -10.8
+     - 504.7
+     - 790.4
+     - -28.5 to +0.7
    * - ``u_slice1``
-     - 454.5
-     - 838.0
-     - -100.9 to -63.0
+     - 504.4
+     - 790.1
+     - -36.5 to +1.0
    * - ``u_slice2``
-     - 453.5
-     - 837.0
-     - -64.8 to -6.4
+     - 506.8
+     - 792.5
+     - -35.6 to +7.9
    * - ``u_slice3``
-     - 406.5
-     - 790.0
-     - -13.5 to +37.6
+     - 506.6
+     - 792.4
+     - -39.4 to +11.8
    * - ``u_slice4``
-     - 449.3
-     - 832.8
-     - -94.2 to -38.0
+     - 539.2
+     - 824.9
+     - -31.0 to +12.5
    * - ``u_slice5``
-     - 450.1
-     - 833.6
-     - -95.1 to -43.0
+     - 539.4
+     - 825.1
+     - -31.2 to +10.4
    * - ``u_slice6``
-     - 446.4
-     - 829.8
-     - -109.4 to -43.4
+     - 515.7
+     - 801.5
+     - -43.1 to +16.7
    * - ``u_slice7``
-     - 446.0
-     - 829.5
-     - -109.0 to -29.8
+     - 515.4
+     - 801.1
+     - -44.5 to +17.1
 
-Run verden_sca-p6 misses the limit on every slice. The top's facing registers
-are clocked up to 109.4 ps ahead of the slices' registers at SS
-(``u_slice3``'s up to 37.6 ps behind them), and at FF from 62.1 ps ahead to
-47.1 ps behind. The trunk's taps feed the slice pins at 402.3 to 454.5 ps, a
-spread of 52.2 ps.
+Run verden_sca-p9 meets the limit at ``u_slice0`` only. The top's facing
+registers are clocked up to 44.5 ps ahead of the slices' registers at SS
+and up to 17.1 ps behind them, and at FF from 26.1 ps ahead to 17.9 ps
+behind. The slice pins see 504.4 to 539.4 ps, a spread of 35.0 ps. The top
+of run verden_sca-p9 was built on run slice-r13's views, whose insertion
+(286.6 ps at SS) was within 1 ps of run slice-r14's.
 
 Resets
 ------
@@ -232,7 +233,7 @@ Scan
 ----
 
 Every slice flip-flop is a scan flip-flop (``SDFH``), and the slice has four
-chains of 2,362 flops each (run slice-r9). The core is cut into four
+chains of 2,362 flops each (run slice-r14). The core is cut into four
 vertical stripes of equal flop count, and each chain starts at the pin edge,
 runs down the west half of its stripe and back up the east half.
 ``SDFH`` has only a ``QN`` output, so every stage inverts.
@@ -243,7 +244,7 @@ runs down the west half of its stripe and back up the east half.
    * - Chip chain
      - Clock
      - Path
-     - Flops (runs slice-r9, verden_sca-p6)
+     - Flops (runs slice-r14, verden_sca-p9)
    * - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 3
      - ``clk``
      - slice chain c of ``u_slice0``, ``u_slice1``, ... ``u_slice7`` in that order
@@ -251,7 +252,7 @@ runs down the west half of its stripe and back up the east half.
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
      - top flops, east along the south strip and back west through the spine
-     - 8,150
+     - 8,152
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``pclk``
      - top flops on ``pclk``, in the APB half of the crossing
@@ -269,7 +270,7 @@ stages of the clock-domain synchronizers are left out of the chains. In test
 mode the SRAM enables are held low, so shift and capture cannot write a bank.
 
 ``make scan-top`` passed 15 of 15 checks on the final netlists of runs
-verden_sca-p6 and slice-r9, in a simulation without delays. The hops' hold
+verden_sca-p9 and slice-r14, in a simulation without delays. The hops' hold
 in shift is left to the top's timing and to ``make flat-timing``.
 
 SRAM models

@@ -21,3 +21,4 @@ verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of ru
 slice-r13,2026-12-27,89d27ff to bb0ccb3 (synthesis of run slice-r12),6_final (ECO passed it on; signoff 1.6d),-5.5 (sign-off; SS),-5.5 (sign-off; 1 endpoint),-8.4 (sign-off; SS),0,"0 (routing, DRC on 54 of 270 windows, LVS pass)",9735 (cells; 53.268% utilization),60838 (sign-off synthesis),slice-r13.rst
 verden_sca-p8,2026-12-27,ce519d7 to 3e80ac5,"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-244.5 (partial sign-off; SS),-18400 (partial sign-off; 180 endpoints),-55.8 (partial sign-off; SS),0,0 (sign-off routing and LVS pass; DRC not run),5519.5 (cells),"32541 (finished, without fill and taps)",verden_sca-p8.rst
 verden_sca-p9,2026-12-27,88c7ce0 to dcc886b (stream output queue),"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-34.0 (partial sign-off; SS),-34.0 (partial sign-off; 1 endpoint),-56.7 (partial sign-off; FF),0,"1 (sign-off routing: M3 corner spacing; LVS pass; DRC not run)",5492.9 (cells),"32892 (finished, without fill, decap and taps)",verden_sca-p9.rst
+slice-r14,2026-12-28,89d27ff to 4993539 (synthesis of run slice-r12; route of run slice-r13),"6_final (ECO: repair, route from the guides, flavor swap; signoff 1.6d, SIGNOFF PASS)",+22.7 (sign-off; SS),0 (sign-off),+4.0 (sign-off; FF; +7.4 at SS),0,"0 (routing, DRC and LVS pass in sign-off)",9741 (cells; 53.291% utilization),60838 (sign-off synthesis),slice-r14.rst

@@ -154,3 +154,31 @@ shift; run p8: -298.5 ps setup, -192.3 ps hold. Every slice port group
 holds in all eight placements, the least being test at +35.2 ps setup
 (``scan_in`` into ``u_slice0``) and readback at +27.3 ps hold. Run p8
 missed test by 161.1 ps and the scan outputs by 94.1 ps.
+
+With run slice-r14
+------------------
+
+Run slice-r14 (the slice through its ECO, signed off) changes no pin or
+obstruction of the abstract, and its insertion at SS reads 285.7 ps from
+the ``clk`` pin against run slice-r13's 286.6 ps. On this run's final
+layout and netlists with it:
+
+* ``make targets-top`` (``runs/verden_sca-p9-targets-slice-r14.txt``): the
+  registers that face each slice lie -44.5 to +17.1 ps from its mean at SS;
+  only ``u_slice0`` is within the 30 ps bar. The clock-hierarchy item now
+  reads the slice's record from this build folder and fails on the bar
+  alone.
+* Flat timing (``runs/flat-verden_sca-p9-slice-r14.txt``): setup -34.0 ps
+  at SS in func on 10 endpoints (``u_merge_column_2`` and the grant inputs
+  ``map_valid`` and ``map_sync``, whose budgets count from the mean register
+  arrival of the whole chip), hold -49.2 ps at SS and -56.7 ps at FF (the
+  same ``u_gather_3`` scan inputs), and in shift -35.0 ps and -24.7 ps
+  (``presetn`` removal at ``u_apb_reset_sync`` and the pass-through's hop
+  from the south station into the spine). Every slice port group holds in
+  all eight placements: test at +32.7 ps setup and readback at +23.3 ps
+  hold are the least.
+* ``make scan-top``: 15 of 15 (chains 0 to 3 of 18,896 flops, chain 4 of
+  8,152, chain 5 of 90). ``tests/gate_latency/run.py netlist``: 12 of 12.
+
+No sign-off run of the top was made on these views: the top's GDS merges
+run slice-r13's slice layout from before its ECO.
