@@ -157,10 +157,9 @@ four runs and the eight slices. A figure is the slack of a whole path
 through the group's pins, under the top's constraints, not a slack against
 the budget. A group fails when it has a negative figure or no path.
 
-The table below is from run verden_sca-p9 with run slice-r13's routed slice,
-before its ECO, in all eight slices (``runs/flat-verden_sca-p9.txt``). The
-flat script heads that run as a development run, because the slice's netlist
-was given from another build folder. Every group holds in every placement.
+The table below is from runs verden_sca-p9 and slice-r14, the signed-off
+slice in all eight placements (``runs/flat-verden_sca-p9-slice-r14.txt``).
+Every group holds in every placement.
 
 .. list-table::
    :header-rows: 1
@@ -171,50 +170,56 @@ was given from another build folder. Every group holds in every placement.
      - Hold, ps
      - Where
    * - stream
-     - 404.2
-     - ``u_slice2``, func, SS
-     - 35.8
-     - ``u_slice1``, func, FF
+     - 181.4
+     - ``u_slice3``, func, SS
+     - 46.2
+     - ``u_slice6``, func, FF
    * - grant
-     - 358.2
+     - 347.1
      - ``u_slice7``, func, SS
-     - 64.9
+     - 68.3
      - ``u_slice7``, func, FF
    * - register request
-     - 427.1
+     - 424.3
      - ``u_slice4``, func, SS
-     - 56.4
+     - 59.4
      - ``u_slice7``, func, FF
    * - register answer
-     - 149.0
+     - 152.1
      - ``u_slice7``, func, SS
-     - 64.8
+     - 62.2
      - ``u_slice7``, func, FF
    * - readback ready
-     - 181.8
+     - 177.0
      - ``u_slice2``, func, SS
-     - 68.3
+     - 72.2
      - ``u_slice6``, func, FF
    * - readback
-     - 492.2
+     - 501.5
      - ``u_slice3``, func, SS
-     - 27.3
+     - 23.3
      - ``u_slice3``, func, FF
    * - reset
-     - 173.1
+     - 167.3
      - ``u_slice0``, func, SS
-     - 64.3
+     - 67.6
      - ``u_slice7``, func, FF
    * - test
-     - 35.2
+     - 32.7
      - ``u_slice0``, func, SS
-     - 28.3
+     - 32.1
      - ``u_slice0``, shift, FF
    * - scan out
-     - 107.3
+     - 103.9
      - ``u_slice5``, func, SS
-     - 99.3
+     - 100.8
      - ``u_slice2``, func, FF
+
+With run slice-r13's routed slice before its ECO in the same top
+(``runs/flat-verden_sca-p9.txt``) every group held as well; the least
+figures were test at +35.2 ps setup and readback at +27.3 ps hold, and the
+stream group's setup read +404.2 ps, against +181.4 ps with run
+slice-r14. The cause of that change was not traced.
 
 Run verden_sca-p6 with run slice-r9 missed four groups: stream hold by
 16.6 ps, reset setup by 34.1 ps, test setup by 151.9 ps (the chip's

@@ -109,7 +109,7 @@ verden_sca-p6 has none.
 
 The supply drop of 3% from the bumps to any cell is split into 1% inside the
 slice and 2% in the top. The slice's 1% passed in its sign-off run (run
-slice-r9). The top's drop has not been measured, because sign-off's
+slice-r14). The top's drop has not been measured, because sign-off's
 workload simulation of the top netlist fails in the command's own model and
 gives no activity.
 
@@ -227,7 +227,9 @@ add their two edges.
 
 The slice budgets ``rst_n`` like its other inputs (Slice port budgets). Inside
 the slice the pin fans out to every register with a reset. In the flat timing
-of run verden_sca-p6 this group misses setup by up to 34.1 ps in ``u_slice4``.
+of runs verden_sca-p9 and slice-r14 this group holds 167.3 ps of setup and
+67.6 ps of hold (run verden_sca-p6 missed setup by up to 34.1 ps in
+``u_slice4``).
 
 Scan
 ----

@@ -182,3 +182,43 @@ layout and netlists with it:
 
 No sign-off run of the top was made on these views: the top's GDS merges
 run slice-r13's slice layout from before its ECO.
+
+ECO stage with repair
+---------------------
+
+The ECO stage then ran on this run's routed top with repair for the first
+time (``flow/eco.tcl`` and ``flow/verden_sca/config.mk``, commit 4993539;
+``make eco-top NUM_CORES=6``, beside the slice's ECO at eight threads):
+
+* Extraction, then repair on it with the project's SDC read again: before
+  it, setup -34.0 ps and hold -56.7 ps (TNS -4,212.8 ps), as sign-off had
+  read them. ``repair_design``, run with ``test_mode`` freed from its case
+  analysis, found 82 nets over the slew limit, the worst the
+  ``test_mode`` input of ``u_core_reset_sync`` at 1,100.8 ps, and inserted
+  88 buffers. The setup repair took the one failing endpoint to +5.8 ps by
+  a pin swap. The hold repair found 873 endpoints and inserted 919 buffers
+  (RSZ-0064: some stayed inside the 8 ps margin) and ended at +6.3 ps. One
+  pin stayed over the slew limit (``u_south_station_2/_357_/Y``, 354.5 ps).
+  1,960 cells were new, moved or resized (the legalizer moved one 75.2 um)
+  and 2,519 nets lost their wires.
+* The shift session, with only the shift constraints read: hold -35.0 ps
+  before it (158 endpoints, the ``presetn`` removal among them), 157 hold
+  buffers, +8.0 ps after it; 376 cells and 297 nets.
+  A first attempt to take the removal into the functional session, by
+  lifting the constraints' hold exception on ``rst_n`` and ``presetn``,
+  read -695.4 ps at the core reset synchronizer, since the functional
+  input delay of the reset ports counts from the ideal edge; it was
+  stopped before the repair buffered it, and the shift session took its
+  place.
+* The route session took the tree's non-default rules off 261 nets and the
+  wires off ``net11158`` and ``net16024`` (sign-off's M3 corner spacing),
+  and routed from the remaining wires. Its first attempt stopped at a fifth
+  of iteration 0 on DRT-1231 at
+  ``u_gather_4/g_entry[1].high_q[33]/SE``. The second, with that flop's
+  five nets unrouted, left 6,927 and 1,235 violations after iterations 0
+  and 1 (about 50 minutes each) and stopped at the start of iteration 2 on
+  DRT-1231 at ``u_gather_5/g_entry[2].high_q[16]/SE``. The third began again
+  from iteration 0 (7,222 violations) and was in iteration 1 when this
+  record was written. Both pins are scan enables, as was the pin of the
+  slice's attempts on run slice-r13; why they lose their access points in
+  the ECO was not traced.

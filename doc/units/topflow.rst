@@ -181,9 +181,9 @@ This is the first draft. The north-row buses cross their column's south slice
 on M7, above the slice's M1 to M5. In the spine, the buses that run east and
 west use M6 and M4, and the short drops into the slice pins use M5. The last
 column is the worst slack over all eight slices and the four flat runs
-(func and shift at SS and FF) of the flat timing of run verden_sca-p9 with
-run slice-r13's routed slice, before its ECO, in every copy
-(``runs/flat-verden_sca-p9.txt``), by the slice's port groups; negative
+(func and shift at SS and FF) of the flat timing of runs verden_sca-p9 and
+slice-r14, the signed-off slice in every copy
+(``runs/flat-verden_sca-p9-slice-r14.txt``), by the slice's port groups; negative
 figures are misses.
 
 .. list-table::
@@ -200,7 +200,7 @@ figures are misses.
      - ``u_south_station_k``, ``u_spine_station_k``
      - south pins into the strip, north over ``u_slice2k`` on M7, then down into the slice's pins at the spine's south side
      - 2 to the slice input register
-     - 404.2 / 35.8 (group stream, both ports)
+     - 181.4 / 46.2 (group stream, both ports)
    * - Samples and symbols of port 2k + 1
      - 86
      - ``u_south_station_k``, ``u_spine_station_k``
@@ -218,25 +218,25 @@ figures are misses.
      - ``u_grant_input``, ``u_grant_column_k``
      - west pins, then east along the spine
      - 2 to the slice input register
-     - 358.2 / 64.9 (group grant)
+     - 347.1 / 68.3 (group grant)
    * - Register requests and answers
      - 48 out and 33 back for each slice
      - ``u_apb``, ``u_apb_core``, ``u_reg_fabric``, ``u_register_column_k``
      - west end of the spine, then along it to each column
      - as in the Top level section
-     - requests 427.1 / 56.4, answers 149.0 / 64.8
+     - requests 424.3 / 59.4, answers 152.1 / 62.2
    * - Readback
      - 70 and a ready for each slice
      - ``u_gather_j``, ``u_merge``, ``u_axis_out``
      - from each slice into the spine band of its column, along the spine to the middle and to the east pins
      - as in the Top level section
-     - data 492.2 / 27.3, ready 181.8 / 68.3
+     - data 501.5 / 23.3, ready 177.0 / 72.2
    * - Scan chains 0 to 3
      - 4
      - none
      - through the slices in order 0 to 7, hop by hop along the spine
      - not timed in functional mode
-     - scan outputs 107.3 / 99.3; test inputs 35.2 / 28.3
+     - scan outputs 103.9 / 100.8; test inputs 32.7 / 32.1
 
 Pass-through span
 ~~~~~~~~~~~~~~~~~
@@ -272,9 +272,9 @@ carries only ``clk`` and ``rst_n``.
 
 Two stages of the core reset pipeline carry ``rst_n`` from the middle of the
 spine to every column, as the Top level section describes. In the flat run of
-run verden_sca-p9 the slices' reset inputs keep 173.1 ps of setup (group
-reset, func at SS) and 64.3 ps of hold; run verden_sca-p6 missed setup by
-34.1 ps.
+runs verden_sca-p9 and slice-r14 the slices' reset inputs keep 167.3 ps of
+setup (group reset, func at SS) and 67.6 ps of hold; run verden_sca-p6
+missed setup by 34.1 ps.
 
 Clock plan
 ----------

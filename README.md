@@ -60,12 +60,20 @@ open on timing (setup -34.0 ps on one endpoint in a merge stage, against
 ps in shift at the APB reset synchronizer), clocks (port skew 137.6 ps in
 the south stations, 17 clock pins over 60 ps of slew at TT), slew (168
 pins, the worst the `test_mode` inputs of the core reset synchronizer at
-1.10 ns) and one M3 corner-spacing violation. The top has no repair after
-detailed route. The registers that face six of the eight slices miss the
-30 ps bar on the final layout (up to -45.4 ps). Flat timing of this top
-with run slice-r13 in every copy holds every slice port budget in all eight
-placements for the first time, and misses only in the top's own stages
-(setup -34.0 ps, hold -56.7 ps at FF; `runs/flat-verden_sca-p9.txt`).
+1.10 ns) and one M3 corner-spacing violation. The top was built on run
+slice-r13's views from before the slice's ECO, and its GDS merges that
+slice, so no sign-off run of it was made on the signed-off slice. The ECO
+stage now repairs the routed top (setup +5.8 ps, hold +6.3 ps and +8.0 ps
+in shift on the flow's timer, 1,076 hold buffers, the `test_mode` slew
+buffered), but its incremental detailed route stopped twice on a scan
+enable pin without access point (DRT-1231) and had not ended when this was
+written, so no repaired top exists yet (`runs/verden_sca-p9.rst`, section
+ECO stage with repair). With run slice-r14's clock record the registers
+that face seven of the eight slices miss the 30 ps bar (up to -44.5 ps).
+Flat timing of this top with run slice-r14 in every copy holds every slice
+port budget in all eight placements, and misses only in the top's own
+stages (setup -34.0 ps, hold -56.7 ps at FF, -35.0 ps in shift;
+`runs/flat-verden_sca-p9-slice-r14.txt`).
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
 synthesized netlist of run verden_sca-p9 with the same result; `make
