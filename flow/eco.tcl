@@ -88,6 +88,14 @@ if {$step eq "shift"} {
 } else {
   load_design 5_3_fillcell.odb 5_1_grt.sdc
 }
+# The flow's own stages bar DONT_USE_CELLS each in their session. This one
+# did not before: run slice-r14's hold repair took 59
+# HB4xp67 cells and the top's ECO on run verden_sca-p9 1,076, a flavor that
+# the list bars, and one of the top's DRT-1231 pins
+# (u_gather_5/g_entry[2].high_q[16]/SE) abutted one of them.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 if {[info exists ::env(SCA_ECO_PRE_TCL)] && $::env(SCA_ECO_PRE_TCL) ne ""} {
   source $::env(SCA_ECO_PRE_TCL)
 }

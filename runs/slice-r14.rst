@@ -105,3 +105,15 @@ inverted, no mismatch). On the final netlists of this run and of run
 verden_sca-p9, ``make scan-top`` passed 15 of 15 and
 ``tests/gate_latency/run.py netlist`` 12 of 12; flat timing is in
 ``runs/verden_sca-p9.rst`` (section With run slice-r14).
+
+Weakness found after sign-off
+-----------------------------
+
+The 59 hold buffers of the ECO's repair are ``HB4xp67_ASAP7_75t_R``, a cell
+that the flow's ``DONT_USE_CELLS`` (``*xp*_ASAP7*``) bars. The flow's own
+stages apply that list in each of their sessions, and the ECO's sessions
+did not. Sign-off does not judge the list, and the slice passed it with
+these cells. The ECO stage applies the list from the commit after this
+record, so a clean ``make`` on that commit repairs with other cells and
+builds a slice that differs from this run; run slice-r14 is the result of
+the flow at commit 4993539.

@@ -218,7 +218,16 @@ time (``flow/eco.tcl`` and ``flow/verden_sca/config.mk``, commit 4993539;
   five nets unrouted, left 6,927 and 1,235 violations after iterations 0
   and 1 (about 50 minutes each) and stopped at the start of iteration 2 on
   DRT-1231 at ``u_gather_5/g_entry[2].high_q[16]/SE``. The third began again
-  from iteration 0 (7,222 violations) and was in iteration 1 when this
-  record was written. Both pins are scan enables, as was the pin of the
-  slice's attempts on run slice-r13; why they lose their access points in
-  the ECO was not traced.
+  from iteration 0 (7,222 violations) and had reached 2,710 at eight
+  tenths of iteration 1 when it was stopped, after 4 hours 10 minutes.
+  Both pins are scan enables, as was the pin of the slice's attempts on
+  run slice-r13.
+
+The stage was stopped because its repair had used a cell that the flow
+bars: all 1,076 hold buffers are ``HB4xp67_ASAP7_75t_R``, and
+``DONT_USE_CELLS`` bars ``*xp*_ASAP7*``. The flow's own stages apply the
+list in each session, and the ECO's sessions did not. One of the two
+DRT-1231 pins, ``u_gather_5/g_entry[2].high_q[16]/SE``, abuts such a buffer
+(``hold17335``); whether these cells cause the missing access points was
+not shown. The stage now applies the list (``flow/eco.tcl``), and its run
+on this top is to be made again.

@@ -460,7 +460,11 @@ Clock tree and routing
        because an extraction drops the router's patches from the database
        in memory (run slice-r9's first sign-off). The last session removes
        every signal wire and runs detailed route from the guides
-       (``SCA_ECO_REROUTE_ALL``), then places fill. On run slice-r13's
+       (``SCA_ECO_REROUTE_ALL``), then places fill. Two more sessions
+       extract the route and swap the driver of any net over the slew
+       limit to the LVT flavor of its cell (``SCA_ECO_VT_SWAP``). Each
+       session applies ``DONT_USE_CELLS``, as the flow's stages do; before
+       it did, the hold repair of run slice-r14 took ``HB4xp67`` cells. On run slice-r13's
        routed slice a detailed route that started from the routed wires
        stopped once on a pin without access point (DRT-1231) and then held
        737 violations, nearly all spacing between clock nets, which carry

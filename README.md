@@ -25,8 +25,9 @@ synthesized count and the final cells without fill, decap and taps.
 
 ![The routed slice, run slice-r14](runs/sca_slice-r14_final.png)
 
-**Status: `sca_slice` is signed off (SIGNOFF PASS, run slice-r14); `verden_sca` is not.** The RTL is frozen (Interface specification,
-section RTL freeze), apart from two changes with a reason from a report: a
+**Status: `sca_slice` is signed off (SIGNOFF PASS, run slice-r14);
+`verden_sca` is not.** The RTL is frozen (Interface specification, section
+RTL freeze), apart from two changes with a reason from a report: a
 register per slot in the FFT delay lines, so that sign-off can compare them
 with the RTL, and the stream output stage as a two-entry queue, because
 `axis_tready` into the enables of its 274 data registers missed setup by
@@ -45,7 +46,11 @@ iteration, none after the fifth), and one cell swapped to its LVT flavor
 for two pins that the new route left over the slew limit. Its register
 skew (88.4 ps) and insertion (345.6 ps) at SS miss the project's targets
 of 60 ps and 300 ps (`runs/slice-r14-targets.txt`); utilization (53.3%)
-meets its target.
+meets its target. Its 59 ECO hold buffers are `HB4xp67`, a cell that the
+flow's dont-use list bars, because the ECO sessions did not apply the list;
+sign-off does not judge it. The ECO stage applies it now, so `make` on the
+current commit builds a slice that differs from run slice-r14 (built by the
+flow of commit 4993539) and has not been run.
 
 The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`, excerpt
 `runs/verden_sca-p9-signoff.txt`) is built on run slice-r13's views with
@@ -64,11 +69,12 @@ pins, the worst the `test_mode` inputs of the core reset synchronizer at
 slice-r13's views from before the slice's ECO, and its GDS merges that
 slice, so no sign-off run of it was made on the signed-off slice. The ECO
 stage now repairs the routed top (setup +5.8 ps, hold +6.3 ps and +8.0 ps
-in shift on the flow's timer, 1,076 hold buffers, the `test_mode` slew
-buffered), but its incremental detailed route stopped twice on a scan
-enable pin without access point (DRT-1231) and had not ended when this was
-written, so no repaired top exists yet (`runs/verden_sca-p9.rst`, section
-ECO stage with repair). With run slice-r14's clock record the registers
+in shift on the flow's timer, the `test_mode` slew buffered), but its
+1,076 hold buffers were of the barred `HB4xp67` as well, and its
+incremental detailed route stopped twice on a scan enable pin without
+access point (DRT-1231), one of them beside such a buffer. It was stopped
+in its third attempt after 4 hours 10 minutes, so no repaired top exists
+yet (`runs/verden_sca-p9.rst`, section ECO stage with repair). With run slice-r14's clock record the registers
 that face seven of the eight slices miss the 30 ps bar (up to -44.5 ps).
 Flat timing of this top with run slice-r14 in every copy holds every slice
 port budget in all eight placements, and misses only in the top's own
@@ -76,10 +82,10 @@ stages (setup -34.0 ps, hold -56.7 ps at FF, -35.0 ps in shift;
 `runs/flat-verden_sca-p9-slice-r14.txt`).
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
-synthesized netlist of run verden_sca-p9 with the same result; `make
-cross-loops` finds no loop across the levels that would explain it, and
-`make gate-apb` reads and writes registers through both final netlists, 6
-of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
+synthesized and on the final netlist of run verden_sca-p9 with the same
+result; `make cross-loops` finds no loop across the levels that would
+explain it, and `make gate-apb` reads and writes registers through the
+final netlists of runs verden_sca-p6 and slice-r9, 6 of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
 a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
 ![The routed top, run verden_sca-p9](runs/verden_sca-p9_final.png)
