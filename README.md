@@ -181,12 +181,12 @@ placement with the floorplan check and its two bad reports followed by
 slice's floorplan is there, `signoff run --early` on the top's netlist
 (synthesized against views of the slice floorplan), the latency test and
 the four-state reset test. It prints each step's time and ends with a line
-of passed and failed steps. In a fresh clone with an empty HOME it passed 8
-of 8 steps in 3,027 s at `CI_THREADS=4` (commit f4ff66f with this lane
-plan), while flow runs took all 15 of the machine's threads beside it; it
-has not been timed at its default of 12 threads on an idle machine. The aim
-is 20 minutes, and the top's mutants alone take about 2,700 s on one
-thread.
+of passed and failed steps. In a fresh clone of commit d6b185e with an
+empty HOME it passed 8 of 8 steps in 1,868 s at `CI_THREADS=8`, while a
+slice ECO took six of the machine's 15 threads beside it (the slice's
+function lane, 1,868 s, is the longest), and in 3,027 s at `CI_THREADS=4`
+(commit f4ff66f). It has not been timed at its default of 12 threads on an
+idle machine. The aim is 20 minutes.
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (`make finish-slice finish-top`), runs both fixed latencies on the RTL and
