@@ -12,20 +12,20 @@ eight times under the top level (`verden_sca`).
 
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
-| Slice | 60,847 | 67,299 | slice-r14 (synthesis of run slice-r12) |
+| Slice | 60,847 | 67,327 | slice-r15 (synthesis of run slice-r12) |
 | Top, own logic | 21,222 | 32,892 | verden_sca-p9 |
-| Chip, eight slices and the top | 507,998 | 571,284 | slice-r14, verden_sca-p9 |
+| Chip, eight slices and the top | 507,998 | 571,508 | slice-r15, verden_sca-p9 |
 
 Cells are standard cells without macros, taps and fill. The design plan
 takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
-(section Levels); run slice-r14 differs from run slice-r9 by under 0.2%,
+(section Levels); run slice-r15 differs from run slice-r9 by under 0.2%,
 and run verden_sca-p9 finished with 4,372 fewer cells than run
 verden_sca-p6 (fewer hold buffers). The top's figures are sign-off's
 synthesized count and the final cells without fill, decap and taps.
 
-![The routed slice, run slice-r14](runs/sca_slice-r14_final.png)
+![The routed slice, run slice-r15](runs/sca_slice-r15_final.png)
 
-**Status: `sca_slice` is signed off (SIGNOFF PASS, run slice-r14);
+**Status: `sca_slice` is signed off (SIGNOFF PASS, run slice-r15);
 `verden_sca` is not.** The RTL is frozen (Interface specification, section
 RTL freeze), apart from two changes with a reason from a report: a
 register per slot in the FFT delay lines, so that sign-off can compare them
@@ -35,22 +35,21 @@ with the RTL, and the stream output stage as a two-entry queue, because
 at reset entry (Design review, section Review of the stream output queue,
 S1), which stays open for the next top run.
 
-The slice of run slice-r14 (`runs/slice-r14.rst`, sign-off excerpt
-`runs/slice-r14-signoff.txt`) is signed off: `signoff run
-signoff/sca_slice.toml -j 6 --record` gives SIGNOFF PASS on the flow of
-commit 4993539 with the slice's two pending rows taken out (setup +22.7 ps
-at SS, hold +4.0 ps at FF, no pin over a limit). Run slice-r14 is run slice-r13's routed slice taken through
-the ECO stage: 1 slew buffer and 59 hold buffers on the routed extraction,
-detailed route again from the guides (14,590 violations after the first
-iteration, none after the fifth), and one cell swapped to its LVT flavor
-for two pins that the new route left over the slew limit. Its register
-skew (88.4 ps) and insertion (345.6 ps) at SS miss the project's targets
-of 60 ps and 300 ps (`runs/slice-r14-targets.txt`); utilization (53.3%)
-meets its target. Its 59 ECO hold buffers are `HB4xp67`, a cell that the
-flow's dont-use list bars, because the ECO sessions did not apply the list;
-sign-off does not judge it. The ECO stage applies it now, so `make` on the
-current commit builds a slice that differs from run slice-r14 (built by the
-flow of commit 4993539) and has not been run.
+The slice of run slice-r15 (`runs/slice-r15.rst`, sign-off excerpt
+`runs/slice-r15-signoff.txt`) is signed off: `signoff run
+signoff/sca_slice.toml -j 8 --record` gives SIGNOFF PASS with the lock
+compared (setup +20.1 ps at SS, hold +9.1 ps at SS and +5.6 ps at FF, no
+pin over a limit). Run slice-r15 is run slice-r13's routed slice taken
+through the ECO stage of the current flow, which applies the dont-use list:
+1 slew buffer and 87 `BUFx2` hold buffers on the routed extraction, then
+detailed route again from the guides (14,595 violations after the first
+iteration, none after the fifth), with no pin left over the slew limit. It
+is the slice that `make` builds on this flow. Its register skew (86.9 ps)
+and insertion (345.4 ps) at SS miss the project's targets of 60 ps and 300
+ps (`runs/slice-r15-targets.txt`); utilization (53.293%) meets its target.
+Run slice-r14 (`runs/slice-r14.rst`), signed off on the older ECO stage
+whose 59 hold buffers were `HB4xp67`, a cell that the dont-use list bars,
+stays as a record.
 
 The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`, excerpt
 `runs/verden_sca-p9-signoff.txt`) is built on run slice-r13's views with
@@ -97,15 +96,16 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice in sign-off: setup +22.7 ps at SS; hold +7.4 ps at SS, +9.8 ps at TT, +4.0 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice in sign-off: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
+| | | run slice-r14 (the older ECO stage, `HB4xp67` hold buffers): setup +22.7 ps, hold +4.0 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
 | | | run slice-r13, no repair on the routed slice: setup -5.5 ps, hold -8.4 ps at SS | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
 | | | routed top, partial sign-off run (the slice of run slice-r13 before its ECO as its Liberty view): setup -34.0 ps at SS (1 endpoint, in `u_merge_column_2`); hold -49.2 ps at SS, -56.7 ps at FF (scan inputs of `u_gather_3`); removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
 | | | flat, both levels' final netlists and SPEF (run slice-r14 in every copy), func at SS: setup -34.0 ps (10 endpoints, `u_merge_column_2` and the grant inputs), hold -49.2 ps; func at FF hold -56.7 ps (scan inputs of `u_gather_3`); shift hold -35.0 ps at SS (`presetn` removal) | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r14, runs/flat-verden_sca-p9-slice-r14.txt |
-| Slice utilization | 53%, within one point | 53.291% on the final layout (passes); run slice-r13 53.268% | `make targets-slice`, runs slice-r14 and slice-r13 (runs/slice-r14-targets.txt) |
+| Slice utilization | 53%, within one point | 53.293% on the final layout (passes); run slice-r13 53.268% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p9 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 88.4 ps and 345.6 ps (fail); run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r14, slice-r13 and slice-r12 |
-| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r14 and verden_sca-p9 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
+| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p9 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r14 (12 of 12 each) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r14 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
@@ -114,12 +114,12 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r14; chip 15 of 15 on the final netlists of runs verden_sca-p9 and slice-r14 | `make scan-slice scan-top` |
-| Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r14 |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p9 and slice-r14 | `make scan-slice scan-top` |
+| Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r15 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
-| Slice IR drop, power | 1% of the supply, power on the workload | passed (97.454 mW) | `signoff run signoff/sca_slice.toml`, run slice-r14 |
-| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r14 |
+| Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
+| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9 |
 | Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +23.3 ps, the least), reset, test (setup +32.7 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r14, runs/flat-verden_sca-p9-slice-r14.txt |
 | Top detailed route | no violation | 0 after seven iterations; sign-off's routing check finds one M3 corner spacing (run verden_sca-p8: none) | `make route-top`, run verden_sca-p9 |
