@@ -143,7 +143,9 @@ proc sca_eco_find_iterm {name} {
   set split [string last / $name]
   set inst_name [string range $name 0 [expr {$split - 1}]]
   set term [string range $name [expr {$split + 1}] end]
-  foreach variant [list $inst_name [string map {\\[ [ \\] ]} $inst_name]] {
+  # The timer prints bus brackets bare, and the database may hold them
+  # escaped (u_passthrough_north/data_out\[23\]$_DFF_P_ in the top)
+  foreach variant [list $inst_name [string map {\\[ [ \\] ]} $inst_name] [string map {[ \\[ ] \\]} $inst_name]] {
     set inst [$block findInst $variant]
     if {$inst ne "NULL"} {
       return [$inst findITerm $term]

@@ -133,6 +133,14 @@ export SCA_ECO_CLEAR_NDR = 1
 # The two nets of the M3 corner spacing that sign-off found at the west end
 # of the spine in run verden_sca-p9, where the router had reported none
 export SCA_ECO_UNROUTE_NETS = net11158 net16024
+# The router routes the whole top again from the guides (flow/eco.tcl). On
+# run verden_sca-p9 the incremental route after the repair took 53 and 59
+# minutes for its first two iterations, as a route from the guides does, and
+# stopped twice on DRT-1231 at scan enable pins in its second or third
+# iteration; the slice's incremental routes stopped the same way (runs
+# slice-r12 and slice-r13), its routes from the guides did not (runs
+# slice-r14 and slice-r15).
+export SCA_ECO_REROUTE_ALL = 1
 export SCA_ECO_END_ITERATION = 20
 export SCA_ECO_RETRIES = 3
 # Drivers of nets over the slew limit after the route take the LVT flavor of
