@@ -13,13 +13,13 @@ eight times under the top level (`verden_sca`).
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
 | Slice | 60,847 | 67,327 | slice-r15 (synthesis of run slice-r12) |
-| Top, own logic | 21,222 | 32,892 | verden_sca-p9 |
-| Chip, eight slices and the top | 507,998 | 571,508 | slice-r15, verden_sca-p9 |
+| Top, own logic | 21,222 | 35,073 | verden_sca-p10 |
+| Chip, eight slices and the top | 507,998 | 573,689 | slice-r15, verden_sca-p10 |
 
 Cells are standard cells without macros, taps and fill. The design plan
 takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
 (section Levels); run slice-r15 differs from run slice-r9 by under 0.2%,
-and run verden_sca-p9 finished with 4,372 fewer cells than run
+and run verden_sca-p10 finished with 2,191 fewer cells than run
 verden_sca-p6 (fewer hold buffers). The top's figures are sign-off's
 synthesized count and the final cells without fill, decap and taps.
 
@@ -51,43 +51,40 @@ Run slice-r14 (`runs/slice-r14.rst`), signed off on the older ECO stage
 whose 59 hold buffers were `HB4xp67`, a cell that the dont-use list bars,
 stays as a record.
 
-The top of run verden_sca-p9 (`runs/verden_sca-p9.rst`, excerpt
-`runs/verden_sca-p9-signoff.txt`) is built on run slice-r13's views with
-the new stream output, a tie beside each tie load, a tree for `pclk` and
-the core reset synchronizer at the middle of the spine. Global route has no
-overflow, and detailed route ends with no violation after its seventh
-iteration. A partial sign-off run (all but bench, coverage, mutants,
-gate-level simulation, the RTL comparison, power, IR and DRC) passes LVS,
-equivalence, crossings, structure and the constraint checks, and stays
-open on timing (setup -34.0 ps on one endpoint in a merge stage, against
--244.5 ps on 180 in run verden_sca-p8; hold -56.7 ps at FF; removal -33.9
-ps in shift at the APB reset synchronizer), clocks (port skew 137.6 ps in
-the south stations, 17 clock pins over 60 ps of slew at TT), slew (168
-pins, the worst the `test_mode` inputs of the core reset synchronizer at
-1.10 ns) and one M3 corner-spacing violation. The top was built on run
-slice-r13's views from before the slice's ECO, and its GDS merges that
-slice, so no sign-off run of it was made on the signed-off slice. The ECO
-stage now repairs the routed top (setup +5.8 ps, hold +6.3 ps and +8.0 ps
-in shift on the flow's timer, the `test_mode` slew buffered), but its
-1,076 hold buffers were of the barred `HB4xp67` as well, and its
-incremental detailed route stopped twice on a scan enable pin without
-access point (DRT-1231), one of them beside such a buffer. It was stopped
-in its third attempt after 4 hours 10 minutes, so no repaired top exists
-yet (`runs/verden_sca-p9.rst`, section ECO stage with repair). With run slice-r14's clock record the registers
-that face seven of the eight slices miss the 30 ps bar (up to -44.5 ps).
-Flat timing of this top with run slice-r14 in every copy holds every slice
-port budget in all eight placements, and misses only in the top's own
-stages (setup -34.0 ps, hold -56.7 ps at FF, -35.0 ps in shift;
-`runs/flat-verden_sca-p9-slice-r14.txt`).
+The top of run verden_sca-p10 (`runs/verden_sca-p10.rst`, excerpt
+`runs/verden_sca-p10-signoff.txt`) is run verden_sca-p9's layout (built
+from synthesis on run slice-r13's views, with the two-entry stream output,
+a tie beside each tie load, a tree for `pclk` and the core reset
+synchronizer at the middle of the spine) taken through the ECO stage on the
+signed-off slice's views. A clean `make` synthesizes the top again on those views,
+so it builds a top that may differ from run p10. The stage repaired on the routed extraction
+(`test_mode` and 81 other nets buffered, 2,092 `BUFx2` hold buffers in the
+functional and shift sessions) and routed the whole top again from the
+guides, with no violation after six iterations (1 hour 42 minutes at 12
+threads). A sign-off run of all groups but bench, coverage, mutants and
+DRC passes routing, LVS, levels, equivalence, the RTL comparison,
+crossings, structure and the constraint checks. It stays open on timing
+(setup -7.3 ps on 18 endpoints in a merge stage; hold +2.9 ps at SS, -8.0
+ps at TT and -17.7 ps at FF on the pass-through's spine hop and the scan
+inputs of `u_gather_3`; run p9: setup -34.0 ps, hold -56.7 ps, removal
+-33.9 ps), clocks (port skew 136.1 ps in the south stations, 16 clock pins
+over 60 ps of slew at TT) and slew (79 pins, the worst on pass-through nets
+that the ECO split and routed again on M3). With run slice-r15's clock
+record the registers that face five of the eight slices miss the 30 ps bar
+(up to -41.6 ps). Flat timing of this top with run slice-r15 in every copy
+holds every slice port budget in all eight placements, and misses only in
+the top's own stages (setup -24.3 ps, hold -17.7 ps at FF, -16.2 ps in
+shift; `runs/flat-verden_sca-p10-slice-r15.txt`). No top has been signed
+off. DRC has not been run on runs p8 to p10.
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
-synthesized and on the final netlist of run verden_sca-p9 with the same
+synthesized and on the final netlist of run verden_sca-p10 with the same
 result; `make cross-loops` finds no loop across the levels that would
 explain it, and `make gate-apb` reads and writes registers through the
 final netlists of runs verden_sca-p6 and slice-r9, 6 of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
 a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
-![The routed top, run verden_sca-p9](runs/verden_sca-p9_final.png)
+![The routed top, run verden_sca-p10](runs/verden_sca-p10_final.png)
 
 ## Targets and results
 
@@ -99,30 +96,31 @@ typical-only SRAM views, so they are estimates.
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | slice in sign-off: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
 | | | run slice-r14 (the older ECO stage, `HB4xp67` hold buffers): setup +22.7 ps, hold +4.0 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
 | | | run slice-r13, no repair on the routed slice: setup -5.5 ps, hold -8.4 ps at SS | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
-| | | routed top, partial sign-off run (the slice of run slice-r13 before its ECO as its Liberty view): setup -34.0 ps at SS (1 endpoint, in `u_merge_column_2`); hold -49.2 ps at SS, -56.7 ps at FF (scan inputs of `u_gather_3`); removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
-| | | flat, both levels' final netlists and SPEF (run slice-r14 in every copy), func at SS: setup -34.0 ps (10 endpoints, `u_merge_column_2` and the grant inputs), hold -49.2 ps; func at FF hold -56.7 ps (scan inputs of `u_gather_3`); shift hold -35.0 ps at SS (`presetn` removal) | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r14, runs/flat-verden_sca-p9-slice-r14.txt |
+| | | routed top after the ECO, partial sign-off run (run slice-r15's views): setup -7.3 ps at SS (18 endpoints, `u_merge_column_3`); hold +2.9 ps at SS, -8.0 ps at TT, -17.7 ps at FF (scan inputs of `u_gather_3`, the pass-through's spine hop); removal +61.7 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p10, runs/verden_sca-p10-signoff.txt |
+| | | the same top before the ECO, on run slice-r13's views before its ECO: setup -34.0 ps, hold -56.7 ps at FF, removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
+| | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
 | Slice utilization | 53%, within one point | 53.293% on the final layout (passes); run slice-r13 53.268% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
-| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p9 |
+| Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
 | Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
-| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p9 |
-| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r14 (12 of 12 each) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
-| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p9 and slice-r14 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
+| SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p10 |
+| Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 (12 of 12 each; also runs verden_sca-p9 and slice-r14) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
+| Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X, 26 of 26 checks | `python3 tests/reset_x/run.py` |
 | Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p9 and slice-r14 | `make scan-slice scan-top` |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r15 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
-| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on it (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9 |
-| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +23.3 ps, the least), reset, test (setup +32.7 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p9 and slice-r14, runs/flat-verden_sca-p9-slice-r14.txt |
-| Top detailed route | no violation | 0 after seven iterations; sign-off's routing check finds one M3 corner spacing (run verden_sca-p8: none) | `make route-top`, run verden_sca-p9 |
+| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on runs p8 to p10 (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p10 |
+| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +26.6 ps, the least), reset, test (setup +33.2 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
+| Top detailed route | no violation | 0 after six iterations of the ECO's route from the guides; sign-off's routing check passes (run verden_sca-p9: one M3 corner spacing) | `make eco-top`, run verden_sca-p10 |
 
 ## Tools
 
