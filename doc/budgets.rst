@@ -157,8 +157,8 @@ four runs and the eight slices. A figure is the slack of a whole path
 through the group's pins, under the top's constraints, not a slack against
 the budget. A group fails when it has a negative figure or no path.
 
-The table below is from runs verden_sca-p9 and slice-r14, the signed-off
-slice in all eight placements (``runs/flat-verden_sca-p9-slice-r14.txt``).
+The table below is from runs verden_sca-p10 and slice-r15, the signed-off
+slice in all eight placements (``runs/flat-verden_sca-p10-slice-r15.txt``).
 Every group holds in every placement.
 
 .. list-table::
@@ -170,56 +170,57 @@ Every group holds in every placement.
      - Hold, ps
      - Where
    * - stream
-     - 181.4
+     - 294.5
      - ``u_slice3``, func, SS
-     - 46.2
+     - 48.2
      - ``u_slice6``, func, FF
    * - grant
-     - 347.1
+     - 346.5
      - ``u_slice7``, func, SS
-     - 68.3
-     - ``u_slice7``, func, FF
+     - 70.2
+     - ``u_slice0``, func, FF
    * - register request
-     - 424.3
-     - ``u_slice4``, func, SS
-     - 59.4
+     - 417.2
+     - ``u_slice5``, func, SS
+     - 59.8
      - ``u_slice7``, func, FF
    * - register answer
-     - 152.1
+     - 146.8
      - ``u_slice7``, func, SS
-     - 62.2
+     - 61.4
      - ``u_slice7``, func, FF
    * - readback ready
-     - 177.0
+     - 175.2
      - ``u_slice2``, func, SS
-     - 72.2
+     - 69.9
      - ``u_slice6``, func, FF
    * - readback
-     - 501.5
+     - 492.4
      - ``u_slice3``, func, SS
-     - 23.3
+     - 26.6
      - ``u_slice3``, func, FF
    * - reset
-     - 167.3
+     - 165.6
      - ``u_slice0``, func, SS
-     - 67.6
+     - 65.4
      - ``u_slice7``, func, FF
    * - test
-     - 32.7
+     - 33.2
      - ``u_slice0``, func, SS
-     - 32.1
+     - 32.6
      - ``u_slice0``, shift, FF
    * - scan out
-     - 103.9
+     - 94.5
      - ``u_slice5``, func, SS
-     - 100.8
+     - 99.7
      - ``u_slice2``, func, FF
 
-With run slice-r13's routed slice before its ECO in the same top
-(``runs/flat-verden_sca-p9.txt``) every group held as well; the least
-figures were test at +35.2 ps setup and readback at +27.3 ps hold, and the
-stream group's setup read +404.2 ps, against +181.4 ps with run
-slice-r14. The cause of that change was not traced.
+Runs verden_sca-p9 and slice-r14 (``runs/flat-verden_sca-p9-slice-r14.txt``)
+held every group as well, the least figures being test at +32.7 ps setup and
+readback at +23.3 ps hold. The stream group's setup read +404.2 ps with run
+slice-r13's slice before its ECO, +181.4 ps with run slice-r14 and +294.5
+ps in this table, on slices of the same placement and tree; the cause of these changes was
+not traced.
 
 Run verden_sca-p6 with run slice-r9 missed four groups: stream hold by
 16.6 ps, reset setup by 34.1 ps, test setup by 151.9 ps (the chip's

@@ -5,7 +5,7 @@ The port slice ``sca_slice`` is a hard block of 177.552 x 149.040 um that
 ``verden_sca`` places eight times. The top reads the routed slice through its
 LEF abstract, its Liberty views at SS, TT and FF and its GDS, which
 ``make slice-final`` writes from the slice's final database. The figures in
-these notes come from run slice-r14 (the slice) and run verden_sca-p9 (the
+these notes come from run slice-r15 (the slice) and run verden_sca-p10 (the
 top) unless a line names another run. Timing figures that pass through the
 SRAM macros rest on their typical-only views and are estimates.
 
@@ -22,7 +22,7 @@ copy so that this edge faces the spine.
      - Row
      - Orientation
      - Pin edge in the top
-     - Lower edge (run verden_sca-p9)
+     - Lower edge (runs verden_sca-p9 and p10)
    * - ``u_slice0``, ``u_slice2``, ``u_slice4``, ``u_slice6``
      - south
      - R0
@@ -37,7 +37,7 @@ copy so that this edge faces the spine.
 Slice N stands in column N / 2 (rounded down), and the columns start at
 x = 1.296, 190.512, 379.728 and 568.944 um. The column pitch of 189.216 um
 is the slice width plus an 11.664 um channel, and the spine between the rows
-is 56.970 um high (run verden_sca-p9).
+is 56.970 um high (runs verden_sca-p9 and p10).
 
 * Only R0 and MX are used. Both keep the pins in the same order from west to
   east, so the top's buses meet every copy in the same order. MY or R180
@@ -109,7 +109,7 @@ verden_sca-p6 has none.
 
 The supply drop of 3% from the bumps to any cell is split into 1% inside the
 slice and 2% in the top. The slice's 1% passed in its sign-off run (run
-slice-r14). The top's drop has not been measured, because sign-off's
+slice-r15, 0.87%). The top's drop has not been measured, because sign-off's
 workload simulation of the top netlist fails in the command's own model and
 gives no activity.
 
@@ -117,12 +117,12 @@ Clock
 -----
 
 The slice clocks its registers through its own tree. From its ``clk`` pin to
-the mean of its registers it adds 285.7 ps at SS and 152.0 ps at FF, after
-18.2 ps and 10.1 ps at its clock entry (``make targets-top`` on run
-verden_sca-p9's final layout, reading run slice-r14's clock records). A
+the mean of its registers it adds 286.7 ps at SS and 152.4 ps at FF, after
+18.1 ps and 10.0 ps at its clock entry (``make targets-top`` on run
+verden_sca-p10's final layout, reading run slice-r15's clock records). A
 slice's registers therefore arrive at the latency of its ``clk`` pin plus
-that insertion. Its own registers spread over 88.4 ps at SS (257.3 to 345.6
-ps from the pin, ``make targets-slice``, run slice-r14).
+that insertion. Its own registers spread over 86.9 ps at SS (258.5 to 345.4
+ps from the pin, ``make targets-slice``, run slice-r15).
 
 The top must clock the registers that face a slice within 30 ps of the
 slice's mean register arrival at SS. These are the top registers that launch
@@ -148,44 +148,46 @@ slice's own clock record at SS.
      - Mean register arrival at SS, ps
      - Facing top registers against that mean, ps
    * - ``u_slice0``
-     - 504.7
-     - 790.4
-     - -28.5 to +0.7
+     - 498.2
+     - 784.9
+     - -27.8 to +5.9
    * - ``u_slice1``
-     - 504.4
-     - 790.1
-     - -36.5 to +1.0
+     - 498.0
+     - 784.7
+     - -36.2 to +6.1
    * - ``u_slice2``
-     - 506.8
-     - 792.5
-     - -35.6 to +7.9
+     - 498.8
+     - 785.4
+     - -36.1 to +8.1
    * - ``u_slice3``
-     - 506.6
-     - 792.4
-     - -39.4 to +11.8
+     - 498.6
+     - 785.3
+     - -39.3 to +11.1
    * - ``u_slice4``
-     - 539.2
-     - 824.9
-     - -31.0 to +12.5
+     - 537.4
+     - 824.1
+     - -28.2 to +16.1
    * - ``u_slice5``
-     - 539.4
-     - 825.1
-     - -31.2 to +10.4
+     - 537.6
+     - 824.3
+     - -28.4 to +13.8
    * - ``u_slice6``
-     - 515.7
-     - 801.5
-     - -43.1 to +16.7
+     - 515.1
+     - 801.8
+     - -41.3 to +20.2
    * - ``u_slice7``
-     - 515.4
-     - 801.1
-     - -44.5 to +17.1
+     - 514.8
+     - 801.4
+     - -41.6 to +20.6
 
-Run verden_sca-p9 meets the limit at ``u_slice0`` only. The top's facing
-registers are clocked up to 44.5 ps ahead of the slices' registers at SS
-and up to 17.1 ps behind them, and at FF from 26.1 ps ahead to 17.9 ps
-behind. The slice pins see 504.4 to 539.4 ps, a spread of 35.0 ps. The top
-of run verden_sca-p9 was built on run slice-r13's views, whose insertion
-(286.6 ps at SS) was within 1 ps of run slice-r14's.
+Run verden_sca-p10 meets the limit at ``u_slice0``, ``u_slice4`` and
+``u_slice5``. The top's facing registers are clocked up to 41.6 ps ahead of
+the slices' registers at SS and up to 20.6 ps behind them, and at FF from
+24.7 ps ahead to 19.2 ps behind. The slice pins see 498.0 to 537.6 ps, a
+spread of 39.6 ps. The top's tree was built on run slice-r13's views, whose
+insertion (286.6 ps at SS) was within 1 ps of run slice-r15's. Run
+verden_sca-p9 with run slice-r14's record met the limit at ``u_slice0``
+only (-44.5 to +17.1 ps).
 
 Resets
 ------
@@ -227,15 +229,15 @@ add their two edges.
 
 The slice budgets ``rst_n`` like its other inputs (Slice port budgets). Inside
 the slice the pin fans out to every register with a reset. In the flat timing
-of runs verden_sca-p9 and slice-r14 this group holds 167.3 ps of setup and
-67.6 ps of hold (run verden_sca-p6 missed setup by up to 34.1 ps in
+of runs verden_sca-p10 and slice-r15 this group holds 165.6 ps of setup and
+65.4 ps of hold (run verden_sca-p6 missed setup by up to 34.1 ps in
 ``u_slice4``).
 
 Scan
 ----
 
 Every slice flip-flop is a scan flip-flop (``SDFH``), and the slice has four
-chains of 2,362 flops each (run slice-r14). The core is cut into four
+chains of 2,362 flops each (run slice-r15). The core is cut into four
 vertical stripes of equal flop count, and each chain starts at the pin edge,
 runs down the west half of its stripe and back up the east half.
 ``SDFH`` has only a ``QN`` output, so every stage inverts.
@@ -246,7 +248,7 @@ runs down the west half of its stripe and back up the east half.
    * - Chip chain
      - Clock
      - Path
-     - Flops (runs slice-r14, verden_sca-p9)
+     - Flops (runs slice-r15, verden_sca-p10)
    * - ``scan_in[c]`` to ``scan_out[c]``, c = 0 to 3
      - ``clk``
      - slice chain c of ``u_slice0``, ``u_slice1``, ... ``u_slice7`` in that order
@@ -272,7 +274,7 @@ stages of the clock-domain synchronizers are left out of the chains. In test
 mode the SRAM enables are held low, so shift and capture cannot write a bank.
 
 ``make scan-top`` passed 15 of 15 checks on the final netlists of runs
-verden_sca-p9 and slice-r14, in a simulation without delays. The hops' hold
+verden_sca-p10 and slice-r15, in a simulation without delays. The hops' hold
 in shift is left to the top's timing and to ``make flat-timing``.
 
 SRAM models

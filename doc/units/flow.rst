@@ -468,7 +468,13 @@ Clock tree and routing
        routed slice a detailed route that started from the routed wires
        stopped once on a pin without access point (DRT-1231) and then held
        737 violations, nearly all spacing between clock nets, which carry
-       the tree's non-default rules, and the rails (``runs/slice-r13.rst``).
+       the tree's non-default rules, and the rails (``runs/slice-r13.rst``). The top
+       routes from the guides as well; its incremental route on run
+       verden_sca-p9 stopped twice on DRT-1231, and the route from the
+       guides of run verden_sca-p10 took 1 hour 42 minutes at 12 threads
+       with no violation left. A split net's new global route can land on
+       M3 over the slices, where its slew then exceeds the limit (run
+       verden_sca-p10, up to 591 ps).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

@@ -181,9 +181,9 @@ This is the first draft. The north-row buses cross their column's south slice
 on M7, above the slice's M1 to M5. In the spine, the buses that run east and
 west use M6 and M4, and the short drops into the slice pins use M5. The last
 column is the worst slack over all eight slices and the four flat runs
-(func and shift at SS and FF) of the flat timing of runs verden_sca-p9 and
-slice-r14, the signed-off slice in every copy
-(``runs/flat-verden_sca-p9-slice-r14.txt``), by the slice's port groups; negative
+(func and shift at SS and FF) of the flat timing of runs verden_sca-p10 and
+slice-r15, the signed-off slice in every copy
+(``runs/flat-verden_sca-p10-slice-r15.txt``), by the slice's port groups; negative
 figures are misses.
 
 .. list-table::
@@ -200,7 +200,7 @@ figures are misses.
      - ``u_south_station_k``, ``u_spine_station_k``
      - south pins into the strip, north over ``u_slice2k`` on M7, then down into the slice's pins at the spine's south side
      - 2 to the slice input register
-     - 181.4 / 46.2 (group stream, both ports)
+     - 294.5 / 48.2 (group stream, both ports)
    * - Samples and symbols of port 2k + 1
      - 86
      - ``u_south_station_k``, ``u_spine_station_k``
@@ -212,31 +212,31 @@ figures are misses.
      - ``u_passthrough_south``, ``_spine``, ``_north``
      - straight north over ``u_slice4`` and ``u_slice5`` on M7 in the span, with M6 for the short jogs, south pins to north pins
      - 3
-     - not among the ten worst setup paths of any flat run; hold in shift misses from ``u_passthrough_south`` to ``u_passthrough_spine`` by up to 9.7 ps at SS and 24.3 ps at FF
+     - not among the ten worst setup paths of any flat run; hold from ``u_passthrough_south`` to ``u_passthrough_spine`` holds +2.9 ps at SS and misses by up to 16.2 ps at FF (shift)
    * - MAP grants
      - 66 in, 1 out
      - ``u_grant_input``, ``u_grant_column_k``
      - west pins, then east along the spine
      - 2 to the slice input register
-     - 347.1 / 68.3 (group grant)
+     - 346.5 / 70.2 (group grant); the chip's ``map_valid`` and ``map_data`` inputs into ``u_grant_input`` miss setup by up to 24.3 ps at SS
    * - Register requests and answers
      - 48 out and 33 back for each slice
      - ``u_apb``, ``u_apb_core``, ``u_reg_fabric``, ``u_register_column_k``
      - west end of the spine, then along it to each column
      - as in the Top level section
-     - requests 424.3 / 59.4, answers 152.1 / 62.2
+     - requests 417.2 / 59.8, answers 146.8 / 61.4
    * - Readback
      - 70 and a ready for each slice
      - ``u_gather_j``, ``u_merge``, ``u_axis_out``
      - from each slice into the spine band of its column, along the spine to the middle and to the east pins
      - as in the Top level section
-     - data 501.5 / 23.3, ready 177.0 / 72.2
+     - data 492.4 / 26.6, ready 175.2 / 69.9
    * - Scan chains 0 to 3
      - 4
      - none
      - through the slices in order 0 to 7, hop by hop along the spine
      - not timed in functional mode
-     - scan outputs 103.9 / 100.8; test inputs 32.7 / 32.1
+     - scan outputs 94.5 / 99.7; test inputs 33.2 / 32.6; inside ``u_gather_3`` the top's own hops miss hold by up to 17.7 ps at FF
 
 Pass-through span
 ~~~~~~~~~~~~~~~~~
@@ -272,8 +272,8 @@ carries only ``clk`` and ``rst_n``.
 
 Two stages of the core reset pipeline carry ``rst_n`` from the middle of the
 spine to every column, as the Top level section describes. In the flat run of
-runs verden_sca-p9 and slice-r14 the slices' reset inputs keep 167.3 ps of
-setup (group reset, func at SS) and 67.6 ps of hold; run verden_sca-p6
+runs verden_sca-p10 and slice-r15 the slices' reset inputs keep 165.6 ps of
+setup (group reset, func at SS) and 65.4 ps of hold; run verden_sca-p6
 missed setup by 34.1 ps.
 
 Clock plan
