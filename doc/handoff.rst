@@ -125,8 +125,12 @@ A view is rebuilt by rebuilding the level's layout and then running
 Results
 -------
 
-On runs slice-r9 and verden_sca-p6, ``make handoff`` wrote all 20 views and
-passed the check, 9 of 9.
+On runs slice-r15 and verden_sca-p10, ``make handoff NUM_CORES=2`` wrote
+all 20 views and passed the check, 9 of 9, and ``make test-handoff-check``
+failed on each bad input as it should. The run shared the machine with a
+detailed route and a DRC run, so its times are longer than those of the
+first run on runs slice-r9 and verden_sca-p6 (469 s in all), which are in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +139,19 @@ passed the check, 9 of 9.
      - sca_slice (s)
      - verden_sca (s)
    * - netlists and SPEF
-     - 40
-     - 32
+     - 64 (40)
+     - 63 (32)
    * - SDC, func
-     - 186
-     - 110
+     - 281 (186)
+     - 169 (110)
    * - SDC, shift
-     - 169
-     - 99
+     - 239 (169)
+     - 153 (99)
    * - LEF and Liberty, SS, TT and FF
-     - 127, 104 and 101
-     - 
-   * - whole ``make handoff``, three sessions at a time
-     - 469
+     - 226, 208 and 208 (127, 104 and 101)
+     -
+   * - whole ``make handoff``
+     - about 34 minutes
      -
 
 A second ``make handoff`` found both levels up to date and took 12 s.
