@@ -98,7 +98,8 @@ Sign-off
 ``signoff run signoff/verden_sca.toml -j 6 --only`` every group but bench,
 coverage, mutants and drc (signoff 1.6d, 27 minutes; excerpt
 ``runs/verden_sca-p10-signoff.txt``). DRC was left out because it takes
-over two hours at the top. Bench, coverage and mutants read only the RTL,
+over two hours at the top; a run of it alone (``--only drc``) was stopped
+after 1 hour 25 minutes without a result. Bench, coverage and mutants read only the RTL,
 which this run did not change; they were not run here.
 
 .. list-table::
@@ -153,11 +154,27 @@ of 15. ``tests/gate_latency/run.py netlist`` on both final netlists: 12 of
 
 Picture: ``runs/verden_sca-p10_final.png``.
 
-Next
-----
+Second ECO round
+----------------
 
-A second ECO round on this routed top (in a folder of its own, with an
-incremental route) repaired on the route's extraction to setup +15.3 ps
-and hold +8.0 ps in shift, with 48 slew buffers and 326 hold buffers; its
-functional hold read -38.1 ps on the flow's timer for the reason above. The
-stage does not yet run two rounds from ``make``.
+A second pass of the stage ran on this routed top in a folder of its own
+(``/var/cache``, not a make target: run p10's ``5_route.odb`` taken as the
+stage's input, ``make eco-top NUM_CORES=6 SCA_ECO_REROUTE_ALL=0``), to judge
+whether a repair on the route's own extraction closes what run p10 left.
+
+* Repair: 48 nets over the slew limit (48 buffers), setup to +15.3 ps,
+  250 hold buffers in func (stopped at -38.1 ps on the flow's timer,
+  RSZ-0064, for the reason above) and 76 in shift (+8.0 ps).
+* Incremental route: 1,706, 101, then 1, 1 and 0 violations, 2 hours 32
+  minutes (9,132 s) at six threads beside other runs, with no DRT-1231.
+* On the route's extraction: setup +15.5 ps, hold -16.1 ps at FF, and 21
+  lines of slew violators after 4 flavor swaps, again on wire buffers that
+  the repair put on pass-through nets whose new global route lies on M3
+  (``wire10827/A`` at 534.0 ps).
+
+So the second round mends setup and most slews but not hold, and it adds
+slew misses of the same kind. It was not finished or signed off. The next
+change belongs in the repair itself: the split nets need global-route
+parasitics (or their old extraction) during the hold repair, and the
+pass-through nets need their layers kept (M6 and M7) in the stage's
+incremental global route.
