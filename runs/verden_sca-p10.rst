@@ -99,7 +99,7 @@ Sign-off
 coverage, mutants and drc (signoff 1.6d, 27 minutes; excerpt
 ``runs/verden_sca-p10-signoff.txt``). DRC was left out because it takes
 over two hours at the top; a run of it alone (``--only drc``) was stopped
-after 1 hour 25 minutes without a result. Bench, coverage and mutants read only the RTL,
+after about 1 hour 30 minutes without a result. Bench, coverage and mutants read only the RTL,
 which this run did not change; they were not run here.
 
 .. list-table::
