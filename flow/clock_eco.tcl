@@ -86,3 +86,171 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
   utl::info FLW 981 "clock slew: $moved clock buffers moved to their loads."
   return $moved
 }
+
+# PORT REGISTER LATENCY
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean register latency at every corner. On run verden_sca-p10 the strip
+# stations came 40 to 136 ps before the mean at SS (the strips' trees were
+# set SCA_STRIP_LEAD before the spine, and the routed tree came earlier than
+# its placement estimate): 965 of 1,554 port registers were outside. Here the
+# port registers of each clock net that come early get a chain of buffer
+# stages of their own, driven from that net, one stage at a time until their
+# mean latency reaches the target. Timing must be loaded with propagated
+# clocks and the routed parasitics.
+
+# Latency of the clock (clk) at a pin on a corner, midway between the earliest and
+# the latest arrival so that the derates cancel; "" when the pin has none.
+proc sca_port_pin_latency {pin corner {clock clk}} {
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    return ""
+  }
+  set times {}
+  foreach min_max {max min} {
+    set paths [$vertex path_iterator rise $min_max]
+    set found ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+          || $path_corner ne $corner || $path_clock ne $clock} {
+        continue
+      }
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || ($min_max eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      return ""
+    }
+    lappend times $found
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc sca_port_mean_latency {pins corner} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [sca_port_pin_latency $pin $corner]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# Clock pins of the flops (clock gates and macros left out), as timer pins
+proc sca_port_register_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [sca_is_gate $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [sca_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+proc sca_port_report {label all port corner window} {
+  set mean [sca_port_mean_latency $all $corner]
+  set low ""
+  set high ""
+  set over 0
+  foreach pin $port {
+    set time [sca_port_pin_latency $pin $corner]
+    if {$time eq ""} {
+      continue
+    }
+    if {abs($time - $mean) > $window} {
+      incr over
+    }
+    set low [expr {$low eq "" ? $time : min($low, $time)}]
+    set high [expr {$high eq "" ? $time : max($high, $time)}]
+  }
+  utl::info FLW 915 [format "port latency %s, %s: mean %.1f, port registers %.1f to %.1f, %d of %d over %.1f" \
+    $label $corner $mean $low $high $over [llength $port] $window]
+}
+
+# pattern: regular expression on the flop instance names of the port
+# registers. offset: how far before the mean (first corner) the target lies;
+# tolerance: a group is left alone within it of the target. Returns the
+# number of stages inserted.
+proc sca_port_latency {pattern offset tolerance window {cell BUFx4_ASAP7_75t_R} {max_stages 8}} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  sta::worst_slack_cmd max
+  set all [sca_port_register_pins]
+  set port {}
+  foreach pin $all {
+    if {[regexp $pattern [get_full_name $pin]]} {
+      lappend port $pin
+    }
+  }
+  foreach c $corners {
+    sca_port_report before $all $port $c $window
+  }
+  set target [expr {[sca_port_mean_latency $all $corner] - $offset}]
+  set groups [dict create]
+  foreach pin $port {
+    set time [sca_port_pin_latency $pin $corner]
+    if {$time eq "" || $time >= $target - $tolerance} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  set index 0
+  dict for {net_name iterms} $groups {
+    set pins [lmap iterm $iterms {sca_sta_pin $iterm}]
+    set loads $pins
+    set stages 0
+    while {$stages < $max_stages && [sca_port_mean_latency $pins $corner] < $target - $tolerance} {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $loads]
+      set location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+      # insert_buffer crashed in run verden_sca-p10's trial when it had to
+      # name the buffer itself (odb::_dbBlock::makeNewName).
+      while {[$block findInst "clk_port_delay_$index"] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
+        -load_pins $loads -location $location -buffer_name "clk_port_delay_$index" \
+        -net_name "clk_port_delay_${index}_out"
+      # The new stage drives the loads; the next one goes in front of it.
+      set driver ""
+      foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      [$driver getNet] setSigType CLOCK
+      set loads [list [sca_sta_pin [[$driver getInst] findITerm A]]]
+      incr stages
+      incr inserted
+      sta::worst_slack_cmd max
+    }
+    utl::info FLW 916 [format "port latency: %s, %d port registers, %d stages, %.1f ps" \
+      $net_name [llength $pins] $stages [sca_port_mean_latency $pins $corner]]
+  }
+  foreach c $corners {
+    sca_port_report after $all $port $c $window
+  }
+  return $inserted
+}

@@ -319,6 +319,19 @@ if {$step eq "repair" && [env_var_exists_and_non_empty SCA_ECO_CLOCK_SLEW]} {
   source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
   sca_clock_slew_move $::env(SCA_ECO_CLOCK_SLEW)
 }
+# Port registers to the mean register latency (flow/clock_eco.tcl), with
+# SCA_PORT_REGISTERS their instance names and SCA_ECO_PORT_LATENCY the
+# target's offset before the mean, the tolerance and the window (ps). The
+# port budgets count from the mean, so the constraints are read again.
+if {$step eq "repair" && [env_var_exists_and_non_empty SCA_ECO_PORT_LATENCY]} {
+  source $::env(PROJECT_ROOT)/flow/lib/clock_balance.tcl
+  source $::env(PROJECT_ROOT)/flow/clock_eco.tcl
+  set stages [sca_port_latency $::env(SCA_PORT_REGISTERS) {*}$::env(SCA_ECO_PORT_LATENCY)]
+  utl::info FLW 917 "ECO: $stages delay stages on the clock of the port registers."
+  sca_eco_read_sdc
+  report_worst_slack -max
+  report_worst_slack -min
+}
 # Slew, capacitance and fanout first: in run slice-r9, 894 pins were over the
 # slew limit at SS, and the worst setup path (-709 ps) ran through four nets
 # of about 31 fF with slews of 250 to 590 ps.
@@ -350,8 +363,22 @@ if {![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SCA_ECO_SETUP_ONLY)} {
   # not bound it. -max_passes bounds it here, and it may not trade setup
   # slack for hold.
   set buffer_percent [expr {[env_var_exists_and_non_empty SCA_ECO_HOLD_BUFFER_PERCENT] ? $::env(SCA_ECO_HOLD_BUFFER_PERCENT) : 5}]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -max_passes 100 -verbose} message]} {
-    utl::warn FLW 991 "Hold repair stopped: $message"
+  # SCA_ECO_HOLD_ROUNDS calls of the repair. On run verden_sca-p10's route
+  # with the port registers' clocks delayed, the first call stood at -15.9
+  # ps on one port input from its 270th iteration on (RSZ-0064, three
+  # buffers on the path and 260 ps of setup slack left); a second call
+  # from the database that it left took every endpoint to the margin with
+  # 424 buffers more (runs/verden_sca-p10-port-latency.rst).
+  set rounds [expr {[env_var_exists_and_non_empty SCA_ECO_HOLD_ROUNDS] ? $::env(SCA_ECO_HOLD_ROUNDS) : 1}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent -max_passes 100 -verbose} message]} {
+      utl::warn FLW 991 "Hold repair stopped: $message"
+    }
+    set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 919 [format "ECO: hold after call %d of the repair: %.2f" $round $worst_hold]
+    if {$worst_hold >= $hold_margin} {
+      break
+    }
   }
   utl::info FLW 961 "ECO: timing after repair"
   report_worst_slack -max

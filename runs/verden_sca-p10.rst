@@ -178,3 +178,15 @@ change belongs in the repair itself: the split nets need global-route
 parasitics (or their old extraction) during the hold repair, and the
 pass-through nets need their layers kept (M6 and M7) in the stage's
 incremental global route.
+
+DRC
+---
+
+``signoff run signoff/verden_sca.toml --only drc --out
+build/signoff-top-p10-drc`` on this run's final GDS passed the deck: 258
+rules on the 570 of 2,850 windows that the command draws, no marker outside
+the 20 rules that stock blocks break (175,979 markers there, not judged),
+no wire, via, pin or cell of the database missing from the GDS, 5,053 s
+beside other runs (``runs/verden_sca-p10-drc.txt``). The group failed only
+on its stale pending row, which was removed.
+

@@ -474,7 +474,12 @@ Clock tree and routing
        guides of run verden_sca-p10 took 1 hour 42 minutes at 12 threads
        with no violation left. A split net's new global route can land on
        M3 over the slices, where its slew then exceeds the limit (run
-       verden_sca-p10, up to 591 ps).
+       verden_sca-p10, up to 591 ps). At the top the repair session first
+       delays the clocks of the port registers that come early against
+       the mean register latency (``SCA_ECO_PORT_LATENCY``), and calls the
+       hold repair a second time when the first stops short of its margin
+       (``SCA_ECO_HOLD_ROUNDS``); neither has been through a route yet
+       (``runs/verden_sca-p10-port-latency.rst``).
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

@@ -343,6 +343,22 @@ The facing registers of a slice are compared with the slice's registers
 through the flow's lines ``FLW-0978``, every register against the bar of
 30 ps.
 
+The strip lead holds the port inputs' hold but puts the strip stations
+outside the window in which sign-off's ``clocks`` check holds the registers
+on port paths (5% of the period from the mean register latency at every
+corner). On run verden_sca-p10's final layout they came 40 to 136 ps
+before the mean at SS, since the routed trees also came earlier than the
+tree stage's placement estimate. The ECO stage therefore ends the latency
+plan on the routed extraction: the port registers of each clock net that
+come more than 25 ps before the mean at SS get a chain of ``BUFx4`` stages
+of their own (``sca_port_latency`` in ``flow/clock_eco.tcl``,
+``SCA_PORT_REGISTERS`` and ``SCA_ECO_PORT_LATENCY``), and the port inputs
+then take their hold from the stage's hold repair, which runs up to twice
+(``SCA_ECO_HOLD_ROUNDS``). On run p10's route, before routing, 149 stages
+left no port register outside the window at SS or FF
+(``runs/verden_sca-p10-port-latency.rst``). No top has been routed with
+the step.
+
 ``pclk`` enters on the west edge beside the APB pins and clocks only the APB
 half of the crossing at the west end of the spine.
 

@@ -127,6 +127,7 @@ export SCA_ECO_PRE_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl
 export SCA_ECO_FREE_CASE = test_mode
 export SCA_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
 export SCA_ECO_HOLD_BUFFER_PERCENT = 8
+export SCA_ECO_HOLD_ROUNDS = 2
 export SCA_ECO_SETUP_MARGIN = 3
 export SCA_ECO_HOLD_MARGIN = 8
 export SCA_ECO_CLEAR_NDR = 1
@@ -146,6 +147,14 @@ export SCA_ECO_RETRIES = 3
 # Drivers of nets over the slew limit after the route take the LVT flavor of
 # their cell (flow/eco.tcl)
 export SCA_ECO_VT_SWAP = 1
+# The port registers (the strip stations, the grant input and the stream
+# output) get delay stages on their clock until they come within 15 ps (10
+# ps either way) of the mean register latency at SS, so that sign-off's
+# clocks check finds them within its window of 47.05 ps (5% of the period)
+# at every corner (flow/clock_eco.tcl). On run verden_sca-p10 965 of the
+# 1,554 came earlier than that at SS, down to 136.1 ps before the mean.
+export SCA_PORT_REGISTERS = ^(u_south_station_[0-9]|u_passthrough_south|u_passthrough_north|u_grant_input|u_axis_out)/
+export SCA_ECO_PORT_LATENCY = 15 10 47.05
 
 # FINISH
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl

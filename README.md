@@ -75,7 +75,19 @@ record the registers that face five of the eight slices miss the 30 ps bar
 holds every slice port budget in all eight placements, and misses only in
 the top's own stages (setup -24.3 ps, hold -17.7 ps at FF, -16.2 ps in
 shift; `runs/flat-verden_sca-p10-slice-r15.txt`). No top has been signed
-off. DRC has not been run on runs p8 to p10.
+off. Sign-off's DRC passes on run p10 (`--only drc`, 258 rules on the 570
+of 2,850 windows that the command checks, 84 minutes; no marker outside the
+rules that stock blocks break; `runs/verden_sca-p10-drc.txt`).
+
+The ECO stage now sets the latency of the top's port registers on the
+routed extraction, since the strip stations' early clock is what sign-off's
+`clocks` check fails (`runs/verden_sca-p10-port-latency.rst`). On run
+p10's route, in the stage's repair session and before any route, 149
+`BUFx4` stages left none of the 1,555 port registers outside the check's
+window at SS or FF (965 and 38 before), and the hold repair, called twice,
+took hold from -52.2 ps to its 8 ps margin with 1,567 buffers, setup at
++15.3 ps, on the flow's timer. No top has been routed or signed off with
+it.
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
 synthesized and on the final netlist of run verden_sca-p10 with the same
@@ -118,7 +130,8 @@ typical-only SRAM views, so they are estimates.
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
-| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC not run on runs p8 to p10 (run verden_sca-p6: 15 rules failed on 570 of 2,850 windows) | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p10 |
+| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC passes on 570 of 2,850 windows (run verden_sca-p6: 15 rules failed) | `signoff run signoff/verden_sca.toml --only ...` and `--only drc`, run verden_sca-p10, runs/verden_sca-p10-drc.txt |
+| Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps); with the ECO's latency step on its route, before routing: none outside at SS or FF (flow's timer) | partial sign-off run, run verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +26.6 ps, the least), reset, test (setup +33.2 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
 | Top detailed route | no violation | 0 after six iterations of the ECO's route from the guides; sign-off's routing check passes (run verden_sca-p9: one M3 corner spacing) | `make eco-top`, run verden_sca-p10 |
 
