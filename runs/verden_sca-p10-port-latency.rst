@@ -108,8 +108,12 @@ shift mode and inserted nothing (run p10's shift session had inserted 396
 buffers). Together the two sessions changed 3,247 cells and removed the
 wires of 3,307 nets for the route.
 
+Incremental route of the trial (``SCA_ECO_STEP=route``, 12 threads,
+``SCA_ECO_REROUTE_ALL=0``, not a make target): 3,043, 238, 116, 9 and 0
+violations after iterations 0 to 4, 4,340 s, no DRT-1231. Its extraction
+and timing were not read before this record was written.
+
 So on the flow's timer the step takes the port window at both corners, and
 the hold it costs at the port inputs is repaired within the stage. Still
-open: the route (run p10's second ECO round took 2 hours 32 minutes to
-route incrementally), the slews of the pass-through's wire buffers on M3,
+open: the routed timing, the slews of the pass-through's wire buffers on M3,
 the 16 clock pins over 60 ps at TT, and a sign-off run.
