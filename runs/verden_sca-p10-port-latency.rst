@@ -110,10 +110,26 @@ wires of 3,307 nets for the route.
 
 Incremental route of the trial (``SCA_ECO_STEP=route``, 12 threads,
 ``SCA_ECO_REROUTE_ALL=0``, not a make target): 3,043, 238, 116, 9 and 0
-violations after iterations 0 to 4, 4,340 s, no DRT-1231. Its extraction
-and timing were not read before this record was written.
+violations after iterations 0 to 4, 4,340 s, no DRT-1231. On the route's
+extraction (``SCA_ECO_STEP=routed_extract`` and ``vt``, then a timing
+session with the routed SPEF for each corner):
+
+* port registers: none outside the window (SS mean 761.8 ps, 734.9 to
+  790.0 ps; FF mean 428.4 ps, 399.0 to 445.9 ps), so the step holds once
+  routed;
+* setup +15.2 ps; hold -21.1 ps at SS and -7.9 ps at FF, TNS -724 ps, on
+  the port inputs of the south stations (``u_south_station_0``,
+  ``u_south_station_2``): the hold that the repair bought on estimated
+  wires came short once the buffers were routed;
+* slew: the flavor swap took 3 cells to LVT; pins over the limit remain,
+  the worst ``hold17001/A`` at 567.7 ps and
+  ``u_passthrough_north/data_out[96]/D`` at 538.7 ps, on pass-through nets
+  again.
+
+Not finished or signed off.
 
 So on the flow's timer the step takes the port window at both corners, and
 the hold it costs at the port inputs is repaired within the stage. Still
-open: the routed timing, the slews of the pass-through's wire buffers on M3,
+open: the port-input hold on the routed wires (a margin for it, or a
+repair on the route's own extraction), the slews of the pass-through's wire buffers on M3,
 the 16 clock pins over 60 ps at TT, and a sign-off run.
