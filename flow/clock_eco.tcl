@@ -14,10 +14,11 @@
 
 # Largest slew over the loads of a database net, over the loaded corners, in
 # the session's time unit.
-proc sca_clock_net_load_slew {net} {
+proc sca_clock_net_load_slew {net {clock_pins_only 0}} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]
+        || ($clock_pins_only && [[$iterm getMTerm] getSigType] ne "CLOCK")} {
       continue
     }
     set pin [sca_sta_pin $iterm]
@@ -29,9 +30,38 @@ proc sca_clock_net_load_slew {net} {
   return $worst
 }
 
+# Drive strengths of the kit's buffers, weakest first, for the upsizing below
+set ::sca_clock_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+# The buffer of the same flavor whose drive is at least twice that of master,
+# or "" if there is none
+proc sca_clock_stronger_buffer {master} {
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[RLS]+)$} $master -> size suffix]} {
+    return ""
+  }
+  set index [lsearch -exact $::sca_clock_buffer_sizes $size]
+  if {$index < 0} {
+    return ""
+  }
+  regexp {x([0-9]+)} $size -> strength
+  foreach candidate [lrange $::sca_clock_buffer_sizes [expr {$index + 1}] end] {
+    regexp {x([0-9]+)} $candidate -> candidate_strength
+    if {$candidate_strength >= 2 * $strength && [[ord::get_db] findMaster $candidate$suffix] ne "NULL"} {
+      return $candidate$suffix
+    }
+  }
+  return ""
+}
+
 # Move every clock buffer whose output net has a load over limit (in the
-# session's time unit) to the centroid of the net's loads, if that lies more
-# than min_move um away. Returns the number of buffers moved.
+# session's time unit) on a clock pin (registers, clock gates, macros) to the
+# centroid of the net's loads, if that lies more than min_move um away and
+# the net has more than one load. A buffer that stays takes the
+# next buffer of at least twice its drive: on the top of run verden_sca-p10
+# with the port latency step, the BUFx4 stages that drove 20 port registers
+# each from their centroid read 101 ps at SS and 70 ps at TT on those
+# registers' clock pins, where sign-off's limit at TT is 60 ps. Returns the
+# number of buffers moved or resized.
 proc sca_clock_slew_move {limit {min_move 3.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -57,7 +87,7 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
         || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
       continue
     }
-    set slew [sca_clock_net_load_slew $net]
+    set slew [sca_clock_net_load_slew $net 1]
     if {$slew <= $limit} {
       continue
     }
@@ -74,7 +104,18 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
     set cy [expr {round($sy / $n - [$master getHeight] / 2.0)}]
     lassign [$inst getLocation] ox oy
     set distance [expr {(abs($cx - $ox) + abs($cy - $oy)) / double($dbu)}]
-    if {$distance < $min_move} {
+    # A driver of one load would only take the wire to its own input.
+    if {$distance < $min_move || $n < 2} {
+      set stronger [sca_clock_stronger_buffer [$master getName]]
+      if {$stronger eq "" || [$inst isDoNotTouch]} {
+        utl::warn FLW 923 [format "clock slew: %s (%s, %d loads, %.1f ps) stays (one load or at its loads) and has no stronger buffer" \
+          [$inst getName] [$net getName] $n $slew]
+        continue
+      }
+      utl::info FLW 924 [format "clock slew: %s (%s, %d loads, %.1f ps) %s to %s" \
+        [$inst getName] [$net getName] $n $slew [$master getName] $stronger]
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr moved
       continue
     }
     utl::info FLW 980 [format "clock slew: %s (%s, %d loads, %.1f ps) moved %.1f um to its loads" \
@@ -83,7 +124,7 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
     $inst setPlacementStatus PLACED
     incr moved
   }
-  utl::info FLW 981 "clock slew: $moved clock buffers moved to their loads."
+  utl::info FLW 981 "clock slew: $moved clock buffers moved to their loads or resized."
   return $moved
 }
 
@@ -181,9 +222,13 @@ proc sca_port_report {label all port corner window} {
 
 # pattern: regular expression on the flop instance names of the port
 # registers. offset: how far before the mean (first corner) the target lies;
-# tolerance: a group is left alone within it of the target. Returns the
+# tolerance: a group is left alone within it of the target. The stage that
+# drives the registers is a load_cell, the stages in front of it are cells:
+# BUFx4 stages that drove 20 registers each read 70 ps at TT on their clock
+# pins on run verden_sca-p10's route, over sign-off's 60 ps. Returns the
 # number of stages inserted.
-proc sca_port_latency {pattern offset tolerance window {cell BUFx4_ASAP7_75t_R} {max_stages 8}} {
+proc sca_port_latency {pattern offset tolerance window {cell BUFx4_ASAP7_75t_R} {max_stages 8}
+                       {load_cell BUFx8_ASAP7_75t_R}} {
   set corners $::env(CORNERS)
   set corner [lindex $corners 0]
   sta::worst_slack_cmd max
@@ -230,7 +275,7 @@ proc sca_port_latency {pattern offset tolerance window {cell BUFx4_ASAP7_75t_R} 
       while {[$block findInst "clk_port_delay_$index"] ne "NULL"} {
         incr index
       }
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] \
+      insert_buffer -buffer_cell [expr {$stages ? $cell : $load_cell}] -net [get_nets -of_objects [lindex $loads 0]] \
         -load_pins $loads -location $location -buffer_name "clk_port_delay_$index" \
         -net_name "clk_port_delay_${index}_out"
       # The new stage drives the loads; the next one goes in front of it.

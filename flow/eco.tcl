@@ -17,7 +17,11 @@
 # in a session of its own: in run slice-r10, run in the repair session, it
 # stopped on pins without access point (DRT-1231) on nets that the repair
 # had not touched.
+# With SCA_ECO_INPUT, the stage's first two sessions read that database in
+# place of 5_3_fillcell.odb: a later round of the stage starts from the route
+# of the round before it (SCA_ECO_ROUNDS in the make recipe).
 source $::env(SCRIPTS_DIR)/load.tcl
+set eco_input [expr {[env_var_exists_and_non_empty SCA_ECO_INPUT] ? $::env(SCA_ECO_INPUT) : "5_3_fillcell.odb"}]
 set repair [expr {![info exists ::env(SCA_ECO_NO_REPAIR)] || !$::env(SCA_ECO_NO_REPAIR)}]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
 set eco_repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
@@ -31,7 +35,7 @@ set pass_through [expr {[info exists ::env(SCA_ECO_ROUTE)] && !$::env(SCA_ECO_RO
 if {$step eq "extract"} {
   file delete -force $eco_spef
   if {$repair} {
-    load_design 5_3_fillcell.odb 5_1_grt.sdc
+    load_design $eco_input 5_1_grt.sdc
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $eco_spef
@@ -86,7 +90,7 @@ if {$step eq "shift"} {
   }
   load_design 5_4_eco_repaired.odb 5_1_grt.sdc
 } else {
-  load_design 5_3_fillcell.odb 5_1_grt.sdc
+  load_design $eco_input 5_1_grt.sdc
 }
 # The flow's own stages bar DONT_USE_CELLS each in their session. This one
 # did not before: run slice-r14's hold repair took 59
@@ -526,7 +530,7 @@ if {[env_var_exists_and_non_empty SCA_ECO_END_ITERATION]} {
   lappend arguments -droute_end_iter $::env(SCA_ECO_END_ITERATION)
 }
 set retries [expr {[env_var_exists_and_non_empty SCA_ECO_RETRIES] ? $::env(SCA_ECO_RETRIES) : 0}]
-set session_log $::env(LOG_DIR)/5_4_eco_route.log
+set session_log $::env(LOG_DIR)/[expr {[env_var_exists_and_non_empty RUN_LOG_NAME_STEM] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco_route"}].log
 # The loop ends on a flag: with a break in it, this session's script ended
 # with "invoked break outside of a loop" once its database was written
 # (run slice-r14).

@@ -478,8 +478,13 @@ Clock tree and routing
        delays the clocks of the port registers that come early against
        the mean register latency (``SCA_ECO_PORT_LATENCY``), and calls the
        hold repair a second time when the first stops short of its margin
-       (``SCA_ECO_HOLD_ROUNDS``); neither has been through a route yet
-       (``runs/verden_sca-p10-port-latency.rst``).
+       (``SCA_ECO_HOLD_ROUNDS``) (``runs/verden_sca-p10-port-latency.rst``).
+       It also moves each clock buffer with a clock pin over 70 ps at SS
+       among its loads to their centroid, or gives it twice the drive where
+       it stays (``SCA_ECO_CLOCK_SLEW``). The top runs the stage twice
+       (``SCA_ECO_ROUNDS``): the second round reads the first round's route
+       (``SCA_ECO_INPUT``) and its extraction, repairs, and routes only the
+       nets that it changed.
    * - Finish
      - ``make finish-slice``
      - density fill, final report with SPEF, GDS merge

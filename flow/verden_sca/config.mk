@@ -155,6 +155,23 @@ export SCA_ECO_VT_SWAP = 1
 # 1,554 came earlier than that at SS, down to 136.1 ps before the mean.
 export SCA_PORT_REGISTERS = ^(u_south_station_[0-9]|u_passthrough_south|u_passthrough_north|u_grant_input|u_axis_out)/
 export SCA_ECO_PORT_LATENCY = 15 10 47.05
+# Clock nets with a clock pin over 70 ps at SS: the driver goes to the
+# centroid of its loads, or takes a buffer of twice the drive where it
+# stands there already or drives one load (flow/clock_eco.tcl). On run
+# verden_sca-p10's route with the port latency step, 36 register clock pins
+# read over sign-off's 60 ps at TT, on five nets whose registers read 72 to
+# 105 ps at SS: three leaf nets whose BUFx12 stood up to 84 um from its
+# farthest register, and two BUFx4 stages of the step with 20 registers
+# each. The session times SS and FF only; the ratio of SS to TT slew on
+# these pins ran from 1.06 to 1.45.
+export SCA_ECO_CLOCK_SLEW = 70
+# Two rounds of the stage (flow/verden_sca/verden_sca.mk). On run
+# verden_sca-p10's route the round with the port registers' clock stages
+# ended at its 8 ps hold margin on the flow's timer, and its routed
+# extraction read -21.1 ps at SS on the south stations' port inputs
+# (runs/verden_sca-p10-port-latency.rst). The second round repairs on that
+# extraction and routes only the nets that it changes.
+export SCA_ECO_ROUNDS = 2
 
 # FINISH
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl

@@ -175,15 +175,33 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 # The flow's run target ends with tee, so the stage is judged by its output:
 # the repair session stops (FLW-0997) without the first session's SPEF, and
 # the route session without the repaired database.
+#
+# The stage runs SCA_ECO_ROUNDS rounds (flow/verden_sca/config.mk). Each
+# round after the first reads the route of the round before it
+# (5_4_eco_roundN.odb) and its own extraction, and routes only the nets that
+# it changed; round 1 routes as SCA_ECO_REROUTE_ALL says.
+TOP_ECO_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_ROUNDS *= *//p' $(TOP_CONFIG)),1)
+eco_top_session = SCA_ECO_STEP=$(1) $(TOP_ORFS) $(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb
-	SCA_ECO_STEP=extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	SCA_ECO_STEP=repair $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	SCA_ECO_STEP=shift $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	SCA_ECO_STEP=route $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	SCA_ECO_STEP=routed_extract $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_routed_extract
-	SCA_ECO_STEP=vt $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb \
+	  $(TOP_RESULTS)/5_4_eco_round*.odb
+	$(call eco_top_session,extract,,5_4_eco_extract)
+	$(call eco_top_session,repair,,5_4_eco)
+	$(call eco_top_session,shift,,5_4_eco_shift)
+	$(call eco_top_session,route,,5_4_eco_route)
+	$(call eco_top_session,routed_extract,,5_4_eco_routed_extract)
+	$(call eco_top_session,vt,,5_4_eco_vt)
 	test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc
+	for round in $$(seq 2 $(TOP_ECO_ROUNDS)); do \
+	  previous=5_4_eco_round$$((round - 1)).odb; \
+	  mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/$$previous || exit 1; \
+	  rm -f $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb; \
+	  for step in extract repair shift route routed_extract vt; do \
+	    $(call eco_top_session,$$step,SCA_ECO_INPUT=$$previous SCA_ECO_REROUTE_ALL=0,5_4_eco_round$${round}_$$step) \
+	      || exit 1; \
+	  done; \
+	  test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc || exit 1; \
+	done
 	cp $< $@
 
 $(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/eco.done
