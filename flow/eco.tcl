@@ -351,7 +351,17 @@ if {$step eq "repair" && (![info exists ::env(SCA_ECO_SETUP_ONLY)] || !$::env(SC
     }
     utl::info FLW 963 "ECO: case analysis off on $::env(SCA_ECO_FREE_CASE) for repair_design."
   }
-  repair_design -verbose
+  # SCA_ECO_SLEW_MARGIN (percent): the repair aims under the limit by that
+  # much, since the nets that it splits are timed on estimated wires until
+  # they are routed. In the top's second round on run verden_sca-p10's
+  # route, nets that the repair had split read up to 497 ps once routed
+  # (limit 320 ps), pass-through nets of 150 to 170 um on M3 in the middle
+  # channel driven by BUFx2 wire buffers.
+  set design_args {}
+  if {[env_var_exists_and_non_empty SCA_ECO_SLEW_MARGIN]} {
+    lappend design_args -slew_margin $::env(SCA_ECO_SLEW_MARGIN)
+  }
+  repair_design -verbose {*}$design_args
   if {[env_var_exists_and_non_empty SCA_ECO_FREE_CASE]} {
     sca_eco_read_sdc
   }
