@@ -25,3 +25,5 @@ slice-r14,2026-12-28,89d27ff to 4993539 (synthesis of run slice-r12; route of ru
 slice-r15,2026-12-28,89d27ff to f5d8783 (synthesis of run slice-r12; route of run slice-r13),"6_final (ECO with the dont-use list: repair, route from the guides; signoff 1.6d, SIGNOFF PASS)",+20.1 (sign-off; SS),0 (sign-off),+5.6 (sign-off; FF; +9.1 at SS),0,"0 (routing, DRC and LVS pass in sign-off)",9742 (cells; 53.293% utilization),60838 (sign-off synthesis),slice-r15.rst
 verden_sca-p10,2026-12-28,88c7ce0 to f8b00ac (synthesis to detailed route of run verden_sca-p9),"6_final (ECO: repair, shift hold, route from the guides, flavor swap; partial sign-off run, signoff 1.6d)",-7.3 (partial sign-off; SS),-61.6 (partial sign-off; 18 endpoints),-17.7 (partial sign-off; FF; +2.9 at SS),0,"0 (detailed route; sign-off routing, LVS and DRC pass, DRC on 570 of 2,850 windows)",5653.1 (cells),"35073 (finished, without fill, decap and taps)",verden_sca-p10.rst
 verden_sca-p10-port-latency,2026-12-28,88c7ce0 to the commit of this row (run verden_sca-p10's route),"5_4 repair and shift sessions with the port latency step (trial, not routed, flow's timer)",+15.3 (flow's timer; SS),0 (flow's timer),+8.0 (flow's timer; margin 8 ps),not routed,not routed,not measured,"36,837 cells placed in the repair session",verden_sca-p10-port-latency.rst
+verden_sca-p11,2026-12-28,88c7ce0 to b894341 (synthesis to detailed route of run verden_sca-p9; ECO rounds on run verden_sca-p10's route),"6_final (second ECO round: clock-pin slew step, port latency, repair, incremental route; signoff 1.6d, every group, SIGNOFF FAIL on record with slack, clocks and electrical open)",+13.7 (sign-off; SS),0 (sign-off),-17.0 (sign-off; FF; -10.9 at SS),0,"0 (incremental detailed route; sign-off routing, LVS and DRC pass)",5834.1 (cells),21222 (sign-off synthesis),verden_sca-p11.rst
+verden_sca-p11-round3,2026-12-29,81278cf (run verden_sca-p11's route),"5_route (third ECO round with SCA_ECO_SLEW_MARGIN = 40; trial, not finished, flow's timer)",-14.5 (flow's timer; SS),not measured,+5.7 (flow's timer),not measured,0 (incremental detailed route),not measured,"1,127 slew buffers and 410 hold buffers added",verden_sca-p11.rst

@@ -356,8 +356,19 @@ of their own (``sca_port_latency`` in ``flow/clock_eco.tcl``,
 then take their hold from the stage's hold repair, which runs up to twice
 (``SCA_ECO_HOLD_ROUNDS``). On run p10's route, before routing, 149 stages
 left no port register outside the window at SS or FF
-(``runs/verden_sca-p10-port-latency.rst``). No top has been routed with
-the step.
+(``runs/verden_sca-p10-port-latency.rst``). Routed and signed off in run
+verden_sca-p11 after a second round of the stage, the port window passes
+at SS, TT and FF (``runs/verden_sca-p11.rst``).
+
+The stage runs in two rounds at the top (``SCA_ECO_ROUNDS``). The hold
+that a round buys on the port inputs is timed on wires that are not yet
+routed, and on run p10's route it came out 29 ps short once routed (-21.1
+ps at SS after an 8 ps margin); the second round repairs on the first
+round's extraction and routes only the nets that it changes. Each round
+first takes the clock pins of the registers, clock gates and macros to
+70 ps at SS or less (``SCA_ECO_CLOCK_SLEW``): a leaf driver goes to the
+centroid of its loads, or takes twice the drive where it stands there
+already.
 
 ``pclk`` enters on the west edge beside the APB pins and clocks only the APB
 half of the crossing at the west end of the spine.

@@ -165,10 +165,10 @@ export SCA_ECO_PORT_LATENCY = 15 10 47.05
 # each. The session times SS and FF only; the ratio of SS to TT slew on
 # these pins ran from 1.06 to 1.45.
 export SCA_ECO_CLOCK_SLEW = 70
-# repair_design in the ECO aims 40% under the slew limit (flow/eco.tcl): in
-# the second round on run verden_sca-p10's route, eight pins of nets that
-# the round had split read 321 to 497 ps once routed, against 320 ps.
-export SCA_ECO_SLEW_MARGIN = 40
+# SCA_ECO_SLEW_MARGIN (flow/eco.tcl) is not set: a third round on run
+# verden_sca-p11's route with 40% inserted 1,127 buffers, lost setup
+# (-14.5 ps) and left more pins over the slew limit once routed
+# (runs/verden_sca-p11.rst).
 # Two rounds of the stage (flow/verden_sca/verden_sca.mk). On run
 # verden_sca-p10's route the round with the port registers' clock stages
 # ended at its 8 ps hold margin on the flow's timer, and its routed

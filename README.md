@@ -51,52 +51,51 @@ Run slice-r14 (`runs/slice-r14.rst`), signed off on the older ECO stage
 whose 59 hold buffers were `HB4xp67`, a cell that the dont-use list bars,
 stays as a record.
 
-The top of run verden_sca-p10 (`runs/verden_sca-p10.rst`, excerpt
-`runs/verden_sca-p10-signoff.txt`) is run verden_sca-p9's layout (built
-from synthesis on run slice-r13's views, with the two-entry stream output,
-a tie beside each tie load, a tree for `pclk` and the core reset
-synchronizer at the middle of the spine) taken through the ECO stage on the
-signed-off slice's views. A clean `make` synthesizes the top again on those views,
-so it builds a top that may differ from run p10. The stage repaired on the routed extraction
-(`test_mode` and 81 other nets buffered, 2,092 `BUFx2` hold buffers in the
-functional and shift sessions) and routed the whole top again from the
-guides, with no violation after six iterations (1 hour 42 minutes at 12
-threads). A sign-off run of all groups but bench, coverage, mutants and
-DRC passes routing, LVS, levels, equivalence, the RTL comparison,
-crossings, structure and the constraint checks. It stays open on timing
-(setup -7.3 ps on 18 endpoints in a merge stage; hold +2.9 ps at SS, -8.0
-ps at TT and -17.7 ps at FF on the pass-through's spine hop and the scan
-inputs of `u_gather_3`; run p9: setup -34.0 ps, hold -56.7 ps, removal
--33.9 ps), clocks (port skew 136.1 ps in the south stations, 16 clock pins
-over 60 ps of slew at TT) and slew (79 pins, the worst on pass-through nets
-that the ECO split and routed again on M3). With run slice-r15's clock
-record the registers that face five of the eight slices miss the 30 ps bar
-(up to -41.6 ps). Flat timing of this top with run slice-r15 in every copy
-holds every slice port budget in all eight placements, and misses only in
-the top's own stages (setup -24.3 ps, hold -17.7 ps at FF, -16.2 ps in
-shift; `runs/flat-verden_sca-p10-slice-r15.txt`). No top has been signed
-off. Sign-off's DRC passes on run p10 (`--only drc`, 258 rules on the 570
-of 2,850 windows that the command checks, 84 minutes; no marker outside the
-rules that stock blocks break; `runs/verden_sca-p10-drc.txt`).
+The top of run verden_sca-p11 (`runs/verden_sca-p11.rst`, excerpt
+`runs/verden_sca-p11-signoff.txt`) is the latest signed-off attempt. It is
+run verden_sca-p9's layout (synthesis to detailed route, on run slice-r13's
+views) taken through three rounds of the ECO stage on the signed-off
+slice's views: run p10's round from the guides, the port latency trial
+(`runs/verden_sca-p10-port-latency.rst`), and a second round with the
+clock-pin slew step, each later round on the route and extraction of the
+one before it and routing only the nets it changed. A clean `make`
+synthesizes the top again and runs the stage's two rounds from its own
+route, so it builds a top that may differ from run p11. A sign-off run of
+every group (`signoff run signoff/verden_sca.toml -j 10`) passes setup,
+the port window of the `clocks` check (run p10: 965 of 1,554 port
+registers outside), routing, LVS, bench, coverage, mutants, equivalence,
+the RTL comparison, crossings, structure and the constraint checks. It
+stays open on hold (-10.9 ps at SS, -17.0 ps at FF, three endpoints: one
+south-station port input and two scan inputs), one clock pin over 60 ps of
+slew at TT (66.3 ps), and slew (8 pins, the worst 497.4 ps, on
+pass-through nets that the second round split and that were routed on M3
+in the middle channel). With run slice-r15's clock record the registers
+that face five of the eight slices miss the 30 ps bar (up to -41.7 ps).
+Flat timing of this top with run slice-r15 in every copy holds every slice
+port budget in all eight placements, and misses in the top's own stages
+(setup -22.0 ps at SS on the grant inputs, hold -17.0 ps at FF;
+`runs/flat-verden_sca-p11-slice-r15.txt`). DRC, levels and goals pass in
+the same run (DRC 7,406 s). The `record` group fails because the run's
+setup, hold and cell area moved from the recorded figures of an earlier run
+(the record is written again only by a passing `--record` run). No top has
+been signed off.
 
-The ECO stage now sets the latency of the top's port registers on the
-routed extraction, since the strip stations' early clock is what sign-off's
-`clocks` check fails (`runs/verden_sca-p10-port-latency.rst`). On run
-p10's route, in the stage's repair session and before any route, 149
-`BUFx4` stages left none of the 1,555 port registers outside the check's
-window at SS or FF (965 and 38 before), and the hold repair, called twice,
-took hold from -52.2 ps to its 8 ps margin with 1,567 buffers, setup at
-+15.3 ps, on the flow's timer. No top has been routed or signed off with
-it.
+A third round with `repair_design` aiming 40% under the slew limit
+(`SCA_ECO_SLEW_MARGIN`) is recorded in `runs/verden_sca-p11.rst`: it
+inserted 1,127 buffers in 639 nets, routed to no violation, and on its
+extraction read setup -14.5 ps, hold +5.7 ps and more slew pins than
+before (flow's timer); it was neither finished nor signed off, and the
+margin was taken out of the top's configuration again.
+
 The top's gate-level simulation fails in the command's
 Verilator model (a `tool:` row in `signoff/pending`, tried again on the
-synthesized and on the final netlist of run verden_sca-p10 with the same
+synthesized and on the final netlist of run verden_sca-p11 with the same
 result; `make cross-loops` finds no loop across the levels that would
 explain it, and `make gate-apb` reads and writes registers through the
 final netlists of runs verden_sca-p6 and slice-r9, 6 of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
 a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
 
-![The routed top, run verden_sca-p10](runs/verden_sca-p10_final.png)
+![The routed top, run verden_sca-p11](runs/verden_sca-p11_final.png)
 
 ## Targets and results
 
@@ -108,9 +107,11 @@ typical-only SRAM views, so they are estimates.
 | Core clock (SS, 0.63 V, 100 C) | 941 ps | slice in sign-off: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
 | | | run slice-r14 (the older ECO stage, `HB4xp67` hold buffers): setup +22.7 ps, hold +4.0 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
 | | | run slice-r13, no repair on the routed slice: setup -5.5 ps, hold -8.4 ps at SS | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
+| | | routed top after three ECO rounds, sign-off run of every group (run slice-r15's views): setup met; hold -10.9 ps at SS, -9.5 ps at TT, -17.0 ps at FF (3 endpoints each: `sym6_data[1]` into `u_south_station_3`, scan inputs of `u_merge_column_0` and `u_grant_column_1`), the same in shift | `signoff run signoff/verden_sca.toml -j 10`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt |
 | | | routed top after the ECO, partial sign-off run (run slice-r15's views): setup -7.3 ps at SS (18 endpoints, `u_merge_column_3`); hold +2.9 ps at SS, -8.0 ps at TT, -17.7 ps at FF (scan inputs of `u_gather_3`, the pass-through's spine hop); removal +61.7 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p10, runs/verden_sca-p10-signoff.txt |
 | | | the same top before the ECO, on run slice-r13's views before its ECO: setup -34.0 ps, hold -56.7 ps at FF, removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
-| | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
+| | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -22.0 ps (7 endpoints, the grant input `map_valid` into `u_grant_input`, then `axis_tready` and two symbol valids), hold +5.6 ps; func at FF hold -17.0 ps (scan input of `u_merge_column_0`); shift passes at SS and FF | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
+| | | run verden_sca-p10 with run slice-r15: func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
 | Slice utilization | 53%, within one point | 53.293% on the final layout (passes); run slice-r13 53.268% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
@@ -130,10 +131,11 @@ typical-only SRAM views, so they are estimates.
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
-| Top DRC, LVS | clean | LVS passes (no short, no open) in a partial sign-off run; DRC passes on 570 of 2,850 windows (run verden_sca-p6: 15 rules failed) | `signoff run signoff/verden_sca.toml --only ...` and `--only drc`, run verden_sca-p10, runs/verden_sca-p10-drc.txt |
-| Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps); with the ECO's latency step on its route, before routing: none outside at SS or FF (flow's timer) | partial sign-off run, run verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
-| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +26.6 ps, the least), reset, test (setup +33.2 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
-| Top detailed route | no violation | 0 after six iterations of the ECO's route from the guides; sign-off's routing check passes (run verden_sca-p9: one M3 corner spacing) | `make eco-top`, run verden_sca-p10 |
+| Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
+| Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
+| Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
+| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
+| Top detailed route | no violation | 0 after four iterations of the second round's incremental route; sign-off's routing check passes; run verden_sca-p10: 0 after six iterations of the route from the guides (run verden_sca-p9: one M3 corner spacing) | ECO rounds of run verden_sca-p11 (runs/verden_sca-p11.rst); `make eco-top`, run verden_sca-p10 |
 
 ## Tools
 
