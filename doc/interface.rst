@@ -240,11 +240,11 @@ Grant word
      - granted length in minislots, carried to the window header only
 
 A grant is accepted in a cycle with ``map_valid`` and ``map_ready`` both high.
-The top gives it to the slice of its ``port`` only. ``map_ready`` is low while
-any part of the core is in reset, falls in the first cycle after ``rst_n``
-asserts at the core's reset synchronizer, and rises only after every slice has
-left reset. Apart from reset, ``map_ready`` is high in every cycle, because
-slices never stall grants.
+The top gives it to the slice of its ``port`` only. ``map_ready`` falls at the
+first ``clk`` edge after ``rst_n`` falls, stays low while any part of the core
+is in reset, and rises only after every slice has left reset (see Resets).
+Apart from reset, ``map_ready`` is high in every cycle, because slices never
+stall grants.
 
 Trigger
 -------
@@ -270,7 +270,8 @@ Outcomes where requests meet:
 Each slice queues up to 8 matched grants in arrival order. For a matched grant,
 the first sample of its window is ``first = start - PRETRIGGER``, converted to
 the sample index. Let ``D`` be ``first`` minus the MAP time of the sample that
-was at the pins in the grant's pin cycle, as a signed 32-bit number. The grant
+was at the pins in the grant's pin cycle, or of the next valid sample when none
+was at the pins in that cycle, as a signed 32-bit number. The grant
 is dropped and counted in ``DROPPED_GRANTS`` when:
 
 - the slice has no time base,
@@ -288,6 +289,9 @@ first sample lies before sample index 0, which can happen only before the ring
 has been filled once after reset, is dropped and counted in the same way. Only
 one window is open at a time. The window holds the ``CAPTURE_LENGTH`` samples from
 ``first`` on, with the length sampled when the window opens.
+
+Clearing ``trigger_enable``, disarming an entry and ``map_sync`` leave queued
+grants and an open window as they are. Only a core reset empties the queue.
 
 Capture ring and windows
 ------------------------
@@ -366,8 +370,12 @@ Capture window (type 1):
      - [16]
      - overrun
    * -
+     - [31:17]
+     - zero
+   * -
      - [63:32]
-     - value of ``DROPPED_GRANTS`` when the trailer is sent
+     - value of ``DROPPED_GRANTS`` when the slice forms the trailer, which can
+       be earlier than the trailer on the stream
 
 A complete window has ``CAPTURE_LENGTH / 2`` payload words.
 
@@ -398,6 +406,8 @@ differ, the snapshot spans those frames.
    * -
      - [63:32]
      - MAP time of the first sample of that frame
+
+Before the first ``map_sync`` after reset, MAP times are sample indices.
 
 Burst record (type 4):
 
@@ -436,7 +446,8 @@ Burst record (type 4):
      - burst sequence number (bursts ended since reset, lost ones too)
    * -
      - [63:32]
-     - value of ``LOST_RECORDS`` when the trailer is sent
+     - value of ``LOST_RECORDS`` when the slice forms the trailer, which can be
+       earlier than the trailer on the stream
 
 The points are the first ``min(count, 256)`` received symbols, as they arrived.
 With an odd number of points, the last point word has zero in [63:32].
@@ -459,7 +470,9 @@ Spectrum
 The spectrum unit reads frames of 256 consecutive samples from the ring. A
 frame starts at a sample index that is a multiple of 256. When
 ``CONTROL.spectrum_enable`` is set, every frame from the next frame start on is
-processed, one every 256 cycles. The arithmetic is given in the section Spectrum
+processed, one every 256 cycles. When ``spectrum_enable`` is cleared,
+processing stops after the first frame whose last word is read from the ring
+with the enable clear. The arithmetic is given in the section Spectrum
 arithmetic and in the reference model. The output of each frame is
 the power of each bin, ``P[k]`` for k = 0 to 255, a 32-bit unsigned number.
 
@@ -518,6 +531,7 @@ effect.
      - none (the access completes with ``apb_pslverr`` and no effect)
 
 An unused address inside a region reads 0 and ignores writes, without error.
+Bits outside the listed fields read 0 and ignore writes.
 Every access made while the core is in reset, or while its reset is still
 reaching the APB side, completes with ``apb_pslverr`` and has no effect. An
 access that is in flight when the core reset asserts also completes with
@@ -542,7 +556,9 @@ Top registers:
      - ``PORT_ENABLE``
      - RW
      - ``0x000000ff``
-     - [7:0] ports whose readback the merge serves
+     - [7:0] ports whose readback the merge serves. Clearing a bit holds the
+       port's beats in its gather. Up to ten of its beats that are already past
+       the gather still leave.
    * - ``0x008``
      - ``GRANT_COUNT``
      - RO
@@ -588,7 +604,8 @@ Slice registers (word addresses):
      - ``CAPTURE_LENGTH``
      - RW
      - 256
-     - [11:0] samples, bit 0 ignored (even), 0 taken as 2
+     - [11:0] samples, bit 0 ignored (even), 0 taken as 2, reads back with bit 0
+       clear, so 0 reads 0
    * - ``0x004``
      - ``AVERAGE_SHIFT``
      - RW
@@ -641,11 +658,14 @@ Slice registers (word addresses):
      - [0] armed, [1] repeat (0 is one-shot)
 
 ``COMMAND`` acts on the strobed bytes of a write and reads 0. A snapshot
-command while a snapshot of the same type is waiting or being sent is merged
-into it. ``clear counters`` zeroes ``DROPPED_GRANTS``, ``OVERRUNS`` and
-``LOST_RECORDS``. A count that saturates stays at ``0xffffffff``. A write to
-``ARM`` e in the same cycle as a match of e that would disarm it leaves the
-written value.
+command while a snapshot of the same type is waiting, or before that
+snapshot's trailer enters the slice's readback output, is merged into it. A
+later command starts a new snapshot. ``clear counters`` zeroes
+``DROPPED_GRANTS``, ``OVERRUNS`` and ``LOST_RECORDS``. A clear in the same cycle
+as a counted event zeroes ``DROPPED_GRANTS`` and ``OVERRUNS`` without that
+event, and ``LOST_RECORDS`` counts the loss after the clear. A count that
+saturates stays at ``0xffffffff``. A write to ``ARM`` e in the same cycle as a
+match of e that would disarm it leaves the written value.
 
 Slice ports
 -----------
@@ -738,8 +758,10 @@ for the next. In both cases the first access after the reset ends is carried
 out exactly once, with the right data.
 
 No port accepts a transfer while the logic behind it is in reset.
-``map_ready`` and ``axis_tvalid`` are low during core reset, and APB accesses
-get ``apb_pslverr``.
+``map_ready`` and ``axis_tvalid`` fall at the first ``clk`` edge after
+``rst_n`` falls. A handshake at that edge still takes place, and its grant or
+packet is lost with the reset. Both stay low during core reset, and APB
+accesses get ``apb_pslverr``.
 
 With ``test_mode`` high, the synchronized resets follow their pins directly.
 

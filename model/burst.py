@@ -13,7 +13,7 @@ stream. ``record_packet`` builds the words of one packet.
 Timing rules of the unit that the model follows:
 
 * Events of one cycle are taken in this order: the trailer handshake, the
-  fall of ``burst_enable``, the symbol, then ``clear_counters``.
+  fall of ``burst_enable``, ``clear_counters``, then the symbol.
 * A record takes a slot in the cycle of its last symbol and is complete
   ``RECORD_LATENCY`` cycles later.
 * ``lost_records`` and ``records_waiting`` are registered: a change made in

@@ -237,7 +237,7 @@ When requests meet
 ------------------
 
 Events of one cycle are taken in this order: a trailer that is accepted, the
-fall of ``burst_enable``, the symbol, then ``clear_counters``.
+fall of ``burst_enable``, ``clear_counters``, then the symbol.
 
 * A burst that starts while records wait is taken as usual. It gets the point
   memory only if no record holds it.

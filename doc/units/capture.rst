@@ -126,8 +126,8 @@ backpressure from the spectrum unit.
 
 ``feed_frame_start`` marks the first sample of each frame, and
 ``feed_frame_time`` gives its MAP time, ``2 * frame_word - sync_index``
-computed when the frame's first word is read. When ``spectrum_enable`` falls,
-the feed finishes the frame it is reading and stops at its last word.
+computed when the frame's first word is read. The feed stops after the first
+frame whose last word it reads with ``spectrum_enable`` clear.
 
 Trigger
 -------
@@ -357,9 +357,10 @@ MATCH, MASK and ARM (bytes 0 to 2). ``COMMAND`` acts when byte 0 is strobed
 and gives one-cycle pulses (``snapshot_average``, ``snapshot_peak``,
 ``clear_peak``, ``clear_counters``) from registers. ``clear_counters`` zeroes
 ``DROPPED_GRANTS`` and ``OVERRUNS`` here and ``LOST_RECORDS`` in the burst
-unit. A clear wins over an event in the same cycle, which is then not
-counted. Counters saturate at ``0xffffffff``. The trigger can drop two grants
-in one cycle (one on arrival, one at open), and ``DROPPED_GRANTS`` adds both.
+unit. A clear wins over a drop or an overrun in the same cycle, which is then
+not counted. Counters saturate at ``0xffffffff``. The trigger can drop two
+grants in one cycle (one on arrival, one at open), and ``DROPPED_GRANTS`` adds
+both.
 
 Readback
 --------
@@ -400,7 +401,7 @@ Where requests meet
      - dropped, since the queue is full in cycle T + 2
    * - arrival drop and open drop in one cycle
      - both counted
-   * - ``clear_counters`` and a counted event in one cycle
+   * - ``clear_counters`` and a drop or an overrun in one cycle
      - cleared, the event is not counted
    * - capture write, spectrum read and window read on one bank
      - the write goes ahead, the feed never asks in a write cycle, the reader

@@ -190,7 +190,9 @@ two edges later.
 
 The stream output clears its two occupied flags, its pointers and
 ``beat_taken`` from the synchronizer output, so ``axis_tvalid`` falls at the
-first edge and no beat is handed over while the core is going into reset.
+first edge after the pin. A handshake at that edge still takes place, and its
+packet is lost with the reset. No beat is handed over after that edge until
+the core has left reset.
 
 ``presetn`` enters ``u_apb_reset_sync`` and resets the APB side directly.
 ``rst_n`` also enters ``u_core_flag_sync`` on ``pclk``, which gives the APB side
