@@ -21,7 +21,8 @@ module sca_spectrum_snapshot (
 );
 
   // COMMANDS
-  // A command for a type that is waiting or still in the stream is merged.
+  // A command for a type that waits, or whose trailer is not yet in the
+  // readback, is merged.
   logic sending;
   logic average_wait;
   logic peak_wait;

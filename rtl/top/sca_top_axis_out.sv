@@ -30,8 +30,8 @@ module sca_top_axis_out (
   logic [WIDTH-1:0]      head;
   logic                  head_full;
 
-  // The stream stops as soon as the synchronizer asserts, ahead of the
-  // pipeline, so no beat is handed over while the core is going into reset.
+  // The stream stops at the first edge after the synchronizer asserts, ahead
+  // of the pipeline. A beat handed over at that edge is lost with the reset.
   assign stream_rst_n = rst_n & sync_rst_n;
 
   // FLOW
