@@ -15,10 +15,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have only a typical Liberty view, so their delays get 10%.
+# The SRAM macros have only a typical Liberty view, so their arcs get 10%.
+# Checks are derated too: the early factor scales the hold checks, so it is
+# 1.10 like the late one for setup.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -32,7 +36,8 @@ set spine_clock [at_mean_arrival clk]
 set input_max 300
 set input_min 0
 set output_max 300
-set output_min 0
+# The top's capture stations need the outputs held 50 ps past the mean edge
+set output_min -50
 
 # Samples and symbols
 set stream_inputs [get_ports {smp_valid smp_data* sym_valid sym_data* sym_sid* sym_first sym_last sym_order*}]

@@ -51,7 +51,7 @@ sdc = ["constraints/sca_slice_shift.sdc"]
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.30]
-output_ns = [0.0, 0.30]
+output_ns = [-0.05, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

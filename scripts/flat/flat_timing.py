@@ -231,31 +231,34 @@ def budget(sessions, args):
     groups = []
     for session in sessions:
         for fact in session["facts"]:
-            if fact[0] != "boundary":
+            if fact[0] != "budget":
                 continue
-            _, instance, group, check, slack, pin = fact
+            _, instance, group, check, margin, pin = fact
             if group not in groups:
                 groups.append(group)
             key = (group, check)
-            if key not in worst or float(slack) < worst[key][0]:
-                worst[key] = (float(slack), f"{instance} {session['mode']} {session['corner']}")
+            if key not in worst or float(margin) < worst[key][0]:
+                worst[key] = (float(margin), f"{instance} {session['mode']} {session['corner']}")
     runs = ", ".join(f"{session['mode']} {session['corner']}" for session in sessions)
-    lines.append(f"Slice port budgets: worst slack of each port group over {len(args.slices)} instances and {runs}")
-    lines.append(f"{'group':18} {'setup_ps':>9} {'where':28} {'hold_ps':>9} {'where':28}")
-    expected = ["stream", "grant", "register_request", "register_answer", "readback_ready", "readback", "reset",
-                "test", "scan_out"]
-    for group in expected + [group for group in groups if group not in expected]:
-        row = f"{group:18}"
-        for check in ("setup", "hold"):
-            if (group, check) in worst:
-                slack, where = worst[(group, check)]
-                row += f" {slack:9.1f} {where:28}"
-                failed |= slack < 0
-            else:
-                row += f" {'none':>9} {'':28}"
-                failed = True
-        lines.append(row)
-    lines.append("A group without a path in any run, or with negative slack, fails.")
+    lines.append(f"Slice port budgets: least margin of the top's side against each budget, over "
+                 f"{len(args.slices)} instances and {runs} (ps)")
+    lines.append(f"{'group':18} {'check':13} {'margin_ps':>9}  where")
+    inputs = ["stream", "grant", "register_request", "readback_ready", "reset", "test"]
+    outputs = ["register_answer", "readback", "scan_out"]
+    expected = [(group, check) for group in inputs for check in ("input_late", "input_early")]
+    expected += [(group, check) for group in outputs for check in ("output_late", "output_early")]
+    expected += [key for key in sorted(worst) if key not in expected]
+    for group, check in expected:
+        if (group, check) in worst:
+            margin, where = worst[(group, check)]
+            verdict = "FAIL" if margin < 0 else "pass"
+            lines.append(f"{group:18} {check:13} {margin:9.1f}  {where:28} {verdict}")
+            failed |= margin < 0
+        else:
+            lines.append(f"{group:18} {check:13} {'none':>9}  {'':28} FAIL")
+            failed = True
+    lines.append("Budgets: inputs 300 ps late and 0 ps early, outputs 300 ps late and held 50 ps, from the mean "
+                 "register clock of each copy. A negative margin or a check without a figure fails.")
     return lines, failed
 
 
@@ -273,7 +276,7 @@ def main():
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--out", type=Path)
-    parser.add_argument("--budget", action="store_true", help="also the worst slack of each slice port group")
+    parser.add_argument("--budget", action="store_true", help="also the top's side of every slice pin against the port budgets")
     parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
     parser.add_argument("--threads", type=int, default=3, help="threads of each session")
     parser.add_argument("--unannotated-limit", type=int, default=10)

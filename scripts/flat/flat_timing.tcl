@@ -191,6 +191,14 @@ if {$ideal_clocks} {
 # the top file would drop the slice parts, so the files are read once.
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
+
+# The top's SDC has no SRAM, so the slices' SRAM derates are set here as the
+# slice's own constraints set them.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 sta::set_gated_clk_checks_enabled 1
 
 # The budgets count from the register nearest the mean clock arrival, which
@@ -333,5 +341,113 @@ foreach side {max min} check {setup hold} {
   report_checks -path_delay $side -through [get_pins $leaf] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out/boundary_$check.rpt
 }
+
+# PORT BUDGETS
+# The top's side of each slice pin against the slice's budgets, from the mean
+# clock arrival over that copy's own registers (Slice port budgets). Inputs
+# are read at their loads inside the slice, outputs at their drivers, so the
+# short net inside the slice counts on the top's side.
+step budgets
+set budget_input_late 300.0
+set budget_input_early 0.0
+set budget_output_late 300.0
+set budget_output_early 50.0
+set clock [get_clocks clk]
+set period [sta::time_sta_ui [$clock period]]
+set setup_uncertainty 28.0
+set hold_uncertainty 8.0
+if {$ideal_clocks} {
+  set latencies {}
+} else {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+}
+
+proc driver_pin {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set found ""
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_driver] && [$other is_leaf]} { set found $other }
+  }
+  $iterator finish
+  return $found
+}
+
+proc pin_times {pin} {
+  set times {}
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                    slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e9} { return {} }
+    dict set times $property $value
+  }
+  return $times
+}
+
+set budgets [open $out/budgets.rpt w]
+puts $budgets [format "%-10s %-17s %8s %12s %12s %12s %12s" instance group mean_ps input_late input_early output_late output_early]
+foreach instance $slices {
+  set sum 0.0
+  set count 0
+  if {[dict exists $latencies clk]} {
+    dict for {pin corners} [dict get $latencies clk] {
+      if {![string match $instance/* [get_full_name $pin]]} continue
+      dict for {key seconds} $corners {
+        set sum [expr {$sum + [sta::time_sta_ui $seconds]}]
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    fail "no register clock arrival in $instance for the budgets"
+    continue
+  }
+  set mean [expr {$sum / $count}]
+  fact mean $instance [format %.1f $mean]
+  foreach group [dict keys $groups] {
+    set pins [expr {[dict exists $members $instance,$group] ? [dict get $members $instance,$group] : {}}]
+    set worst {}
+    foreach pin $pins {
+      if {[sta::pin_direction $pin] eq "input"} {
+        set leaves [far_pins $instance $pin]
+      } else {
+        set leaves [driver_pin $pin]
+      }
+      foreach leaf $leaves {
+        set times [pin_times $leaf]
+        if {$times eq ""} continue
+        dict with times {}
+        if {[sta::pin_direction $pin] eq "input"} {
+          set arrival_late [expr {max($arrival_max_rise, $arrival_max_fall)}]
+          set arrival_early [expr {min($arrival_min_rise, $arrival_min_fall)}]
+          set margins [list input_late [expr {$mean + $budget_input_late - $arrival_late}] \
+                            input_early [expr {$arrival_early - ($mean + $budget_input_early)}]]
+        } else {
+          set required_late [expr {min($arrival_max_rise + $slack_max_rise, $arrival_max_fall + $slack_max_fall)}]
+          set required_early [expr {max($arrival_min_rise - $slack_min_rise, $arrival_min_fall - $slack_min_fall)}]
+          set margins [list output_late [expr {$required_late - ($mean + $period - $budget_output_late - $setup_uncertainty)}] \
+                            output_early [expr {$mean + $budget_output_early + $hold_uncertainty - $required_early}]]
+        }
+        foreach {check margin} $margins {
+          if {![dict exists $worst $check] || $margin < [lindex [dict get $worst $check] 0]} {
+            dict set worst $check [list $margin [get_full_name $leaf]]
+          }
+        }
+      }
+    }
+    set row [format "%-10s %-17s %8.1f" $instance $group $mean]
+    foreach check {input_late input_early output_late output_early} {
+      if {[dict exists $worst $check]} {
+        lassign [dict get $worst $check] margin leaf
+        fact budget $instance $group $check [format %.1f $margin] $leaf
+        append row [format " %12.1f" $margin]
+      } else {
+        append row [format " %12s" -]
+      }
+    }
+    puts $budgets $row
+  }
+}
+close $budgets
 
 finish

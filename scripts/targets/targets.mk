@@ -59,7 +59,17 @@ targets_top_run = mkdir -p $(TARGETS_TOP_OUT); rm -f $(TARGETS_TOP_OUT)/*.rec $(
     --slice-records $(addprefix $(TARGETS_SLICE_OUT)/,clock_slow.rec clock_fast.rec) \
     --slice-database $(TARGETS_SLICE_DB) || status=1
 
-.PHONY: targets targets-slice targets-top test-targets
+# The bank read path and the SRAM inputs with the macros at the kit's SS to
+# TT ratio (Design review, R10)
+sram-ratio-slice:
+	@status=0; mkdir -p $(TARGETS_SLICE_OUT); rm -f $(TARGETS_SLICE_OUT)/sram_ratio*; \
+	$(call targets_session,slice,$(TARGETS_SLICE_DB),sram_ratio,slow,$(TARGETS_SRAM_LIBS), \
+	  $(PROJECT_ROOT)/constraints/sca_slice_func.sdc,$(FLOW_HOME)/platforms/asap7/setRC.tcl, \
+	  $(TARGETS_SLICE_SPEF),$(TARGETS_SLICE_OUT)/sram_ratio.rec); \
+	cat $(TARGETS_SLICE_OUT)/sram_ratio.rec 2>/dev/null || status=1; \
+	grep -q "^result PASS" $(TARGETS_SLICE_OUT)/sram_ratio.rec 2>/dev/null || status=1; exit $$status
+
+.PHONY: targets targets-slice targets-top test-targets sram-ratio-slice
 
 targets-slice:
 	@status=0; $(targets_slice_run); exit $$status
