@@ -116,7 +116,10 @@
       "+test=burst +seed=6",
       "+test=spectrum +seed=7",
       "+test=registers +seed=8",
-      "+test=readback +seed=9"
+      "+test=readback +seed=9",
+      "+test=spectrum_pause +seed=10",
+      "+test=grant_reach +seed=11",
+      "+test=window_pause +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -288,6 +288,7 @@ module verden_sca_tb;
   logic [31:0] history [PORTS][HISTORY];
   longint history_edge [PORTS][HISTORY];
   int sample_mode [PORTS];
+  longint sample_limit [PORTS];  // first sample held back, -1 for none
   int gap_percent = 35;
 
   // Table-driven samples, indexed by MAP time from table_origin
@@ -345,6 +346,7 @@ module verden_sca_tb;
       timebase[port] = 1'b0;
       usable_serial[port] = 0;
       sample_mode[port] = MODE_FULL;
+      sample_limit[port] = -1;
       model_drops[port] = 0;
       model_overruns[port] = 0;
       model_lost[port] = 0;
@@ -777,6 +779,9 @@ module verden_sca_tb;
           next_smp_data[port] = $urandom;
         end
       endcase
+      if (sample_limit[port] >= 0 && serial[port] >= sample_limit[port]) begin
+        next_smp_valid[port] = 1'b0;
+      end
     end
 
     edge_time = $realtime;
@@ -1432,6 +1437,9 @@ module verden_sca_tb;
       "spectrum": return 45;
       "timebase": return 20;
       "burst": return 15;
+      "spectrum_pause": return 40;
+      "grant_reach": return 30;
+      "window_pause": return 30;
       default: return 25;
     endcase
   endfunction
@@ -1467,6 +1475,9 @@ module verden_sca_tb;
       "readback": bench.test_readback();
       "resets": bench.test_resets();
       "apb_resets": bench.test_apb_resets();
+      "spectrum_pause": bench.test_spectrum_pause();
+      "grant_reach": bench.test_grant_reach();
+      "window_pause": bench.test_window_pause();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();

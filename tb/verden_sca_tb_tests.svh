@@ -668,40 +668,13 @@
     int shift;
     logic [31:0] frames;
 
-    $readmemh("tests/cases/spectrum_input.hex", sample_table);
-    $readmemh("tests/cases/spectrum_expected.hex", spectrum_file);
-    shift = int'(spectrum_file[0]);
-    spectrum_frames = int'(spectrum_file[1]);
-    table_frames = int'(spectrum_file[2]);
-    if (table_frames < 2 || spectrum_frames < table_frames || spectrum_frames > TABLE_FRAMES || shift > 7) begin
-      fail($sformatf("spectrum: case files hold %0d frames and %0d states", table_frames, spectrum_frames));
+    if (!load_spectrum_case(shift)) begin
       return;
     end
 
     // FRAMES FROM THE FIRST SAMPLE AFTER RESET
     note("frames from the first sample after reset");
-    for (int port = 0; port < PORTS; port++) begin
-      sample_mode[port] = MODE_IDLE;
-    end
-    cycles(8);
-    core_reset(64);
-    settle_after_reset();
-    sync_pulse();
-    for (int port = 0; port < PORTS; port++) begin
-      slice_write(port, AVERAGE_SHIFT, 32'(shift));
-    end
-    for (int port = 0; port < PORTS; port++) begin
-      slice_write(port, CONTROL, SPECTRUM_ENABLE);
-    end
-    align();
-    table_origin = map_time(0, serial[0]);
-    for (int port = 0; port < PORTS; port++) begin
-      check(map_time(port, serial[port]) == table_origin,
-            $sformatf("spectrum: port %0d is at MAP 0x%08h when the table starts at 0x%08h",
-                      port, map_time(port, serial[port]), table_origin));
-      sample_mode[port] = MODE_TABLE;
-      spectrum_checks[port] = 1'b1;
-    end
+    start_table(shift, SPECTRUM_ENABLE);
 
     // SNAPSHOTS WHILE THE FRAMES ARE FOLDED IN
     note("snapshots while the frames are folded in");
@@ -766,6 +739,52 @@
     end
     for (int port = 0; port < PORTS; port++) begin
       expect_quiet_status(port);
+    end
+  endtask
+
+  function automatic bit load_spectrum_case(output int shift);
+    $readmemh("tests/cases/spectrum_input.hex", sample_table);
+    $readmemh("tests/cases/spectrum_expected.hex", spectrum_file);
+    shift = int'(spectrum_file[0]);
+    spectrum_frames = int'(spectrum_file[1]);
+    table_frames = int'(spectrum_file[2]);
+    if (table_frames < 2 || spectrum_frames < table_frames || spectrum_frames > TABLE_FRAMES || shift > 7) begin
+      fail($sformatf("spectrum: case files hold %0d frames and %0d states", table_frames, spectrum_frames));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Core reset with the samples stopped. Until they resume, serial[port] is
+  // the slice's index of the next sample.
+  task automatic restart_stopped();
+    for (int port = 0; port < PORTS; port++) begin
+      sample_mode[port] = MODE_IDLE;
+    end
+    cycles(8);
+    core_reset(64);
+    settle_after_reset();
+    sync_pulse();
+  endtask
+
+  // The table on every port from the first sample after a core reset, so
+  // that table frame f is spectrum frame f
+  task automatic start_table(int shift, logic [31:0] control);
+    restart_stopped();
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, AVERAGE_SHIFT, 32'(shift));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CONTROL, control);
+    end
+    align();
+    table_origin = map_time(0, serial[0]);
+    for (int port = 0; port < PORTS; port++) begin
+      check(map_time(port, serial[port]) == table_origin,
+            $sformatf("spectrum: port %0d is at MAP 0x%08h when the table starts at 0x%08h",
+                      port, map_time(port, serial[port]), table_origin));
+      sample_mode[port] = MODE_TABLE;
+      spectrum_checks[port] = 1'b1;
     end
   endtask
 
@@ -1401,5 +1420,266 @@
     note("apb resets while the farthest slice answers");
     for (int attempt = 0; attempt < 4; attempt++) begin
       sweep_point(1, 3, 7);
+    end
+  endtask
+
+  //==========================================================================
+  // PAUSED SAMPLES
+  //==========================================================================
+
+  // Waits until every port with a sample limit has reached it
+  task automatic wait_limits();
+    bit waiting;
+    do begin
+      waiting = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (sample_limit[port] >= 0 && serial[port] < sample_limit[port]) begin
+          waiting = 1'b1;
+        end
+      end
+      if (waiting) begin
+        @(edge_tick);
+      end
+    end while (waiting);
+  endtask
+
+  task automatic release_limits();
+    for (int port = 0; port < PORTS; port++) begin
+      sample_limit[port] = -1;
+    end
+  endtask
+
+  // Bursts of two symbols on every port, apart cycles from start to start
+  task automatic pair_bursts(int bursts, int apart);
+    for (int port = 0; port < PORTS; port++) begin
+      threads_running++;
+      fork
+        automatic int lane = port;
+        begin
+          for (int index = 0; index < bursts; index++) begin
+            send_burst(lane, 14'($urandom), 4'($urandom_range(1, 6)), 2);
+            cycles(apart - 8);
+          end
+          threads_running--;
+        end
+      join_none
+    end
+    while (threads_running != 0) begin
+      @(edge_tick);
+    end
+  endtask
+
+  // Every record of the bursts since records_before must have left, with none
+  // lost and none waiting, while the samples are still paused
+  task automatic expect_records_sent(longint records_before, int bursts, string where);
+    logic [31:0] data;
+    for (int port = 0; port < PORTS; port++) begin
+      slice_read(port, STATUS, data);
+      check(data[8:6] == 3'd0 && data[1] == 1'b0,
+            $sformatf("%s: port %0d STATUS 0x%08h, expected no window open and no record waiting", where, port, data));
+      expect_slice(port, LOST_RECORDS, 32'h0, $sformatf("LOST_RECORDS %s", where));
+    end
+    check(records_checked - records_before == longint'(bursts * PORTS),
+          $sformatf("%s: %0d of %0d burst records sent", where, records_checked - records_before, bursts * PORTS));
+  endtask
+
+  task automatic test_spectrum_pause();
+    int shift;
+    int pauses [PORTS] = '{9, 1, 0, 30, 60, 100, 120, 200};
+    int points [PORTS] = '{60, 4, 16, 40, 100, 150, 200, 220};
+    longint commanded [PORTS];
+    longint records_before;
+    bit found;
+
+    if (!load_spectrum_case(shift)) begin
+      return;
+    end
+
+    // FIVE FRAMES, THEN A PAUSE EARLY IN THE SIXTH
+    // Port 2 pauses at the frame's end, where the FFT drains by itself
+    note("five frames, then a pause early in the sixth");
+    start_table(shift, SPECTRUM_ENABLE);
+    for (int port = 0; port < PORTS; port++) begin
+      sample_limit[port] = serial[port] + 5 * 256 + pauses[port];
+    end
+    wait_limits();
+    cycles(2000);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_slice(port, FRAME_COUNT, 32'd5,
+                   $sformatf("FRAME_COUNT with the samples paused %0d samples into frame 5", pauses[port]));
+    end
+    snapshots.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_AVERAGE | SNAPSHOT_PEAK);
+    end
+    drain(3000, "snapshots during a pause after five frames");
+    check(snapshots.size() == 2 * PORTS,
+          $sformatf("pause after five frames: %0d of %0d snapshots checked", snapshots.size(), 2 * PORTS));
+    foreach (snapshots[index]) begin
+      check(snapshots[index].first_frames == 5 && snapshots[index].last_frames == 5,
+            $sformatf("port %0d: snapshot of type %0d counts frames %0d to %0d, expected 5 (paused %0d samples into frame 5)",
+                      snapshots[index].port, snapshots[index].kind, snapshots[index].first_frames,
+                      snapshots[index].last_frames, pauses[snapshots[index].port]));
+    end
+    release_limits();
+    cycles(300);
+
+    // SNAPSHOT AND BURSTS DURING A PAUSE INSIDE A FRAME
+    note("snapshot and bursts during a pause inside a frame");
+    start_table(shift, SPECTRUM_ENABLE | BURST_ENABLE);
+    for (int port = 0; port < PORTS; port++) begin
+      sample_limit[port] = serial[port] + 2 * 256 + points[port];
+    end
+    wait_limits();
+    cycles(50);
+    snapshots.delete();
+    records_before = records_checked;
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_AVERAGE);
+      commanded[port] = edge_count;
+    end
+    pair_bursts(6, 200);
+    cycles(200);
+
+    // The read of 128 words and one frame's update take about two frame
+    // times. Four are allowed for the merge's share and the APB write.
+    for (int port = 0; port < PORTS; port++) begin
+      found = 1'b0;
+      foreach (snapshots[index]) begin
+        if (snapshots[index].port == port) begin
+          found = 1'b1;
+          check(snapshots[index].end_edge - commanded[port] <= 1024,
+                $sformatf("port %0d: average snapshot ended %0d cycles after its command, paused %0d samples into frame 2",
+                          port, snapshots[index].end_edge - commanded[port], points[port]));
+        end
+      end
+      if (!found) begin
+        fail($sformatf("port %0d: average snapshot not ended %0d cycles after its command, paused %0d samples into frame 2",
+                       port, edge_count - commanded[port], points[port]));
+      end
+    end
+    expect_records_sent(records_before, 6, "after six bursts during a pause inside a frame");
+    release_limits();
+    drain(3000, "snapshot and bursts after the pause");
+    for (int port = 0; port < PORTS; port++) begin
+      spectrum_checks[port] = 1'b0;
+    end
+  endtask
+
+  task automatic test_grant_reach();
+    int ages [PORTS] = '{1792, 1793, 1791, 1792, 1793, 1792, 1793, 1792};
+    longint first;
+    longint stop [PORTS];
+    logic [31:0] data;
+    int waited;
+    bit quiet;
+
+    sync_pulse();
+    arm_all_ports(TRIGGER_ENABLE, 400);
+    for (int port = 0; port < PORTS; port++) begin
+      while (serial[port] < usable_serial[port] + 2048) begin
+        @(edge_tick);
+      end
+    end
+
+    // GRANTS AT THE RING'S REACH, OPENED WITH THE SAMPLES PAUSED
+    // Window A holds the stream while the samples stop at index stop, so
+    // grant B, aged from stop - 1, opens in a cycle with no sample.
+    note("grants at the ring's reach, opened with the samples paused");
+    next_tready = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      align();
+      first = serial[port] + 60;
+      stop[port] = first + 500;
+      sample_limit[port] = stop[port];
+      grant_raw(grant_word(port, map_time(port, first), 14'h00a, 4'h0, 11'd1), PLAN_CAPTURED);
+      grant_raw(grant_word(port, map_time(port, stop[port] - 1 - ages[port]), 14'h00b, 4'h0, 11'd2),
+                (ages[port] > RING_REACH) ? PLAN_DROP_AT_OPEN : PLAN_CAPTURED);
+    end
+    wait_limits();
+    cycles(40);
+
+    // A GRANT FOR THE SAMPLE AFTER THE PAUSE WAITS FOR IT
+    note("a grant for the sample after the pause waits for it");
+    for (int port = 0; port < PORTS; port++) begin
+      grant_raw(grant_word(port, map_time(port, stop[port]), 14'h00c, 4'h0, 11'd3), PLAN_CAPTURED);
+    end
+    next_tready = 1'b1;
+    waited = 0;
+    do begin
+      @(edge_tick);
+      waited++;
+      quiet = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        if (expected_windows[port].size() > 1 || u_stream.open_packet[port] != null) begin
+          quiet = 1'b0;
+        end
+      end
+    end while (!quiet && waited < 4000);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_slice(port, DROPPED_GRANTS, 32'(model_drops[port]),
+                   $sformatf("DROPPED_GRANTS after a grant %0d samples behind the newest at its open", ages[port]));
+      slice_read(port, STATUS, data);
+      check(data[1] == 1'b0 && data[5:2] == 4'd1,
+            $sformatf("port %0d STATUS 0x%08h with the samples paused before a queued grant's first, expected no window open and one grant queued",
+                      port, data));
+    end
+    release_limits();
+    drain(3000, "grants at the ring's reach");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_quiet_status(port);
+    end
+  endtask
+
+  task automatic test_window_pause();
+    int lengths [PORTS] = '{2, 4, 6, 10, 16, 24, 32, 40};
+    longint base [PORTS];
+    longint first;
+    longint records_before;
+    string parity_name;
+
+    restart_stopped();
+    arm_all_ports(TRIGGER_ENABLE | BURST_ENABLE, 256);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CAPTURE_LENGTH, 32'(lengths[port]));
+    end
+    align();
+    for (int port = 0; port < PORTS; port++) begin
+      base[port] = serial[port];
+      sample_mode[port] = MODE_FULL;
+    end
+    cycles(100);
+
+    // WINDOWS WITH THE SAMPLES PAUSED AFTER THEIR LAST, FROM AN EVEN AND AN ODD FIRST SAMPLE
+    for (int parity = 0; parity < 2; parity++) begin
+      parity_name = (parity == 0) ? "even" : "odd";
+      note($sformatf("windows from an %s first sample, with the samples paused after their last", parity_name));
+      records_before = records_checked;
+      for (int port = 0; port < PORTS; port++) begin
+        align();
+        first = serial[port] + 100;
+        if ((first - base[port]) % 2 != parity) begin
+          first++;
+        end
+        sample_limit[port] = first + lengths[port];
+        grant_raw(grant_word(port, map_time(port, first), 14'(port), 4'h0, 11'(lengths[port])), PLAN_CAPTURED);
+      end
+      wait_limits();
+      cycles(200);
+      for (int port = 0; port < PORTS; port++) begin
+        check(expected_windows[port].size() == 0 && u_stream.open_packet[port] == null,
+              $sformatf("port %0d: window of %0d samples from an %s first sample not sent 200 cycles after its last sample",
+                        port, lengths[port], parity_name));
+      end
+      cycles(300);
+      pair_bursts(6, 150);
+      cycles(200);
+      expect_records_sent(records_before, 6, $sformatf("after six bursts behind a window from an %s first sample",
+                                                       parity_name));
+      release_limits();
+      drain(3000, $sformatf("windows from an %s first sample", parity_name));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      expect_quiet_status(port);
     end
   endtask
