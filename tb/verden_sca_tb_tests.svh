@@ -1486,7 +1486,7 @@
   task automatic test_spectrum_pause();
     int shift;
     int pauses [PORTS] = '{9, 1, 0, 30, 60, 100, 120, 200};
-    int points [PORTS] = '{60, 4, 16, 40, 100, 150, 200, 220};
+    int points [PORTS] = '{60, 4, 0, 16, 40, 100, 200, 220};
     longint commanded [PORTS];
     longint records_before;
     bit found;
@@ -1525,6 +1525,7 @@
     cycles(300);
 
     // SNAPSHOT AND BURSTS DURING A PAUSE INSIDE A FRAME
+    // Port 2 again pauses at the frame's end
     note("snapshot and bursts during a pause inside a frame");
     start_table(shift, SPECTRUM_ENABLE | BURST_ENABLE);
     for (int port = 0; port < PORTS; port++) begin
@@ -1548,6 +1549,8 @@
       foreach (snapshots[index]) begin
         if (snapshots[index].port == port) begin
           found = 1'b1;
+          $display("verden_sca_tb: port %0d snapshot trailer %0d cycles after its command", port,
+                   snapshots[index].end_edge - commanded[port]);
           check(snapshots[index].end_edge - commanded[port] <= 1024,
                 $sformatf("port %0d: average snapshot ended %0d cycles after its command, paused %0d samples into frame 2",
                           port, snapshots[index].end_edge - commanded[port], points[port]));
