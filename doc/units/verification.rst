@@ -138,9 +138,10 @@ Top-level testbench and mutants
 -------------------------------
 
 The self-checking testbench ``tb/verden_sca_tb.sv`` was written from the
-Interface specification and the reference model. Its nine runs are
+Interface specification and the reference model. Its twelve runs are
 ``workload``, ``resets``, ``apb_resets``, ``trigger``, ``timebase``,
-``burst``, ``spectrum``, ``registers`` and ``readback``. The slice is tested
+``burst``, ``spectrum``, ``registers``, ``readback``, ``spectrum_pause``,
+``grant_reach`` and ``window_pause``. The slice is tested
 where it stands, as each of the eight instances. The slice's sign-off and its
 mutants use instance ``u_slice0``, so a test aimed at a slice mutant runs on
 port 0.
@@ -197,6 +198,72 @@ change, simulated with Verilator outside the sign-off:
    * - ``sca_reset_sync`` without the test-mode bypass
      - ``resets`` fails, with ``map_ready`` rising 5 cycles after the pin in
        both modes
+
+Runs on paused samples
+~~~~~~~~~~~~~~~~~~~~~~
+
+Samples with ``smpN_valid`` low are legal input, and a pause may last any
+time. Three runs stop the samples of each port from a chosen sample index on
+(``sample_limit`` in the bench) and check what must still happen during the
+pause. Every port pauses at its own point, so one run covers eight cases.
+``spectrum_pause`` and ``window_pause`` start from a core reset with the
+samples stopped, so that the bench knows each slice's sample index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks during the pause
+   * - ``spectrum_pause``
+     - Table samples with ``spectrum_enable``, paused 9, 1, 0, 30, 60, 100,
+       120 and 200 samples into frame 5 on ports 0 to 7. After a second core
+       reset, with ``burst_enable`` as well, paused 60, 4, 0, 16, 40, 100,
+       200 and 220 samples into frame 2, an average snapshot on every port
+       from 50 cycles after the last pause, then six bursts of two symbols
+       200 cycles apart on every port
+     - ``FRAME_COUNT`` reads 5 after 2,000 cycles, and an average and a peak
+       snapshot count 5 frames and match the model. In the second part each
+       trailer follows its command within 1,024 cycles, all 48 records are
+       sent, ``STATUS[8:6]`` and ``LOST_RECORDS`` read 0
+   * - ``grant_reach``
+     - ``CAPTURE_LENGTH`` 400 and the stream held. Grant A 60 samples ahead,
+       then grant B, and the samples paused from index S, A's first + 500.
+       B's first is 1,792 samples behind the newest sample S - 1 on ports 0,
+       3, 5 and 7, 1,793 on ports 1, 4 and 6 and 1,791 on port 2. A grant C
+       for sample S follows, and the stream is released 40 cycles after the
+       pause
+     - B is sent as a window at 1,791 and 1,792 and dropped and counted at
+       1,793. C stays queued, because its first sample has not arrived
+       (``STATUS`` shows no window open and one grant queued), and is sent
+       once the samples resume
+   * - ``window_pause``
+     - ``CAPTURE_LENGTH`` 2, 4, 6, 10, 16, 24, 32 and 40 on ports 0 to 7, a
+       grant 100 samples ahead and the samples paused after the window's last
+       sample, first from an even and then from an odd first sample. Six
+       bursts of two symbols 150 cycles apart follow 500 cycles after the
+       pause
+     - Each window is sent within 200 cycles of its last sample, all 48
+       records are sent, ``STATUS`` shows no window open and no record
+       waiting, and ``LOST_RECORDS`` reads 0
+
+On the current RTL the three runs fail and the other nine pass, at both
+levels (``signoff run signoff/verden_sca.toml --only bench`` and the same for
+``signoff/sca_slice.toml``). The failing checks are these:
+
+* ``spectrum_pause``: ``FRAME_COUNT`` reads 4 on the six ports that pause 9
+  to 200 samples into frame 5, and their snapshots have not ended after
+  3,000 cycles. In the second part the seven ports that pause inside frame 2
+  send no trailer, ``STATUS`` reads ``0x101`` (four records waiting) and
+  ``LOST_RECORDS`` reads 2.
+* ``grant_reach``: ``DROPPED_GRANTS`` reads 1 on the four ports with B at
+  1,792 samples, and grant C opens before its first sample on every port
+  (``STATUS`` reads ``0x3``).
+* ``window_pause``: no window from an odd first sample is sent, ``STATUS``
+  reads ``0x103`` and ``LOST_RECORDS`` reads 2 on every port.
+
+The pauses at a frame's end or one sample after it, the windows from an even
+first sample and the grants at 1,791 and 1,793 samples pass.
 
 Coverage
 ~~~~~~~~
@@ -289,7 +356,10 @@ Run time
 In the coverage run of the top, the nine runs take 194,613 cycles, against
 176,771 before the checks were added. It reported 17.2 s of RTL simulation
 before and between 17.8 s and 28.6 s in the runs above, which shared the
-machine with other jobs.
+machine with other jobs. On the current RTL the three runs on paused
+samples take 16,257, 14,282 and 11,957 cycles, and with them ``signoff run
+signoff/verden_sca.toml --only bench`` reported 25.4 s of RTL simulation for
+all twelve runs (19.9 s at the slice's level).
 
 Scan shift
 ----------
