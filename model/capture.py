@@ -24,9 +24,10 @@ Timing of the trigger, counted from the input-register cycle T of a grant:
 * The queue head is loaded one cycle after it becomes the head, and its age
   is registered the cycle after. A head can open at T + 5 at the earliest.
 * Open decision in cycle X: the head opens when no window is open, no open is
-  in flight, and ``reference - first >= 0``, where reference is the sample
-  index of cycle X - 5 (the count of samples before cycle X - 5). It is
-  dropped instead when that difference exceeds 1,792.
+  in flight, and ``newest - first >= 0``, where newest is the index of the
+  newest sample in the input register by cycle X - 5 (the one in that cycle,
+  or the last before it when the cycle holds none). It is dropped instead
+  when that difference exceeds 1,792.
 * The reader starts in X + 1, which also samples CAPTURE_LENGTH, and the
   window counts as open (STATUS bit 1) from X + 2 until its close cycle.
 """
@@ -233,7 +234,7 @@ class SliceModel:
         self.sync_index = 0
         self.map_count = 0
         self.base_valid = False
-        self.valid_delay = [0, 0, 0, 0]
+        self.valid_delay = [0, 0, 0]
         self.reference = 0
         self.control = 0
         self.pretrigger = 0
@@ -437,8 +438,8 @@ class SliceModel:
             self.drop_count = drop_arrival + drop_open
 
             head = self.queue[0] if self.queue else None
-            new_age = (self.reference - self.head_first) & MASK32
-            new_borrow = self.head_first > self.reference
+            new_age = (self.reference - 1 - self.head_first) & MASK32
+            new_borrow = self.head_first >= self.reference
             self.ring_filled = self.ring_filled or self.reference >= 2048
             new_age_valid = self.head_loaded and not pop
             if not self.head_loaded and head is not None:
@@ -475,8 +476,8 @@ class SliceModel:
             self.match = next_check
 
             # Time base
-            self.reference = (self.reference + self.valid_delay[3]) & MASK32
-            self.valid_delay = [in_valid] + self.valid_delay[:3]
+            self.reference = (self.reference + self.valid_delay[2]) & MASK32
+            self.valid_delay = [in_valid] + self.valid_delay[:2]
             if in_sync:
                 self.sync_index = self.sample_count
                 self.map_count = in_valid

@@ -145,8 +145,8 @@ Time base
 
 A ``grant_sync`` sets ``sync_index`` to ``sample_count`` of its cycle and
 restarts ``map_count``. ``base_valid`` is clear from reset to the first pulse.
-A fourth count, ``reference_count``, runs four cycles behind ``sample_count``
-and is used only by the open checks below.
+A fourth count, ``reference_count``, runs three cycles behind
+``sample_count`` and is used only by the open checks below.
 
 Match and drop checks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +200,7 @@ the tail moves only when the grant is accepted, so the gate enable comes
 from registers.
 
 The head's first index is copied into a register one cycle after it becomes
-the head, and the age ``reference_count - first`` is registered the cycle
+the head, and the age ``reference_count - first - 1`` is registered the cycle
 after. The open decision in cycle X only compares this registered age:
 
 * the head opens when no window is open, no open is on its way to the
@@ -209,13 +209,17 @@ after. The open decision in cycle X only compares this registered age:
   1,792
 
 The earliest open decision for a grant is X = T + 5. ``reference_count``
-lags so that the age refers to the sample in the input register in cycle
-X - 5, which is the depth of that pipeline. A grant that opens at once is
-therefore judged against the same sample as on arrival, and its age equals
-``-D``. This keeps the edge of the ring the same in both checks, so
-``D = -1792`` is kept and opens and ``D = -1793`` is dropped on arrival. A
-grant that waits behind a window is checked again against the sample index of
-its own open cycle, five cycles back.
+counts the samples that reached the input register up to and including cycle
+X - 5, the depth of that pipeline, so the age is the index of the newest of
+them minus ``first``. That is the sample in the input register in cycle
+X - 5, or the last one before it when that cycle holds none. The age is the
+same sum as ``reference_count - first`` with the carry-in left out. When
+cycle T holds a sample, a grant that opens at once is therefore judged
+against the same sample as on arrival, and its age equals ``-D``. This keeps
+the edge of the ring the same in both checks, so ``D = -1792`` is kept and
+opens and ``D = -1793`` is dropped on arrival. A grant that waits behind a
+window is checked again against the newest sample of its own open cycle,
+five cycles back.
 
 The open decision loads the window fields from the head slot. In cycle X + 1
 the capture unit starts the reader and samples ``CAPTURE_LENGTH``, and the
@@ -475,3 +479,7 @@ finished after ``spectrum_enable`` fell.
        grant with a ``grant_sync`` in its cycle takes the new one
    * - ``queue_full``
      - with eight grants waiting behind a window, a ninth is dropped and counted
+   * - ``paused_edge``
+     - with the samples paused, a queued grant 1,792 samples behind the newest
+       sample opens, one 1,793 behind is dropped, and one whose first sample
+       has not arrived stays queued

@@ -80,7 +80,9 @@ module sca_trigger_queue (
 
   // HEAD AGE
   // The head's first index is copied out, and its age is registered a cycle
-  // later, so the open decision only compares a registered age.
+  // later, so the open decision only compares a registered age. The age is
+  // the newest sample's index minus first, reference_count - first - 1,
+  // which is the same sum with the carry-in left out.
   logic        head_loaded;
   logic [31:0] head_first;
   logic        age_valid;
@@ -102,11 +104,11 @@ module sca_trigger_queue (
     if (!head_loaded) begin
       head_first <= head_slot[31:0];
     end
-    {age_borrow, age} <= {1'b0, reference_count} - {1'b0, head_first};
+    {age_borrow, age} <= {1'b0, reference_count} + {1'b1, ~head_first};
   end
 
-  // Until the ring has been filled once, a first index above the count lies
-  // before sample 0, in words that were never written.
+  // Until the ring has been filled once, a first index above the newest
+  // sample's lies before sample 0, in words that were never written.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_filled <= 1'b0;

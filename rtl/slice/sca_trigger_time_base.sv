@@ -1,4 +1,4 @@
-// Sample index, MAP time base and the lagging index used by the window-open checks.
+// Sample index, MAP time base and the lagging count used by the window-open checks.
 module sca_trigger_time_base (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,19 +36,19 @@ module sca_trigger_time_base (
     end
   end
 
-  // REFERENCE INDEX
-  // Four cycles behind sample_count, so that the age computed for the queue
-  // head refers to the sample at the pins in the cycle of a grant that opens
-  // at once. The ring's reach is then judged the same way on arrival and at open.
-  logic [3:0] valid_delay;
+  // REFERENCE COUNT
+  // Samples up to and including cycle X - 5 of an open decision X, so that
+  // the queue's age refers to the newest sample that has arrived, also when
+  // cycle X - 5 holds none.
+  logic [2:0] valid_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_delay <= 4'd0;
+      valid_delay <= 3'd0;
       reference_count <= 32'd0;
     end else begin
-      valid_delay <= {valid_delay[2:0], sample_valid};
-      reference_count <= reference_count + {31'd0, valid_delay[3]};
+      valid_delay <= {valid_delay[1:0], sample_valid};
+      reference_count <= reference_count + {31'd0, valid_delay[2]};
     end
   end
 

@@ -52,6 +52,12 @@ class Case:
         sync_cycle = self.sync_cycle if sync_cycle is None else sync_cycle
         return (self.index(cycle) - self.index(sync_cycle)) & capture.MASK32
 
+    def grant_first(self, cycle, first, length=7):
+        """Grant whose window starts at sample index ``first``."""
+        start = (first - self.index(self.sync_cycle)) & capture.MASK32
+        self.at(cycle, "grant", capture.grant_word(start, SID, IUC, 0, length))
+        return start
+
     def grant(self, cycle, distance, pretrigger=0, sid=SID, iuc=IUC, length=7,
               sync_cycle=None):
         """Grant whose window starts ``distance`` samples after the sample at
@@ -276,10 +282,28 @@ def case_before_start():
     return case
 
 
+def case_paused_edge():
+    case = Case("paused_edge", "samples paused behind a held stream: a queued grant 1,792 samples behind "
+                "the newest opens, 1,793 is dropped, and one whose first sample has not arrived waits", 4800)
+    case.setup(capture_length=400)
+    case.sync(SYNC_CYCLE)
+    case.at(2900, "rb_ready", 0)
+    first_a = case.index(3000) + 60
+    pause = first_a + 500
+    case.grant_first(3000, first_a)
+    case.grant_first(3010, pause - 1 - 1793)
+    case.grant_first(3020, pause - 1 - 1792)
+    case.grant_first(3030, pause)
+    case.at(SAMPLES_FROM + pause, "smp_valid", 0)
+    case.at(SAMPLES_FROM + pause + 40, "rb_ready", 1)
+    case.counters(4600)
+    return case
+
+
 CASES = [case_on_time, case_early, case_late, case_out_of_reach, case_ring_edge,
          case_queued_gone, case_odd_first, case_overrun, case_throughput,
          case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full,
-         case_before_start]
+         case_before_start, case_paused_edge]
 
 
 def build_all():

@@ -247,6 +247,9 @@ def claims(wrong):
                        expect_reads([0b100011, 1, 0, 1])],
         "before_start": [expect_windows([(130, index(130) - 110, {"sent": 32})]),
                          expect_drops([(110, "too old at open")])],
+        "paused_edge": [expect_windows([(3000, 3048, {"sent": 200}), (3020, 3548 - 1 - 1792, {"sent": 200})]),
+                        expect_drops([(3010, "too old at open")]),
+                        expect_reads([1, 0, 0b101])],
     }
     if not wrong:
         return right
@@ -275,6 +278,7 @@ def claims(wrong):
                                       (3300, new_base, {})])],
         "queue_full": [expect_drops([])],
         "before_start": [expect_drops([])],
+        "paused_edge": [expect_drops([(3010, "too old at open"), (3020, "too old at open")])],
     }
 
 
