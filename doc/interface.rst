@@ -295,9 +295,9 @@ Capture ring and windows
 The ring holds the last 2,048 samples in four banks of 256 words, two samples a
 word. Sample index i is in word ``(i >> 1) mod 1024``, bank ``word mod 4``, low
 half for even i. Each bank has three clients in fixed priority. The capture
-write always wins, then the spectrum read, then the window reader. The window
-reader never reads a sample that is not yet written, and a window never waits
-on the writer's timing beyond that.
+write always wins, then the spectrum read, then the window reader. A window
+takes no sample before it has reached the slice, and it is sent whole once its
+last sample has reached the slice, without waiting for a later one.
 
 A window ends early with ``overrun`` set in its trailer if the writer is about
 to overwrite a ring word that holds a sample of the open window that the reader

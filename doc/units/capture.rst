@@ -267,6 +267,16 @@ carry, and leaves its upper half as the next carry. The window reads
 ``CAPTURE_LENGTH / 2 + 1`` ring words in that case, and the last upper half
 is not used.
 
+The window's last sample is then the lower half of its last ring word, and
+that word is stored only when the next sample, which lies outside the
+window, arrives. While the last sample waits in the packing register, the
+reader marks the head as the tail (the window's last word, not stored, every
+other slot idle, and ``sample_count`` odd). The packet then takes the sample
+from the packing register for its last payload word, and the window ends
+without waiting. The tail is kept off ``head_take``, which steers the bank
+addresses. The spectrum feed has no such case, because a frame starts at an
+even index and ends at an odd one.
+
 Overrun
 ~~~~~~~
 
@@ -483,3 +493,6 @@ finished after ``spectrum_enable`` fell.
      - with the samples paused, a queued grant 1,792 samples behind the newest
        sample opens, one 1,793 behind is dropped, and one whose first sample
        has not arrived stays queued
+   * - ``odd_pause``
+     - with an odd first sample and the samples paused after the window's last
+       one, windows of 40 and 2 samples are sent whole

@@ -35,6 +35,8 @@ module sca_capture (
   logic [9:0]  write_word;
   logic [63:0] write_data;
   logic [30:0] stored_words;
+  logic        pack_held;
+  logic [31:0] pack_data;
 
   sca_capture_writer u_writer (
     .clk          (clk),
@@ -46,7 +48,9 @@ module sca_capture (
     .write_valid  (write_valid),
     .write_word   (write_word),
     .write_data   (write_data),
-    .stored_words (stored_words)
+    .stored_words (stored_words),
+    .pack_held    (pack_held),
+    .pack_data    (pack_data)
   );
 
   // BANKS
@@ -92,6 +96,8 @@ module sca_capture (
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_take;
+  logic        tail_valid;
+  logic        tail_take;
   logic        finished;
   logic        overrun;
   logic        close;
@@ -107,6 +113,7 @@ module sca_capture (
     .write_valid  (write_valid),
     .write_bank   (write_word[1:0]),
     .stored_words (stored_words[11:0]),
+    .pack_held    (pack_held),
     .feed_read    (feed_read),
     .read_bank    (window_read),
     .read_address (window_address),
@@ -114,6 +121,8 @@ module sca_capture (
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),
+    .tail_valid   (tail_valid),
+    .tail_take    (tail_take),
     .finished     (finished),
     .overrun      (overrun)
   );
@@ -135,6 +144,9 @@ module sca_capture (
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_take      (head_take),
+    .tail_valid     (tail_valid),
+    .tail_data      (pack_data),
+    .tail_take      (tail_take),
     .finished       (finished),
     .overrun        (overrun),
     .close          (close),

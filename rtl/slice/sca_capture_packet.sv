@@ -15,6 +15,9 @@ module sca_capture_packet (
   input  logic        head_valid,
   input  logic [63:0] head_data,
   output logic        head_take,
+  input  logic        tail_valid,
+  input  logic [31:0] tail_data,
+  output logic        tail_take,
   input  logic        finished,
   input  logic        overrun,
   output logic        close,
@@ -51,7 +54,8 @@ module sca_capture_packet (
   assign room = ~packet_valid | packet_ready;
   assign send_header = (phase == HEADER) & room;
   assign head_take = (phase == PAYLOAD) & head_valid & (skip_first | room);
-  assign send_payload = head_take & ~skip_first;
+  assign tail_take = (phase == PAYLOAD) & odd & ~skip_first & tail_valid & room;
+  assign send_payload = (head_take & ~skip_first) | tail_take;
   assign send_trailer = (phase == PAYLOAD) & finished & room;
   assign close = send_trailer;
   assign window_busy = (phase != IDLE);
@@ -74,7 +78,7 @@ module sca_capture_packet (
       odd <= window_odd;
       skip_first <= window_odd;
       sent <= 11'd0;
-    end else if (head_take) begin
+    end else if (head_take | tail_take) begin
       skip_first <= 1'b0;
       sent <= sent + {10'd0, ~skip_first};
     end
@@ -99,7 +103,7 @@ module sca_capture_packet (
       packet_data <= {window_length, window_entry, window_iuc, window_sid, window_time};
       packet_last <= 1'b0;
     end else if (send_payload) begin
-      packet_data <= odd ? {head_data[31:0], carry} : head_data;
+      packet_data <= odd ? {tail_take ? tail_data : head_data[31:0], carry} : head_data;
       packet_last <= 1'b0;
     end else if (send_trailer) begin
       packet_data <= {dropped_grants, 15'd0, overrun, 5'd0, sent};

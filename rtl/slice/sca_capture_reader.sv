@@ -10,6 +10,7 @@ module sca_capture_reader (
   input  logic             write_valid,
   input  logic [1:0]       write_bank,
   input  logic [11:0]      stored_words,
+  input  logic             pack_held,
   input  logic [3:0]       feed_read,
   output logic [3:0]       read_bank,
   output logic [3:0][7:0]  read_address,
@@ -17,6 +18,8 @@ module sca_capture_reader (
   output logic             head_valid,
   output logic [63:0]      head_data,
   input  logic             head_take,
+  output logic             tail_valid,
+  input  logic             tail_take,
   output logic             finished,
   output logic             overrun
 );
@@ -89,6 +92,26 @@ module sca_capture_reader (
   assign head_valid = reading & (state[head_bank] == LOADED);
   assign head_data = slot_data[head_bank];
 
+  // TAIL
+  // The head is the window's last word, not stored, and its first sample
+  // waits in the packing register. A window with an odd first sample needs
+  // only that half, so the packet takes it from there rather than wait for a
+  // sample outside the window. Kept off head_take, which steers the bank
+  // addresses.
+  logic others_idle;
+
+  always_comb begin
+    others_idle = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if ((head_bank != 2'(bank)) & (state[bank] != IDLE)) begin
+        others_idle = 1'b0;
+      end
+    end
+  end
+
+  assign tail_valid = reading & ~overrun & ~more & pack_held & (available == 12'd0)
+                    & (state[head_bank] == PENDING) & others_idle;
+
   // STATE
   logic [11:0] first_issue_left;
   logic [3:0]  first_pending;
@@ -121,7 +144,7 @@ module sca_capture_reader (
           state[bank] <= INFLIGHT;
         end else if (retarget[bank]) begin
           state[bank] <= PENDING;
-        end else if (head_take & (head_bank == 2'(bank))) begin
+        end else if ((head_take | tail_take) & (head_bank == 2'(bank))) begin
           state[bank] <= IDLE;
         end else if (state[bank] == INFLIGHT) begin
           state[bank] <= LOADED;
@@ -136,8 +159,8 @@ module sca_capture_reader (
       available <= stored_words + {11'd0, write_valid} - open_word;
       issue_left <= first_issue_left;
     end else begin
-      head <= head + {9'd0, head_take};
-      available <= available + {11'd0, write_valid} - {11'd0, head_take};
+      head <= head + {9'd0, head_take | tail_take};
+      available <= available + {11'd0, write_valid} - {11'd0, head_take | tail_take};
       issue_left <= issue_left - {11'd0, |retarget};
     end
   end

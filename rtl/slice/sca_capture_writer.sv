@@ -9,7 +9,9 @@ module sca_capture_writer (
   output logic        write_valid,
   output logic [9:0]  write_word,
   output logic [63:0] write_data,
-  output logic [30:0] stored_words
+  output logic [30:0] stored_words,
+  output logic        pack_held,
+  output logic [31:0] pack_data
 );
 
   logic first_half;
@@ -19,8 +21,11 @@ module sca_capture_writer (
   assign second_half = sample_valid & sample_count[0];
 
   // PACKING REGISTER
-  logic        pack_clk;
-  logic [31:0] pack_data;
+  // While the sample count is odd, the register holds the first sample of
+  // word stored_words, which is not stored until its second sample arrives.
+  logic pack_clk;
+
+  assign pack_held = sample_count[0];
 
   sca_clock_gate u_pack_gate (
     .clk         (clk),

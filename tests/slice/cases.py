@@ -300,10 +300,31 @@ def case_paused_edge():
     return case
 
 
+def case_odd_pause():
+    case = Case("odd_pause", "odd first sample, samples paused after the window's last one, "
+                "CAPTURE_LENGTH 40 and then 2", 4000)
+    case.setup(capture_length=40)
+    case.sync(SYNC_CYCLE)
+    first = case.index(3000) + 101
+    case.grant_first(3000, first)
+    case.at(SAMPLES_FROM + first + 40, "smp_valid", 0)
+    case.write(3300, capture.REGISTER_CAPTURE_LENGTH, 2)
+
+    # Sample index at the pins once the samples resume
+    resume = 3400
+    resumed_at = first + 40 - resume
+    case.at(resume, "smp_valid", 1)
+    second = resumed_at + 3500 + 52
+    case.grant_first(3500, second)
+    case.at(second + 2 - resumed_at, "smp_valid", 0)
+    case.counters(3800)
+    return case
+
+
 CASES = [case_on_time, case_early, case_late, case_out_of_reach, case_ring_edge,
          case_queued_gone, case_odd_first, case_overrun, case_throughput,
          case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full,
-         case_before_start, case_paused_edge]
+         case_before_start, case_paused_edge, case_odd_pause]
 
 
 def build_all():

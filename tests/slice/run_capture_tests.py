@@ -250,6 +250,9 @@ def claims(wrong):
         "paused_edge": [expect_windows([(3000, 3048, {"sent": 200}), (3020, 3548 - 1 - 1792, {"sent": 200})]),
                         expect_drops([(3010, "too old at open")]),
                         expect_reads([1, 0, 0b101])],
+        "odd_pause": [expect_windows([(3000, 3089, {"sent": 20}), (3500, 3281, {"sent": 1})]),
+                      expect_drops([]),
+                      expect_reads([0, 0, 1])],
     }
     if not wrong:
         return right
@@ -279,6 +282,7 @@ def claims(wrong):
         "queue_full": [expect_drops([])],
         "before_start": [expect_drops([])],
         "paused_edge": [expect_drops([(3010, "too old at open"), (3020, "too old at open")])],
+        "odd_pause": [expect_windows([(3000, 3089, {"sent": 19}), (3500, 3281, {"sent": 1})])],
     }
 
 
