@@ -496,3 +496,7 @@ finished after ``spectrum_enable`` fell.
    * - ``odd_pause``
      - with an odd first sample and the samples paused after the window's last
        one, windows of 40 and 2 samples are sent whole
+   * - ``odd_split_pairs``
+     - with an odd first sample and the two samples of each ring word four
+       cycles apart, only the window's last word is taken from the packing
+       register

@@ -321,10 +321,34 @@ def case_odd_pause():
     return case
 
 
+def case_odd_split_pairs():
+    case = Case("odd_split_pairs", "odd first sample, the two samples of each ring word four cycles apart "
+                "through the window, then paused after its last one", 3800)
+    case.setup(capture_length=12)
+    case.sync(SYNC_CYCLE)
+    first = case.index(3000) + 101
+    case.grant_first(3000, first)
+
+    # From cycle 3050 an even sample waits three cycles for its pair, and the
+    # window's last sample, which is even, waits for good
+    index = case.index(3050)
+    cycle = 3050
+    while index < first + 12:
+        case.at(cycle, "smp_valid", 1)
+        gap = 3 if index % 2 == 0 else 0
+        if gap:
+            case.at(cycle + 1, "smp_valid", 0)
+        index += 1
+        cycle += 1 + gap
+    case.counters(3600)
+    return case
+
+
 CASES = [case_on_time, case_early, case_late, case_out_of_reach, case_ring_edge,
          case_queued_gone, case_odd_first, case_overrun, case_throughput,
          case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full,
-         case_before_start, case_paused_edge, case_odd_pause]
+         case_before_start, case_paused_edge, case_odd_pause,
+         case_odd_split_pairs]
 
 
 def build_all():

@@ -253,6 +253,9 @@ def claims(wrong):
         "odd_pause": [expect_windows([(3000, 3089, {"sent": 20}), (3500, 3281, {"sent": 1})]),
                       expect_drops([]),
                       expect_reads([0, 0, 1])],
+        "odd_split_pairs": [expect_windows([(3000, 3089, {"sent": 6})]),
+                          expect_drops([]),
+                          expect_reads([0, 0, 1])],
     }
     if not wrong:
         return right
@@ -283,6 +286,7 @@ def claims(wrong):
         "before_start": [expect_drops([])],
         "paused_edge": [expect_drops([(3010, "too old at open"), (3020, "too old at open")])],
         "odd_pause": [expect_windows([(3000, 3089, {"sent": 19}), (3500, 3281, {"sent": 1})])],
+        "odd_split_pairs": [expect_windows([(3000, 3089, {"sent": 5})])],
     }
 
 
