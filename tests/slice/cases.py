@@ -52,6 +52,12 @@ class Case:
         sync_cycle = self.sync_cycle if sync_cycle is None else sync_cycle
         return (self.index(cycle) - self.index(sync_cycle)) & capture.MASK32
 
+    def grant_first(self, cycle, first, length=7):
+        """Grant whose window starts at sample index ``first``."""
+        start = (first - self.index(self.sync_cycle)) & capture.MASK32
+        self.at(cycle, "grant", capture.grant_word(start, SID, IUC, 0, length))
+        return start
+
     def grant(self, cycle, distance, pretrigger=0, sid=SID, iuc=IUC, length=7,
               sync_cycle=None):
         """Grant whose window starts ``distance`` samples after the sample at
@@ -276,10 +282,73 @@ def case_before_start():
     return case
 
 
+def case_paused_edge():
+    case = Case("paused_edge", "samples paused behind a held stream: a queued grant 1,792 samples behind "
+                "the newest opens, 1,793 is dropped, and one whose first sample has not arrived waits", 4800)
+    case.setup(capture_length=400)
+    case.sync(SYNC_CYCLE)
+    case.at(2900, "rb_ready", 0)
+    first_a = case.index(3000) + 60
+    pause = first_a + 500
+    case.grant_first(3000, first_a)
+    case.grant_first(3010, pause - 1 - 1793)
+    case.grant_first(3020, pause - 1 - 1792)
+    case.grant_first(3030, pause)
+    case.at(SAMPLES_FROM + pause, "smp_valid", 0)
+    case.at(SAMPLES_FROM + pause + 40, "rb_ready", 1)
+    case.counters(4600)
+    return case
+
+
+def case_odd_pause():
+    case = Case("odd_pause", "odd first sample, samples paused after the window's last one, "
+                "CAPTURE_LENGTH 40 and then 2", 4000)
+    case.setup(capture_length=40)
+    case.sync(SYNC_CYCLE)
+    first = case.index(3000) + 101
+    case.grant_first(3000, first)
+    case.at(SAMPLES_FROM + first + 40, "smp_valid", 0)
+    case.write(3300, capture.REGISTER_CAPTURE_LENGTH, 2)
+
+    # Sample index at the pins once the samples resume
+    resume = 3400
+    resumed_at = first + 40 - resume
+    case.at(resume, "smp_valid", 1)
+    second = resumed_at + 3500 + 52
+    case.grant_first(3500, second)
+    case.at(second + 2 - resumed_at, "smp_valid", 0)
+    case.counters(3800)
+    return case
+
+
+def case_odd_split_pairs():
+    case = Case("odd_split_pairs", "odd first sample, the two samples of each ring word four cycles apart "
+                "through the window, then paused after its last one", 3800)
+    case.setup(capture_length=12)
+    case.sync(SYNC_CYCLE)
+    first = case.index(3000) + 101
+    case.grant_first(3000, first)
+
+    # From cycle 3050 an even sample waits three cycles for its pair, and the
+    # window's last sample, which is even, waits for good
+    index = case.index(3050)
+    cycle = 3050
+    while index < first + 12:
+        case.at(cycle, "smp_valid", 1)
+        gap = 3 if index % 2 == 0 else 0
+        if gap:
+            case.at(cycle + 1, "smp_valid", 0)
+        index += 1
+        cycle += 1 + gap
+    case.counters(3600)
+    return case
+
+
 CASES = [case_on_time, case_early, case_late, case_out_of_reach, case_ring_edge,
          case_queued_gone, case_odd_first, case_overrun, case_throughput,
          case_two_entries, case_rearm, case_byte_strobes, case_sync_move, case_queue_full,
-         case_before_start]
+         case_before_start, case_paused_edge, case_odd_pause,
+         case_odd_split_pairs]
 
 
 def build_all():
