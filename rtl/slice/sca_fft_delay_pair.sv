@@ -4,29 +4,44 @@ module sca_fft_delay_pair (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic        advance,
+  input  logic        store,  // an input is written at write_index
+  input  logic        take,   // the sample at read_index leaves
   input  logic [31:0] push,
   output logic [31:0] pop
 );
 
-  logic [6:0] index;
-  logic       even_advance;
-  logic       odd_advance;
+  // The read index runs ahead of the write index while differences drain in
+  // a first half, and is back on it when the second half begins.
+  logic [6:0] write_index;
+  logic [6:0] read_index;
+  logic       even_store;
+  logic       odd_store;
+  logic       even_take;
 
-  assign even_advance = advance & ~index[0];
-  assign odd_advance = advance & index[0];
+  assign even_store = store & ~write_index[0];
+  assign odd_store = store & write_index[0];
+  assign even_take = take & ~read_index[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index <= '0;
-    end else if (advance) begin
-      index <= index + 7'd1;
+      write_index <= '0;
+      read_index <= '0;
+    end else begin
+      if (store) begin
+        write_index <= write_index + 7'd1;
+      end
+      if (take) begin
+        read_index <= read_index + 7'd1;
+      end
     end
   end
 
   // READ
   // Word w + 1 is fetched while the even sample of word w is taken, so a read
-  // never meets the write of the same word.
+  // never meets the write of the same word. Word 0 is fetched at store 126
+  // instead of at the take of sample 126: a drain ahead of the inputs can
+  // reach that take before the next lap's word 0 is written.
+  logic        wrap_fetch;
   logic        read_enable;
   logic [5:0]  read_address;
   logic [63:0] read_data;
@@ -36,8 +51,9 @@ module sca_fft_delay_pair (
   logic        fetched_clk;
   logic        upper_clk;
 
-  assign read_enable = even_advance;
-  assign read_address = index[6:1] + 6'd1;
+  assign wrap_fetch = store & (write_index == 7'd126);
+  assign read_enable = (even_take & (read_index[6:1] != 6'd63)) | wrap_fetch;
+  assign read_address = wrap_fetch ? 6'd0 : read_index[6:1] + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +76,7 @@ module sca_fft_delay_pair (
 
   sca_clock_gate u_upper_gate (
     .clk         (clk),
-    .enable      (even_advance | ~rst_n),
+    .enable      (even_take | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (upper_clk)
   );
@@ -69,7 +85,7 @@ module sca_fft_delay_pair (
     upper <= fetched[63:32];
   end
 
-  assign pop = index[0] ? upper : fetched[31:0];
+  assign pop = read_index[0] ? upper : fetched[31:0];
 
   // WRITE
   logic        write_enable;
@@ -81,14 +97,14 @@ module sca_fft_delay_pair (
 
   sca_clock_gate u_low_gate (
     .clk         (clk),
-    .enable      (even_advance | ~rst_n),
+    .enable      (even_store | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   sca_clock_gate u_high_gate (
     .clk         (clk),
-    .enable      (odd_advance | ~rst_n),
+    .enable      (odd_store | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
   );
@@ -99,14 +115,14 @@ module sca_fft_delay_pair (
 
   always_ff @(posedge high_clk) begin
     write_high <= push;
-    write_address <= index[6:1];
+    write_address <= write_index[6:1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= odd_advance;
+      write_enable <= odd_store;
     end
   end
 

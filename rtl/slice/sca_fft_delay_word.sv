@@ -6,24 +6,39 @@ module sca_fft_delay_word #(
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             test_mode,
-  input  logic             advance,
+  input  logic             store,  // an input is written at write_index
+  input  logic             take,   // the sample at read_index leaves
   input  logic [WIDTH-1:0] push,
   output logic [WIDTH-1:0] pop
 );
 
-  logic [5:0] index;
+  // The read index runs ahead of the write index while differences drain in
+  // a first half, and is back on it when the second half begins.
+  logic [5:0] write_index;
+  logic [5:0] read_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      index <= '0;
-    end else if (advance) begin
-      index <= index + 6'd1;
+      write_index <= '0;
+      read_index <= '0;
+    end else begin
+      if (store) begin
+        write_index <= write_index + 6'd1;
+      end
+      if (take) begin
+        read_index <= read_index + 6'd1;
+      end
     end
   end
 
   // READ
-  // Word n + 2 is fetched at advance n into the bank of its parity. The
-  // write of word n follows one cycle later, so the two never meet.
+  // Word n + 2 is fetched at take n into the bank of its parity. The write
+  // of word n follows one cycle after its store, and the read index never
+  // trails the write index, so the two never meet. Words 0 and 1 are fetched
+  // at stores 62 and 63 instead of at takes 62 and 63: a drain ahead of the
+  // inputs can reach those takes before the next lap's words are written.
+  logic             wrap_fetch;
+  logic             read_enable;
   logic [5:0]       read_address;
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0]      read_data;
@@ -35,15 +50,17 @@ module sca_fft_delay_word #(
   logic             even_clk;
   logic             odd_clk;
 
-  assign read_address = index + 6'd2;
+  assign wrap_fetch = store & (write_index[5:1] == 5'd31);
+  assign read_enable = (take & (read_index[5:1] != 5'd31)) | wrap_fetch;
+  assign read_address = wrap_fetch ? {5'd0, write_index[0]} : read_index + 6'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pending <= 1'b0;
       fetch_odd <= 1'b0;
     end else begin
-      fetch_pending <= advance;
-      fetch_odd <= index[0];
+      fetch_pending <= read_enable;
+      fetch_odd <= read_address[0];
     end
   end
 
@@ -69,7 +86,7 @@ module sca_fft_delay_word #(
     bank_odd <= read_data[WIDTH-1:0];
   end
 
-  assign pop = index[0] ? bank_odd : bank_even;
+  assign pop = read_index[0] ? bank_odd : bank_even;
 
   // WRITE
   logic             write_enable;
@@ -79,28 +96,28 @@ module sca_fft_delay_word #(
 
   sca_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (advance | ~rst_n),
+    .enable      (store | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
     write_data <= push;
-    write_address <= index;
+    write_address <= write_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
     end else begin
-      write_enable <= advance;
+      write_enable <= store;
     end
   end
 
   sca_regfile_64x64 u_memory (
     .clk           (clk),
     .test_mode     (test_mode),
-    .read_enable   (advance),
+    .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
     .write_enable  (write_enable),

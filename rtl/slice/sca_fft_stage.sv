@@ -21,27 +21,27 @@ module sca_fft_stage #(
 
   localparam int HALF = $clog2(DELAY);
   localparam int COUNT_BITS = HALF + (ROTATE ? 2 : 1);
+  localparam int POSITION_BITS = (HALF > 0) ? HALF : 1;
 
   // CONTROL
-  // After the second half of a period the line holds DELAY differences. They
-  // leave with the inputs of the next first half, or one a cycle before its
-  // first input, so a frame is flushed without waiting for the next one.
+  // After the second half of a period the line holds DELAY differences. One
+  // leaves on every cycle of the next first half until none is left, whether
+  // an input comes or not, so a frame is flushed without waiting for the next
+  // one. The line stores inputs only, so the next frame stays aligned.
   logic [COUNT_BITS-1:0] count;
   logic [HALF:0]         pending;
   logic                  second_half;
-  logic                  period_start;
   logic                  period_end;
   logic                  rotate;
-  logic                  advance;
   logic                  pop;
   logic                  combine;
+  logic                  take;
 
   assign second_half = count[HALF];
-  assign period_start = (count[HALF:0] == '0);
   assign period_end = (count[HALF:0] == '1);
-  assign advance = in_valid | (period_start & (pending != '0));
-  assign pop = ~second_half & (pending != '0) & advance;
+  assign pop = ~second_half & (pending != '0);
   assign combine = second_half & in_valid;
+  assign take = pop | combine;
 
   // The rotation select is a register of its own because it drives every operand mux
   logic [COUNT_BITS-1:0] count_next;
@@ -127,7 +127,8 @@ module sca_fft_stage #(
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .test_mode (test_mode),
-      .advance   (advance),
+      .store     (in_valid),
+      .take      (take),
       .push      ({push_imag, push_real}),
       .pop       ({held_imag, held_real})
     );
@@ -139,7 +140,8 @@ module sca_fft_stage #(
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .test_mode (test_mode),
-      .advance   (advance),
+      .store     (in_valid),
+      .take      (take),
       .push      ({push_imag, push_real}),
       .pop       ({held_imag, held_real})
     );
@@ -148,12 +150,14 @@ module sca_fft_stage #(
       .DELAY (DELAY),
       .WIDTH (2 * WIDTH + 2)
     ) u_delay (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .advance (advance),
-      .push    ({push_imag, push_real}),
-      .pop     ({held_imag, held_real})
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .store    (in_valid),
+      .take     (take),
+      .position (count[POSITION_BITS-1:0]),
+      .push     ({push_imag, push_real}),
+      .pop      ({held_imag, held_real})
     );
   end
 
