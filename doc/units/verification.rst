@@ -315,9 +315,9 @@ Mutants
      - Command
      - Result
    * - slice
-     - ``signoff run signoff/sca_slice.toml --only lock,design,bench,mutants -j 3``
-     - passed, 625 s: 29 of 30 caught over all modules and 19 of 20 in
-       control logic, one proved equivalent in each draw
+     - ``signoff run signoff/sca_slice.toml --only mutants -j 3``
+     - passed, 532 s: 29 of 30 caught over all modules, one proved
+       equivalent, and 17 of 20 in control logic
    * - top
      - ``signoff run signoff/verden_sca.toml --only lock,design,bench,mutants -j 3``
      - passed, 896 s: 30 of 30 caught over all modules and 18 of 20 in
@@ -326,14 +326,9 @@ Mutants
 The record slot and round-robin checks catch the two survivors of the
 earlier draws that changed the ports (slot 1's header gate in the ``burst``
 run, the last-port compare of merge column 2 in the ``workload`` run). We
-found no behaviour at the ports that tells the four that remain apart from
+found no behaviour at the ports that tells the three that remain apart from
 the design, so no test was written for them:
 
-* ``sca_fft_delay_pair``, bit 5 of the index's reset value inverted. The
-  delay reads and writes at offsets of the same index, so it is the same
-  circular buffer whatever the start value. Only words not yet written since
-  the reset come from other addresses, and the stage sends none of them
-  because its pending count is zero after reset.
 * ``sca_burst_tracker``, the reset term of the header clock-gate enable. The
   burst SID and order behind that gate are used only for symbols that
   continue an open burst, and a burst opens only with a first symbol, which
@@ -349,6 +344,14 @@ the design, so no test was written for them:
   ``pclk`` edges after the pin rises at the earliest, while the core leaves
   reset a few ``clk`` cycles after it. This holds at the specified clocks and
   reset lengths only, so the proof, which allows any input, does not close.
+
+The other three survivors of the slice's draw are in the shift enables of
+the flip-flop FFT delays (``sca_fft_delay``), which matter only for a
+difference that leaves while the stage's inputs pause inside a first half:
+bit 4 of the position held at 0 in slot 16 of stage 3, and the position
+compare held at 1 in slot 13 and inverted in slot 2 of stage 4. The
+top-level bench does not tell them apart from the design. ``make -C tests/spectrum stage3`` and ``stage4`` fail on each of
+the three, applied by hand (Spectrum arithmetic, section Tests).
 
 Run time
 ~~~~~~~~

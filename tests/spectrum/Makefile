@@ -1,9 +1,9 @@
-# Spectrum unit tests: lint, the model cases, and a run that must fail.
+# Spectrum unit tests: lint, the model cases, a run that must fail and each FFT stage on its own.
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/spectrum/tests
 FLOW_HOME ?= /opt/orfs/flow
 KIT_SEQ := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CASES := impulse tone noise average peak snapshot random live
+CASES := impulse tone noise average peak snapshot random live pause
 
 # Stage parameters as in sca_spectrum: width, delay, rotation, storage
 STAGES := stage1 stage2 stage3 stage4 stage5 stage6 stage7 stage8
@@ -26,7 +26,7 @@ RTL := $(addprefix $(ROOT)/rtl/slice/, \
   $(addprefix $(ROOT)/rtl/lib/, sca_regfile_64x64.sv sca_regfile_128x64.sv sca_clock_gate.sv)
 MODELS := $(ROOT)/sim/models/fakeregfile_64x64.sv $(ROOT)/sim/models/fakeregfile_128x64.sv
 
-.PHONY: all lint cases negative tables vectors stages $(CASES) $(STAGES)
+.PHONY: all lint cases negative tables vectors stages sweep $(CASES) $(STAGES)
 
 all: lint cases negative stages
 
@@ -53,6 +53,12 @@ cases: $(CASES)
 $(CASES): $(BUILD)/tb.vvp
 	vvp -n $(BUILD)/tb.vvp +case=$(ROOT)/tests/cases/spectrum/$@ > $(BUILD)/$@.log 2>&1; \
 	  tail -2 $(BUILD)/$@.log; grep -q '^PASS' $(BUILD)/$@.log
+
+# A pause after every count of samples of a frame, written to the build folder
+sweep: $(BUILD)/tb.vvp
+	python3 gen_vectors.py --sweep --out $(BUILD)/cases
+	vvp -n $(BUILD)/tb.vvp +case=$(BUILD)/cases/sweep > $(BUILD)/sweep.log 2>&1; \
+	  tail -2 $(BUILD)/sweep.log; grep -q '^PASS' $(BUILD)/sweep.log
 
 # One expected bin is made wrong: the bench has to report it
 negative: $(BUILD)/tb.vvp

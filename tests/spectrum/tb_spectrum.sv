@@ -3,8 +3,10 @@
 
 module tb_spectrum;
 
-  localparam int FRAMES_MAX = 16;
+  localparam int FRAMES_MAX = 256;
   localparam int BINS = 256;
+  localparam int LATENCY_MAX = 277;  // last sample to last memory write (Spectrum arithmetic, Latency)
+  localparam int PAUSE = 400;
 
   // CASE FILES
   reg [31:0] samples  [0:FRAMES_MAX*BINS-1];
@@ -134,6 +136,11 @@ module tb_spectrum;
         if (dut.u_update.write_last) begin
           if (cycle - last_sample_cycle[completed] < latency_min) latency_min = cycle - last_sample_cycle[completed];
           if (cycle - last_sample_cycle[completed] > latency_max) latency_max = cycle - last_sample_cycle[completed];
+          if (cycle - last_sample_cycle[completed] > LATENCY_MAX) begin
+            $display("  frame %0d written %0d cycles after its last sample", completed,
+                     cycle - last_sample_cycle[completed]);
+            fail("frame written later than the latency allows");
+          end
           completed = completed + 1;
         end
       end
@@ -233,6 +240,7 @@ module tb_spectrum;
   integer timeout;
   reg average_due;
   reg peak_due;
+  reg paused;
 
   // Requests wait for the first frame, so no snapshot reads an unwritten word
   always @(posedge clk) begin
@@ -346,9 +354,18 @@ module tb_spectrum;
         clear_peak <= 1'b0;
       end
       sample = 0;
+      paused = 1'b0;
       while (sample < BINS) begin
         if (control[5] && sample == control[23:16]) average_due = 1'b1;
         if (control[6] && sample == control[31:24]) peak_due = 1'b1;
+        // The frames before must be written while the feed pauses
+        if (control[15:8] != 0 && sample == control[15:8] && !paused) begin
+          paused = 1'b1;
+          feed_valid <= 1'b0;
+          feed_frame_start <= 1'b0;
+          idle_cycles(PAUSE);
+          if (completed < frame) fail("a frame stayed in the FFT while the feed paused");
+        end
         if ((($random(seed) & 32'h7fff_ffff) % 100) < gap_percent) begin
           feed_valid <= 1'b0;
           feed_frame_start <= 1'b0;
