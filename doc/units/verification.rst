@@ -319,8 +319,8 @@ Mutants
      - passed, 532 s: 29 of 30 caught over all modules, one proved
        equivalent, and 17 of 20 in control logic
    * - top
-     - ``signoff run signoff/verden_sca.toml --only lock,design,bench,mutants -j 3``
-     - passed, 896 s: 30 of 30 caught over all modules and 18 of 20 in
+     - ``signoff run signoff/verden_sca.toml --only mutants -j 3``
+     - passed, 969 s: 30 of 30 caught over all modules, and 16 of 20 in
        control logic, one proved equivalent
 
 The record slot and round-robin checks catch the two survivors of the
@@ -345,13 +345,14 @@ the design, so no test was written for them:
   reset a few ``clk`` cycles after it. This holds at the specified clocks and
   reset lengths only, so the proof, which allows any input, does not close.
 
-The other three survivors of the slice's draw are in the shift enables of
-the flip-flop FFT delays (``sca_fft_delay``), which matter only for a
-difference that leaves while the stage's inputs pause inside a first half:
-bit 4 of the position held at 0 in slot 16 of stage 3, and the position
-compare held at 1 in slot 13 and inverted in slot 2 of stage 4. The
-top-level bench does not tell them apart from the design. ``make -C tests/spectrum stage3`` and ``stage4`` fail on each of
-the three, applied by hand (Spectrum arithmetic, section Tests).
+The other survivors are in the slot shift enables of the flip-flop FFT
+delays (``sca_fft_delay``), which matter only while a stage's inputs pause
+inside a period. In the slice's draw they are bit 4 of the position held at
+0 in slot 16 of stage 3, and the position compare held at 1 in slot 13 and
+inverted in slot 2 of stage 4. In the top's draw they are the enables of
+slots 2 and 5 of stage 3 held at 1. The top-level bench does not tell them
+apart from the design. ``make -C tests/spectrum stage3`` and ``stage4`` fail
+on each of these five, applied by hand (Spectrum arithmetic, section Tests).
 
 Run time
 ~~~~~~~~
