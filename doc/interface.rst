@@ -795,7 +795,15 @@ place of clock gates on the stream output's registers, whose enables follow
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The stream output became a two-entry queue after
 the freeze, because ``axis_tready`` into the enables of its 274 data
-registers missed setup by 244.5 ps in run verden_sca-p8.
+registers missed setup by 244.5 ps in run verden_sca-p8. Three slice
+changes followed from failing bench runs on paused samples:
+
+- the FFT stages drain their held differences while the next frame's
+  inputs pause (run ``spectrum_pause``)
+- the trigger's reference count refers to the newest sample when the
+  reference cycle holds none (run ``grant_reach``)
+- a window with an odd first sample ends from the packing register once its
+  last sample is in (run ``window_pause``)
 
 .. list-table::
    :header-rows: 1
