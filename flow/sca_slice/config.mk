@@ -131,5 +131,9 @@ export SCA_ECO_RETRIES = 3
 export SCA_ECO_VT_SWAP = 1
 export SCA_ECO_SETUP_MARGIN = 3
 export SCA_ECO_HOLD_MARGIN = 8
+# A second hold call starts from the first one's database: on the slice of
+# run slice-r16 the first stood at -12.8 ps on the scan input of
+# u_capture/u_reader/g_slot[0].content[20] for all its iterations (RSZ-0064)
+export SCA_ECO_HOLD_ROUNDS = 2
 
 # FINISH
