@@ -289,10 +289,14 @@ module verden_sca_tb;
   longint history_edge [PORTS][HISTORY];
   int sample_mode [PORTS];
   longint sample_limit [PORTS];  // first sample held back, -1 for none
+  longint hold_index [PORTS][$];  // samples held back for a while, in order
+  int hold_length [PORTS][$];     // cycles of each hold
+  int hold_left [PORTS];
   int gap_percent = 35;
 
   // Table-driven samples, indexed by MAP time from table_origin
   localparam int TABLE_FRAMES = 16;
+  localparam int STAGE_PAUSE_FRAMES = 12;
   logic [31:0] sample_table [TABLE_FRAMES * 256];
   int table_frames = 0;
   logic [31:0] table_origin = '0;
@@ -347,6 +351,7 @@ module verden_sca_tb;
       usable_serial[port] = 0;
       sample_mode[port] = MODE_FULL;
       sample_limit[port] = -1;
+      hold_left[port] = 0;
       model_drops[port] = 0;
       model_overruns[port] = 0;
       model_lost[port] = 0;
@@ -779,6 +784,15 @@ module verden_sca_tb;
           next_smp_data[port] = $urandom;
         end
       endcase
+      if (hold_left[port] > 0) begin
+        next_smp_valid[port] = 1'b0;
+        hold_left[port]--;
+      end else if (hold_index[port].size() > 0 && serial[port] >= hold_index[port][0]) begin
+        next_smp_valid[port] = 1'b0;
+        hold_left[port] = hold_length[port][0] - 1;
+        void'(hold_index[port].pop_front());
+        void'(hold_length[port].pop_front());
+      end
       if (sample_limit[port] >= 0 && serial[port] >= sample_limit[port]) begin
         next_smp_valid[port] = 1'b0;
       end
@@ -1437,7 +1451,7 @@ module verden_sca_tb;
       "spectrum": return 45;
       "timebase": return 20;
       "burst": return 15;
-      "spectrum_pause": return 40;
+      "spectrum_pause": return 50;
       "grant_reach": return 30;
       "window_pause": return 30;
       default: return 25;

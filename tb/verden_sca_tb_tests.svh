@@ -1564,10 +1564,79 @@
     expect_records_sent(records_before, 6, "after six bursts during a pause inside a frame");
     release_limits();
     drain(3000, "snapshot and bursts after the pause");
+
+    // PAUSES INSIDE THE PERIODS OF EVERY STAGE
+    note("pauses inside the periods of every stage");
+    start_table(shift, SPECTRUM_ENABLE);
+    plan_stage_pauses(STAGE_PAUSE_FRAMES);
+    for (int step = 0; step < 2; step++) begin
+      wait_for_map(0, table_origin + 32'(256 * (4 * step + 4) + 60));
+      for (int port = 0; port < PORTS; port++) begin
+        snapshot(port, ((step + port) % 2 == 0) ? SNAPSHOT_AVERAGE : SNAPSHOT_PEAK);
+      end
+      drain(4000, "snapshots between pauses inside the stages' periods");
+    end
+    wait_limits();
+    cycles(600);
+    for (int port = 0; port < PORTS; port++) begin
+      check(hold_index[port].size() == 0 && hold_left[port] == 0,
+            $sformatf("port %0d: %0d pauses left at the end of the frames", port, hold_index[port].size()));
+      expect_slice(port, FRAME_COUNT, 32'(STAGE_PAUSE_FRAMES), "FRAME_COUNT after frames with pauses inside the stages' periods");
+    end
+    snapshots.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, SNAPSHOT_AVERAGE | SNAPSHOT_PEAK);
+    end
+    drain(3000, "snapshots after frames with pauses inside the stages' periods");
+    check(snapshots.size() == 2 * PORTS,
+          $sformatf("pauses inside the stages' periods: %0d of %0d snapshots checked", snapshots.size(), 2 * PORTS));
+    foreach (snapshots[index]) begin
+      check(snapshots[index].first_frames == STAGE_PAUSE_FRAMES && snapshots[index].last_frames == STAGE_PAUSE_FRAMES,
+            $sformatf("port %0d: snapshot of type %0d counts frames %0d to %0d after %0d frames with pauses",
+                      snapshots[index].port, snapshots[index].kind, snapshots[index].first_frames,
+                      snapshots[index].last_frames, STAGE_PAUSE_FRAMES));
+    end
+    release_limits();
     for (int port = 0; port < PORTS; port++) begin
       spectrum_checks[port] = 1'b0;
     end
   endtask
+
+  // Each frame pauses inside the drains of stages 3 and 4 of the frame before
+  // it, at a position of the stage's half period that moves from frame to frame
+  // and port to port, and once more in the last 16 samples for the short
+  // stages. A pause delays the rest of the frame against that drain, so the
+  // pauses ahead of the stage 4 one together stay below 16 - its position.
+  // The samples stop at the end of the last frame.
+  function automatic void plan_stage_pauses(int frames);
+    longint start;
+    int stage3;
+    int stage4;
+    int lead;
+    for (int port = 0; port < PORTS; port++) begin
+      hold_index[port].delete();
+      hold_length[port].delete();
+      hold_left[port] = 0;
+      sample_limit[port] = serial[port] + 256 * frames;
+      for (int frame = 0; frame < frames; frame++) begin
+        start = serial[port] + 256 * frame;
+        stage3 = 2 * ((3 * frame + 5 * port) % 16);
+        stage4 = 2 * ((frame + 3 * port) % 8);
+        lead = $urandom_range(0, (14 - stage4 < 30 - stage3) ? 14 - stage4 : 30 - stage3);
+        if (lead > 0) begin
+          add_hold(port, start + 2 * $urandom_range(0, 95), lead);
+        end
+        add_hold(port, start + 192 + stage3, $urandom_range(1, 15 - stage4 - lead));
+        add_hold(port, start + 224 + stage4, $urandom_range(1, 12));
+        add_hold(port, start + 240 + 2 * $urandom_range(0, 7), $urandom_range(1, 8));
+      end
+    end
+  endfunction
+
+  function automatic void add_hold(int port, longint index, int length);
+    hold_index[port].push_back(index);
+    hold_length[port].push_back(length);
+  endfunction
 
   task automatic test_grant_reach();
     int ages [PORTS] = '{1792, 1793, 1791, 1792, 1793, 1792, 1793, 1792};
