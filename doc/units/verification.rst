@@ -221,11 +221,16 @@ samples stopped, so that the bench knows each slice's sample index.
        reset, with ``burst_enable`` as well, paused 60, 4, 0, 16, 40, 100,
        200 and 220 samples into frame 2, an average snapshot on every port
        from 50 cycles after the last pause, then six bursts of two symbols
-       200 cycles apart on every port
+       200 cycles apart on every port. After a third core reset, twelve
+       frames with short pauses inside the FFT stages' periods (below),
+       stopped at the end of frame 12
      - ``FRAME_COUNT`` reads 5 after 2,000 cycles, and an average and a peak
        snapshot count 5 frames and match the model. In the second part each
        trailer follows its command within 1,024 cycles, all 48 records are
-       sent, ``STATUS[8:6]`` and ``LOST_RECORDS`` read 0
+       sent, ``STATUS[8:6]`` and ``LOST_RECORDS`` read 0. In the third part
+       snapshots after frames 4 and 8 match the model, and after the stop
+       ``FRAME_COUNT`` reads 12 and an average and a peak snapshot count 12
+       frames and match the model
    * - ``grant_reach``
      - ``CAPTURE_LENGTH`` 400 and the stream held. Grant A 60 samples ahead,
        then grant B, and the samples paused from index S, A's first + 500.
@@ -247,23 +252,48 @@ samples stopped, so that the bench knows each slice's sample index.
        records are sent, ``STATUS`` shows no window open and no record
        waiting, and ``LOST_RECORDS`` reads 0
 
-On the current RTL the three runs fail and the other nine pass, at both
-levels (``signoff run signoff/verden_sca.toml --only bench`` and the same for
-``signoff/sca_slice.toml``). The failing checks are these:
+All twelve runs pass at both levels (``signoff run signoff/verden_sca.toml
+--only bench -j 3`` and the same for ``signoff/sca_slice.toml``).
 
-* ``spectrum_pause``: ``FRAME_COUNT`` reads 4 on the six ports that pause 9
-  to 200 samples into frame 5, and their snapshots have not ended after
-  3,000 cycles. In the second part the seven ports that pause inside frame 2
-  send no trailer, ``STATUS`` reads ``0x101`` (four records waiting) and
-  ``LOST_RECORDS`` reads 2.
-* ``grant_reach``: ``DROPPED_GRANTS`` reads 1 on the four ports with B at
-  1,792 samples, and grant C opens before its first sample on every port
-  (``STATUS`` reads ``0x3``).
-* ``window_pause``: no window from an odd first sample is sent, ``STATUS``
-  reads ``0x103`` and ``LOST_RECORDS`` reads 2 on every port.
+Pauses inside the FFT stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pauses at a frame's end or one sample after it, the windows from an even
-first sample and the grants at 1,791 and 1,793 samples pass.
+A flip-flop delay of the FFT moves only part of its slots when a held
+difference leaves without an input (Spectrum arithmetic, section FFT
+decomposition). That happens only while the drain of a frame's last period
+meets a pause in the next frame. When a frame follows the one before it
+without gaps, the drain of stage 3 meets samples 192 to 223 of the new frame
+and that of stage 4 samples 224 to 239. Every pause before such a sample
+delays the rest of the frame against the drain. The feed hands on a word
+only once it is written, so a pause at the pins before an even sample stops
+the FFT input before that same sample.
+
+The third part of ``spectrum_pause`` holds back the samples of port p in
+every frame f (0 to 11) at these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold
+     - Before sample of the frame
+     - Cycles
+   * - stages 1 and 2
+     - random even, 0 to 190
+     - random L, from 0 (no hold) to the smaller of 14 - b and 30 - a
+   * - stage 3
+     - 192 + a, with a = 2 ((3 f + 5 p) mod 16)
+     - random, 1 to 15 - b - L
+   * - stage 4
+     - 224 + b, with b = 2 ((f + 3 p) mod 8)
+     - random, 1 to 12
+   * - stages 5 to 8
+     - random even, 240 to 254
+     - random, 1 to 8
+
+All holds ahead of the stage 4 hold stay below 16 - b cycles, so that it
+still falls inside the drain. On port 0, which the slice's mutants use, b
+takes every even value from 0 to 14, and a takes 12 of the 16 even values
+from 0 to 30 (not 8, 14, 20 and 26). The part adds 7,527 cycles to the run.
 
 Coverage
 ~~~~~~~~
@@ -315,19 +345,28 @@ Mutants
      - Command
      - Result
    * - slice
-     - ``signoff run signoff/sca_slice.toml --only mutants -j 3``
-     - passed, 532 s: 29 of 30 caught over all modules, one proved
-       equivalent, and 17 of 20 in control logic
+     - ``signoff run signoff/sca_slice.toml --only mutants -j 3 --out build/mut-slice``
+     - passed, 573 s: 30 of 30 caught over all modules, one proved
+       equivalent, and 18 of 20 in control logic
    * - top
-     - ``signoff run signoff/verden_sca.toml --only mutants -j 3``
-     - passed, 969 s: 30 of 30 caught over all modules, and 16 of 20 in
-       control logic, one proved equivalent
+     - ``signoff run signoff/verden_sca.toml --only mutants -j 3 --out build/mut-top``
+     - passed, 921 s: 30 of 30 caught over all modules, one proved
+       equivalent, and 18 of 20 in control logic, one proved equivalent
 
 The record slot and round-robin checks catch the two survivors of the
 earlier draws that changed the ports (slot 1's header gate in the ``burst``
-run, the last-port compare of merge column 2 in the ``workload`` run). We
-found no behaviour at the ports that tells the three that remain apart from
-the design, so no test was written for them:
+run, the last-port compare of merge column 2 in the ``workload`` run).
+``spectrum_pause`` catches the five in the slot shift enables of the
+flip-flop FFT delays (``sca_fft_delay``), which matter only while a stage's
+inputs pause inside a period. In the slice's draw they are bit 4 of the
+position held at 0 in slot 16 of stage 3, and the position compare held at 1
+in slot 13 and inverted in slot 2 of stage 4. In the top's draw they are the
+enables of slots 2 and 5 of stage 3 held at 1. The inverted compare also
+fails the run's first part, where stage 4 drains the last frame with no
+input, and the other four need the third part (section Pauses inside the FFT
+stages). We found no behaviour
+at the ports that tells three of the four that remain apart from the design,
+so no test was written for them:
 
 * ``sca_burst_tracker``, the reset term of the header clock-gate enable. The
   burst SID and order behind that gate are used only for symbols that
@@ -345,14 +384,9 @@ the design, so no test was written for them:
   reset a few ``clk`` cycles after it. This holds at the specified clocks and
   reset lengths only, so the proof, which allows any input, does not close.
 
-The other survivors are in the slot shift enables of the flip-flop FFT
-delays (``sca_fft_delay``), which matter only while a stage's inputs pause
-inside a period. In the slice's draw they are bit 4 of the position held at
-0 in slot 16 of stage 3, and the position compare held at 1 in slot 13 and
-inverted in slot 2 of stage 4. In the top's draw they are the enables of
-slots 2 and 5 of stage 3 held at 1. The top-level bench does not tell them
-apart from the design. ``make -C tests/spectrum stage3`` and ``stage4`` fail
-on each of these five, applied by hand (Spectrum arithmetic, section Tests).
+The fourth is in the slice's draw. It is the term ``state[bank] != IDLE``
+of ``others_idle`` in ``sca_capture_reader`` held at 0. It was not analysed,
+and no test aims at it.
 
 Run time
 ~~~~~~~~
@@ -360,10 +394,11 @@ Run time
 In the coverage run of the top, the nine runs take 194,613 cycles, against
 176,771 before the checks were added. It reported 17.2 s of RTL simulation
 before and between 17.8 s and 28.6 s in the runs above, which shared the
-machine with other jobs. On the current RTL the three runs on paused
-samples take 16,257, 14,282 and 11,957 cycles, and with them ``signoff run
-signoff/verden_sca.toml --only bench`` reported 25.4 s of RTL simulation for
-all twelve runs (19.9 s at the slice's level).
+machine with other jobs. The three runs on paused samples now take 21,034,
+9,420 and 11,861 cycles. For all twelve runs ``signoff run
+signoff/verden_sca.toml --only bench -j 3 --out build/bench`` reported
+33.8 s of RTL simulation and the same at the slice's level 25.1 s, both on a
+shared machine (``spectrum_pause`` took 2.7 s and 2.5 s of them).
 
 Scan shift
 ----------
