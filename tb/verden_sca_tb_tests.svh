@@ -1705,6 +1705,8 @@
 
   task automatic test_window_pause();
     int lengths [PORTS] = '{2, 4, 6, 10, 16, 24, 32, 40};
+    int split_lengths [PORTS] = '{12, 4, 6, 8, 10, 14, 20, 40};
+    int split_holds [PORTS] = '{3, 1, 2, 3, 4, 1, 2, 3};
     longint base [PORTS];
     longint first;
     longint records_before;
@@ -1751,6 +1753,38 @@
       release_limits();
       drain(3000, $sformatf("windows from an %s first sample", parity_name));
     end
+
+    // WINDOWS FROM AN ODD FIRST SAMPLE, THE TWO SAMPLES OF EACH RING WORD APART
+    // The second sample of every ring word in the window is held back, so the
+    // reader waits on each word while its first sample sits in the packing
+    // register. Only the last word may then be taken from there.
+    note("windows from an odd first sample, with the two samples of each ring word apart");
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CAPTURE_LENGTH, 32'(split_lengths[port]));
+    end
+    align();
+    for (int port = 0; port < PORTS; port++) begin
+      first = serial[port] + 60;
+      if ((first - base[port]) % 2 == 0) begin
+        first++;
+      end
+      for (longint sample = first; sample < first + split_lengths[port]; sample += 2) begin
+        add_hold(port, sample, split_holds[port]);
+      end
+      sample_limit[port] = first + split_lengths[port];
+      grant_raw(grant_word(port, map_time(port, first), 14'(port), 4'h0, 11'(split_lengths[port])), PLAN_CAPTURED);
+    end
+    wait_limits();
+    cycles(200);
+    for (int port = 0; port < PORTS; port++) begin
+      check(expected_windows[port].size() == 0 && u_stream.open_packet[port] == null,
+            $sformatf("port %0d: window of %0d samples with split ring words not sent 200 cycles after its last sample",
+                      port, split_lengths[port]));
+      check(hold_index[port].size() == 0,
+            $sformatf("port %0d: %0d holds left after the window's last sample", port, hold_index[port].size()));
+    end
+    release_limits();
+    drain(3000, "windows with split ring words");
     for (int port = 0; port < PORTS; port++) begin
       expect_quiet_status(port);
     end
