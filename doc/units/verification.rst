@@ -247,10 +247,13 @@ samples stopped, so that the bench knows each slice's sample index.
        grant 100 samples ahead and the samples paused after the window's last
        sample, first from an even and then from an odd first sample. Six
        bursts of two symbols 150 cycles apart follow 500 cycles after the
-       pause
-     - Each window is sent within 200 cycles of its last sample, all 48
-       records are sent, ``STATUS`` shows no window open and no record
-       waiting, and ``LOST_RECORDS`` reads 0
+       pause. A third window per port, ``CAPTURE_LENGTH`` 12, 4, 6, 8, 10,
+       14, 20 and 40, starts at an odd sample about 60 samples ahead. The
+       second sample of each of its ring words is held back 3, 1, 2, 3, 4,
+       1, 2 and 3 cycles, and the samples pause after its last one
+     - Each window is sent within 200 cycles of its last sample and matches
+       the model, all 48 records are sent, ``STATUS`` shows no window open
+       and no record waiting, and ``LOST_RECORDS`` reads 0
 
 All twelve runs pass at both levels (``signoff run signoff/verden_sca.toml
 --only bench -j 3`` and the same for ``signoff/sca_slice.toml``).
@@ -346,8 +349,8 @@ Mutants
      - Result
    * - slice
      - ``signoff run signoff/sca_slice.toml --only mutants -j 3 --out build/mut-slice``
-     - passed, 573 s: 30 of 30 caught over all modules, one proved
-       equivalent, and 18 of 20 in control logic
+     - passed, 658 s: 30 of 30 caught over all modules, one proved
+       equivalent, and 19 of 20 in control logic
    * - top
      - ``signoff run signoff/verden_sca.toml --only mutants -j 3 --out build/mut-top``
      - passed, 921 s: 30 of 30 caught over all modules, one proved
@@ -365,8 +368,8 @@ enables of slots 2 and 5 of stage 3 held at 1. The inverted compare also
 fails the run's first part, where stage 4 drains the last frame with no
 input, and the other four need the third part (section Pauses inside the FFT
 stages). We found no behaviour
-at the ports that tells three of the four that remain apart from the design,
-so no test was written for them:
+at the ports that tells the three that remain apart from the design, so no
+test was written for them:
 
 * ``sca_burst_tracker``, the reset term of the header clock-gate enable. The
   burst SID and order behind that gate are used only for symbols that
@@ -384,9 +387,18 @@ so no test was written for them:
   reset a few ``clk`` cycles after it. This holds at the specified clocks and
   reset lengths only, so the proof, which allows any input, does not close.
 
-The fourth is in the slice's draw. It is the term ``state[bank] != IDLE``
-of ``others_idle`` in ``sca_capture_reader`` held at 0. It was not analysed,
-and no test aims at it.
+The third part of ``window_pause`` catches the slice's mutant 96, the term
+``state[bank] != IDLE`` of ``others_idle`` in ``sca_capture_reader`` held
+at 0. Without that term the reader takes the tail from the packing register
+while the head is still an earlier word of the window, one of the last four.
+The carry is then not reloaded, so later payload words carry a stale sample
+in bits [31:0]. This needs the reader to wait on a word whose first sample
+is already in the packing register, and no window of the earlier runs met
+that case. In the slice's draw above, ``window_pause`` fails on port 0,
+word 5 of the window of 12 samples. On a scratch copy of the RTL with the change in every slice,
+simulated with Verilator outside the sign-off, it fails on ports 0, 3, 4
+and 7, whose holds are 3 or 4 cycles, and passes on the ports with holds of
+1 and 2 cycles.
 
 Run time
 ~~~~~~~~
@@ -395,10 +407,14 @@ In the coverage run of the top, the nine runs take 194,613 cycles, against
 176,771 before the checks were added. It reported 17.2 s of RTL simulation
 before and between 17.8 s and 28.6 s in the runs above, which shared the
 machine with other jobs. The three runs on paused samples now take 21,034,
-9,420 and 11,861 cycles. For all twelve runs ``signoff run
-signoff/verden_sca.toml --only bench -j 3 --out build/bench`` reported
-33.8 s of RTL simulation and the same at the slice's level 25.1 s, both on a
-shared machine (``spectrum_pause`` took 2.7 s and 2.5 s of them).
+9,420 and 12,944 cycles, the split ring words adding 1,083 cycles to
+``window_pause``. For all twelve runs ``signoff run signoff/verden_sca.toml
+--only bench -j 3 --out build/bench`` reported 42.4 s and 43.4 s of RTL
+simulation in two runs, over the bench's 40 s, and the same at the slice's
+level (``--out build/bench-slice``) 33.5 s. The machine was shared with
+other jobs at a load of 11 to 14. ``window_pause`` took 2.1 s, 1.9 s and
+1.9 s of them. Every run was slower in the top's two runs than in the
+slice's, ``registers`` taking 7.1 s and 6.6 s against 3.1 s.
 
 Scan shift
 ----------
