@@ -27,3 +27,4 @@ verden_sca-p10,2026-12-28,88c7ce0 to f8b00ac (synthesis to detailed route of run
 verden_sca-p10-port-latency,2026-12-28,88c7ce0 to the commit of this row (run verden_sca-p10's route),"5_4 repair and shift sessions with the port latency step (trial, not routed, flow's timer)",+15.3 (flow's timer; SS),0 (flow's timer),+8.0 (flow's timer; margin 8 ps),not routed,not routed,not measured,"36,837 cells placed in the repair session",verden_sca-p10-port-latency.rst
 verden_sca-p11,2026-12-28,88c7ce0 to b894341 (synthesis to detailed route of run verden_sca-p9; ECO rounds on run verden_sca-p10's route),"6_final (second ECO round: clock-pin slew step, port latency, repair, incremental route; signoff 1.6d, every group, SIGNOFF FAIL on record with slack, clocks and electrical open)",+13.7 (sign-off; SS),0 (sign-off),-17.0 (sign-off; FF; -10.9 at SS),0,"0 (incremental detailed route; sign-off routing, LVS and DRC pass)",5834.1 (cells),21222 (sign-off synthesis),verden_sca-p11.rst
 verden_sca-p11-round3,2026-12-29,81278cf (run verden_sca-p11's route),"5_route (third ECO round with SCA_ECO_SLEW_MARGIN = 40; trial, not finished, flow's timer)",-14.5 (flow's timer; SS),not measured,+5.7 (flow's timer),not measured,0 (incremental detailed route),not measured,"1,127 slew buffers and 410 hold buffers added",verden_sca-p11.rst
+slice-r16,2026-12-29,19e0c17 and 3fa0a8b (synthesis to finish; the three mends on paused samples),"6_final (ECO with two hold calls, route from the guides; signoff 1.6d every group, SIGNOFF FAIL on slack and clocks)",-7.5 (sign-off; SS),-12.6 (sign-off; 3 endpoints),+0.0 (sign-off),0,"0 (ECO route; sign-off routing, DRC and LVS pass)",10062 (cells),61124 (sign-off synthesis),slice-r16.rst

@@ -23,77 +23,48 @@ and run verden_sca-p10 finished with 2,191 fewer cells than run
 verden_sca-p6 (fewer hold buffers). The top's figures are sign-off's
 synthesized count and the final cells without fill, decap and taps.
 
-![The routed slice, run slice-r15](runs/sca_slice-r15_final.png)
+![The routed slice, run slice-r16](runs/sca_slice-r16_final.png)
 
-**Status: `sca_slice` is signed off (SIGNOFF PASS, run slice-r15);
-`verden_sca` is not.** The RTL is frozen (Interface specification, section
-RTL freeze), apart from two changes with a reason from a report: a
-register per slot in the FFT delay lines, so that sign-off can compare them
-with the RTL, and the stream output stage as a two-entry queue, because
-`axis_tready` into the enables of its 274 data registers missed setup by
-244.5 ps in run verden_sca-p8. A review of the queue found one minor case
-at reset entry (Design review, section Review of the stream output queue,
-S1), which stays open for the next top run.
+**Status: neither level is signed off on the current RTL.** Three slice
+faults on paused samples were mended after the RTL freeze (Interface
+specification, section RTL freeze), each with a bench run that failed
+before the mend and passes after it: the FFT stages now drain a complete
+frame while the next frame's samples pause (`spectrum_pause`), the
+trigger's reference count refers to the newest sample in a cycle without
+one (`grant_reach`), and a window with an odd first sample ends once its
+last sample is in (`window_pause`). The slice's SRAM timing checks now
+carry the 10% derate of their delays, and the slice holds its outputs 50
+ps past the mean clock edge, the hold that the top's capture stations
+need (Slice port budgets). A review of the stream output queue found one
+minor case at reset entry (Design review, section Review of the stream
+output queue, S1), which stays open for the next top run.
 
-The slice of run slice-r15 (`runs/slice-r15.rst`, sign-off excerpt
-`runs/slice-r15-signoff.txt`) is signed off: `signoff run
-signoff/sca_slice.toml -j 8 --record` gives SIGNOFF PASS with the lock
-compared (setup +20.1 ps at SS, hold +9.1 ps at SS and +5.6 ps at FF, no
-pin over a limit). Run slice-r15 is run slice-r13's routed slice taken
-through the ECO stage of the current flow, which applies the dont-use list:
-1 slew buffer and 87 `BUFx2` hold buffers on the routed extraction, then
-detailed route again from the guides (14,595 violations after the first
-iteration, none after the fifth), with no pin left over the slew limit. It
-is the slice that `make` builds on this flow. Its register skew (86.9 ps)
-and insertion (345.4 ps) at SS miss the project's targets of 60 ps and 300
-ps (`runs/slice-r15-targets.txt`); utilization (53.293%) meets its target.
-Run slice-r14 (`runs/slice-r14.rst`), signed off on the older ECO stage
-whose 59 hold buffers were `HB4xp67`, a cell that the dont-use list bars,
-stays as a record.
+The slice was laid out again from synthesis on this RTL (run slice-r16,
+`runs/slice-r16.rst`). Sign-off of every group (`signoff run signoff/sca_slice.toml -j 12
+--record`, excerpt `runs/slice-r16-signoff.txt`) gives SIGNOFF FAIL with
+26 groups passing, DRC, LVS, routing, IR drop, equivalence and the RTL
+comparison among them: setup misses by 7.5 ps at SS on three endpoints (a
+reset path into a clock-gate enable), hold reads +0.0 ps, 104 port
+registers fall outside the port window, and one clock pin reaches 72.7 ps
+of slew at TT. The slice's targets fail on utilization (54.511%), register
+skew (165.8 ps) and insertion (431.9 ps) at SS, and the SRAM inputs miss
+by 12.1 ps with the macros at the kit's SS to TT ratio of 1.5 (Design
+review, R10; `make sram-ratio-slice`). The new per-slot clock gates of the
+FFT delays widened the tree; these misses are the next work. Run
+slice-r15, the signed-off slice before the mends, stays as a record
+(`runs/slice-r15.rst`).
 
-The top of run verden_sca-p11 (`runs/verden_sca-p11.rst`, excerpt
-`runs/verden_sca-p11-signoff.txt`) is the latest signed-off attempt. It is
-run verden_sca-p9's layout (synthesis to detailed route, on run slice-r13's
-views) taken through three rounds of the ECO stage on the signed-off
-slice's views: run p10's round from the guides, the port latency trial
-(`runs/verden_sca-p10-port-latency.rst`), and a second round with the
-clock-pin slew step, each later round on the route and extraction of the
-one before it and routing only the nets it changed. A clean `make`
-synthesizes the top again and runs the stage's two rounds from its own
-route, so it builds a top that may differ from run p11. A sign-off run of
-every group (`signoff run signoff/verden_sca.toml -j 10`) passes setup,
-the port window of the `clocks` check (run p10: 965 of 1,554 port
-registers outside), routing, LVS, bench, coverage, mutants, equivalence,
-the RTL comparison, crossings, structure and the constraint checks. It
-stays open on hold (-10.9 ps at SS, -17.0 ps at FF, three endpoints: one
-south-station port input and two scan inputs), one clock pin over 60 ps of
-slew at TT (66.3 ps), and slew (8 pins, the worst 497.4 ps, on
-pass-through nets that the second round split and that were routed on M3
-in the middle channel). With run slice-r15's clock record the registers
-that face five of the eight slices miss the 30 ps bar (up to -41.7 ps).
-Flat timing of this top with run slice-r15 in every copy holds every slice
-port budget in all eight placements, and misses in the top's own stages
-(setup -22.0 ps at SS on the grant inputs, hold -17.0 ps at FF;
-`runs/flat-verden_sca-p11-slice-r15.txt`). DRC, levels and goals pass in
-the same run (DRC 7,406 s). The `record` group fails because the run's
-setup, hold and cell area moved from the recorded figures of an earlier run
-(the record is written again only by a passing `--record` run). No top has
-been signed off.
-
-A third round with `repair_design` aiming 40% under the slew limit
-(`SCA_ECO_SLEW_MARGIN`) is recorded in `runs/verden_sca-p11.rst`: it
-inserted 1,127 buffers in 639 nets, routed to no violation, and on its
-extraction read setup -14.5 ps, hold +5.7 ps and more slew pins than
-before (flow's timer); it was neither finished nor signed off, and the
-margin was taken out of the top's configuration again.
-
-The top's gate-level simulation fails in the command's
-Verilator model (a `tool:` row in `signoff/pending`, tried again on the
-synthesized and on the final netlist of run verden_sca-p11 with the same
-result; `make cross-loops` finds no loop across the levels that would
-explain it, and `make gate-apb` reads and writes registers through the
-final netlists of runs verden_sca-p6 and slice-r9, 6 of 6). The top's drop stand-in (`make ir-top`) reads 121.5 mV on VDD against
-a 14 mV share (run verden_sca-p6). The open items stand in `signoff/pending`.
+The top has not been laid out on the current RTL. Its last layout, run
+verden_sca-p11 (`runs/verden_sca-p11.rst`), was built on run slice-r15,
+the slice before the three mends, so its figures below describe that
+earlier design: a sign-off run of every group passed setup, routing, DRC,
+LVS, bench, coverage, mutants and the port window, and stayed open on hold
+(-10.9 ps at SS, -17.0 ps at FF on three endpoints), one clock pin at 66.3
+ps of slew at TT, eight slew pins (worst 497.4 ps) and the record. Flat
+timing of that top with run slice-r15 held every slice port group by
+end-to-end slack; the new check of the top's side against the port
+budgets (`flat_timing.py --budget`) has not run yet, since it needs a top
+built on the current slice.
 
 ![The routed top, run verden_sca-p11](runs/verden_sca-p11_final.png)
 
@@ -104,7 +75,9 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice in sign-off: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice on the current RTL, SRAM checks derated 10%: setup -7.5 ps at SS (3 endpoints, `rst_n` into a clock-gate enable of `u_spectrum/u_twiddle3`), hold +0.0 ps | `signoff run signoff/sca_slice.toml`, run slice-r16, runs/slice-r16-signoff.txt |
+| | | SRAM paths with the macros at 1.5 times typical (Design review, R10): SRAM inputs -12.1 ps (bank 3 address from `u_capture/u_reader/head[0]`), bank reads +224.0 ps | `make sram-ratio-slice`, run slice-r16, runs/slice-r16-sram-ratio.txt |
+| | | slice before the mends, SRAM checks not derated: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
 | | | run slice-r14 (the older ECO stage, `HB4xp67` hold buffers): setup +22.7 ps, hold +4.0 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
 | | | run slice-r13, no repair on the routed slice: setup -5.5 ps, hold -8.4 ps at SS | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
 | | | routed top after three ECO rounds, sign-off run of every group (run slice-r15's views): setup met; hold -10.9 ps at SS, -9.5 ps at TT, -17.0 ps at FF (3 endpoints each: `sym6_data[1]` into `u_south_station_3`, scan inputs of `u_merge_column_0` and `u_grant_column_1`), the same in shift | `signoff run signoff/verden_sca.toml -j 10`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt |
@@ -112,19 +85,19 @@ typical-only SRAM views, so they are estimates.
 | | | the same top before the ECO, on run slice-r13's views before its ECO: setup -34.0 ps, hold -56.7 ps at FF, removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
 | | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -22.0 ps (7 endpoints, the grant input `map_valid` into `u_grant_input`, then `axis_tready` and two symbol valids), hold +5.6 ps; func at FF hold -17.0 ps (scan input of `u_merge_column_0`); shift passes at SS and FF | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
 | | | run verden_sca-p10 with run slice-r15: func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
-| Slice utilization | 53%, within one point | 53.293% on the final layout (passes); run slice-r13 53.268% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
+| Slice utilization | 53%, within one point | 54.511% on the final layout of run slice-r16 (fails); run slice-r15 53.293% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r16 165.8 ps and 431.9 ps (fail); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p10 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 (12 of 12 each; also runs verden_sca-p9 and slice-r14) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X, 26 of 26 checks | `python3 tests/reset_x/run.py` |
-| Testbench | every run passes | 13 of 13 items on both levels | `signoff run ... --only lock,design,bench` |
-| Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage` |
-| Mutants | 85% of 30, 70% of 20 | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | `signoff run ... --only mutants` |
+| Testbench | every run passes | twelve runs: 16 of 16 items at the top, 15 of 15 at the slice (the three runs on paused samples failed before the mends) | `signoff run ... --only bench`, commit 19e0c17 |
+| Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage`, commit bb557b8 |
+| Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
 | Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r15 |
 | Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
@@ -134,7 +107,7 @@ typical-only SRAM views, so they are estimates.
 | Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
 | Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
-| Slice port budgets in all eight placements | every group met | met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
+| Slice port budgets in all eight placements | every group met | not measured on the current RTL: the check of the top's side against the budgets (commit 8ee6bd9) needs a top built on run slice-r16. Before the mends, by end-to-end slack only, met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
 | Top detailed route | no violation | 0 after four iterations of the second round's incremental route; sign-off's routing check passes; run verden_sca-p10: 0 after six iterations of the route from the guides (run verden_sca-p9: one M3 corner spacing) | ECO rounds of run verden_sca-p11 (runs/verden_sca-p11.rst); `make eco-top`, run verden_sca-p10 |
 
 ## Tools
