@@ -129,7 +129,13 @@ export SCA_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
 export SCA_ECO_HOLD_BUFFER_PERCENT = 8
 export SCA_ECO_HOLD_ROUNDS = 2
 export SCA_ECO_SETUP_MARGIN = 3
-export SCA_ECO_HOLD_MARGIN = 8
+# Hold is repaired 20 ps past zero on the flow's timer. The buffers that the
+# repair inserts are timed on estimated wires until they are routed, and
+# once routed the port inputs of the south stations lost 29 ps (run
+# verden_sca-p10's port latency trial: +8 ps on the flow's timer, -21.1 ps
+# at SS on its routed extraction) and 19 ps (run verden_sca-p11's second
+# round: -10.9 ps at SS in sign-off) against an 8 ps margin.
+export SCA_ECO_HOLD_MARGIN = 20
 export SCA_ECO_CLEAR_NDR = 1
 # The two nets of the M3 corner spacing that sign-off found at the west end
 # of the spine in run verden_sca-p9, where the router had reported none
@@ -176,6 +182,14 @@ export SCA_ECO_CLOCK_SLEW = 70
 # (runs/verden_sca-p10-port-latency.rst). The second round repairs on that
 # extraction and routes only the nets that it changes.
 export SCA_ECO_ROUNDS = 2
+# Only the first round changes clock nets (flow/verden_sca/verden_sca.mk).
+# In run verden_sca-p11 the second round's clock-pin slew step moved the
+# leaf driver of u_merge_column_0/sent_out, timed on estimated wires, and
+# sign-off then read -17.0 ps of hold at FF on that register's scan input and
+# 66.3 ps of clock-pin slew at TT; no repair came after that route. The
+# port latency stages of the first round held the window once routed (run
+# verden_sca-p10's port latency trial: none outside at SS or FF).
+export SCA_ECO_CLOCK_ROUNDS = 1
 
 # FINISH
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl

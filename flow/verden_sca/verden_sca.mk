@@ -179,29 +179,46 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 # The stage runs SCA_ECO_ROUNDS rounds (flow/verden_sca/config.mk). Each
 # round after the first reads the route of the round before it
 # (5_4_eco_roundN.odb) and its own extraction, and routes only the nets that
-# it changed; round 1 routes as SCA_ECO_REROUTE_ALL says.
+# it changed; round 1 routes as SCA_ECO_REROUTE_ALL says. Rounds after
+# SCA_ECO_CLOCK_ROUNDS change no clock net: their clock-pin slew and port
+# latency steps are left out, so that the last repair times every clock on
+# its routed wires.
+#
+# Each round keeps its route (5_4_eco_roundN.odb and .sdc) and a stamp of the
+# stage's input hash (eco_roundN.done), so that a stage stopped between rounds
+# starts again from the last round that finished on the same inputs. A round
+# of the top takes one to two hours.
 TOP_ECO_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_ROUNDS *= *//p' $(TOP_CONFIG)),1)
+TOP_ECO_CLOCK_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_CLOCK_ROUNDS *= *//p' $(TOP_CONFIG)),$(TOP_ECO_ROUNDS))
 eco_top_session = SCA_ECO_STEP=$(1) $(TOP_ORFS) $(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb \
-	  $(TOP_RESULTS)/5_4_eco_round*.odb
-	$(call eco_top_session,extract,,5_4_eco_extract)
-	$(call eco_top_session,repair,,5_4_eco)
-	$(call eco_top_session,shift,,5_4_eco_shift)
-	$(call eco_top_session,route,,5_4_eco_route)
-	$(call eco_top_session,routed_extract,,5_4_eco_routed_extract)
-	$(call eco_top_session,vt,,5_4_eco_vt)
-	test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc
-	for round in $$(seq 2 $(TOP_ECO_ROUNDS)); do \
-	  previous=5_4_eco_round$$((round - 1)).odb; \
-	  mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/$$previous || exit 1; \
-	  rm -f $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_repaired.odb; \
+	start=1; \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
+	  if cmp -s $< $(TOP_STAMPS)/eco_round$$round.done && test -s $(TOP_RESULTS)/5_4_eco_round$$round.odb \
+	    -a -s $(TOP_RESULTS)/5_4_eco_round$$round.sdc; then start=$$((round + 1)); else break; fi; \
+	done; \
+	if [ $$start -gt 1 ]; then echo "ECO stage: rounds 1 to $$((start - 1)) kept from an earlier run on the same inputs"; fi; \
+	for round in $$(seq $$start $(TOP_ECO_ROUNDS)); do \
+	  rm -f $(TOP_STAMPS)/eco_round$$round.done $(TOP_RESULTS)/5_4_eco_round$$round.odb \
+	    $(TOP_RESULTS)/5_4_eco_round$$round.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	    $(TOP_RESULTS)/5_4_eco_repaired.odb; \
+	  if [ $$round -eq 1 ]; then settings=""; else \
+	    settings="SCA_ECO_INPUT=5_4_eco_round$$((round - 1)).odb SCA_ECO_REROUTE_ALL=0"; fi; \
+	  if [ $$round -gt $(TOP_ECO_CLOCK_ROUNDS) ]; then \
+	    settings="$$settings SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
 	  for step in extract repair shift route routed_extract vt; do \
-	    $(call eco_top_session,$$step,SCA_ECO_INPUT=$$previous SCA_ECO_REROUTE_ALL=0,5_4_eco_round$${round}_$$step) \
-	      || exit 1; \
+	    if [ $$round -eq 1 ]; then stem=5_4_eco_$$step; [ $$step = repair ] && stem=5_4_eco; \
+	    else stem=5_4_eco_round$${round}_$$step; fi; \
+	    $(call eco_top_session,$$step,$$settings,$$stem) || exit 1; \
 	  done; \
 	  test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc || exit 1; \
-	done
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_round$$round.odb || exit 1; \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_round$$round.sdc || exit 1; \
+	  cp $< $(TOP_STAMPS)/eco_round$$round.done || exit 1; \
+	done; \
+	last=$(TOP_RESULTS)/5_4_eco_round$(TOP_ECO_ROUNDS); \
+	cmp -s $$last.odb $(TOP_RESULTS)/5_route.odb || cp $$last.odb $(TOP_RESULTS)/5_route.odb || exit 1; \
+	cmp -s $$last.sdc $(TOP_RESULTS)/5_route.sdc || cp $$last.sdc $(TOP_RESULTS)/5_route.sdc || exit 1
 	cp $< $@
 
 $(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/eco.done
