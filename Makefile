@@ -162,7 +162,15 @@ $(SLICE_STAMPS)/finish.done: $(SLICE_STAMPS)/finish.hash $(SLICE_STAMPS)/eco.don
 # REPORTS
 SLICE_TIMING_STAGES = 3_3_place_gp 3_place
 
-.PHONY: timing-slice budget-slice
+.PHONY: timing-slice budget-slice tree-balance-slice
+# The clock balance of the slice's tree before the repair: register spread and each
+# clock gate against the ungated registers (flow/sca_slice/tree_balance.tcl)
+tree-balance-slice: $(SLICE_STAMPS)/cts.done
+	@mkdir -p $(SLICE_REPORTS)
+	rm -f $(SLICE_REPORTS)/tree_balance.txt
+	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/sca_slice/tree_balance.tcl RUN_LOG_NAME_STEM=tree_balance \
+	  SCA_TREE_REPORT=$(SLICE_REPORTS)/tree_balance.txt
+	grep -q '^gates [0-9]' $(SLICE_REPORTS)/tree_balance.txt
 timing-slice: $(SLICE_STAMPS)/place.done
 	@mkdir -p $(SLICE_REPORTS)
 	for stage in $(SLICE_TIMING_STAGES); do \

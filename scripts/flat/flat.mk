@@ -38,3 +38,29 @@ test-flat-timing: $(FLAT_DEV)/exported
 	grep -q '^  func slow: [0-9]* unannotated and [0-9]* partially annotated drivers, more than' $(FLAT_TEST)/one_net.log
 	test `grep -c '^  func slow: ' $(FLAT_TEST)/one_net.log` -eq 1
 	@echo "test-flat-timing: both bad inputs failed the check as expected"
+
+# The port budget check must fail where the top's side overruns a budget.
+# The bad input is the top's SPEF with 2 pF more on the net into u_slice0's
+# smp_valid (stream, input late) and on the net from its rb_valid (readback,
+# output late), written by scripts/flat/load_net.py. The same netlists with
+# the SPEF as it is run first, so that the failure is the load's. The top's
+# netlist and SPEF may be given (FLAT_BUDGET_TOP_NETLIST, _SPEF); by default
+# they are the final ones.
+FLAT_BUDGET_TOP_NETLIST ?= $(PROJECT_ROOT)/build/verden_sca/results/asap7/verden_sca/base/6_final.v
+FLAT_BUDGET_TOP_SPEF ?= $(PROJECT_ROOT)/build/verden_sca/results/asap7/verden_sca/base/6_final.spef
+FLAT_BUDGET_ARGS = --budget --modes func --corners slow --top-netlist $(FLAT_BUDGET_TOP_NETLIST)
+
+.PHONY: test-flat-budget
+test-flat-budget:
+	@mkdir -p $(FLAT_TEST)
+	-$(FLAT_TIMING) $(FLAT_BUDGET_ARGS) --top-spef $(FLAT_BUDGET_TOP_SPEF) --out $(FLAT_TEST)/budget_good \
+	  > $(FLAT_TEST)/budget_good.log 2>&1
+	grep -Eq '^stream +input_late +[0-9.]+ .* pass$$' $(FLAT_TEST)/budget_good/budget.txt
+	grep -Eq '^readback +output_late +[0-9.]+ .* pass$$' $(FLAT_TEST)/budget_good/budget.txt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/flat/load_net.py $(FLAT_BUDGET_TOP_SPEF) $(FLAT_TEST)/loaded.spef \
+	  --netlist $(FLAT_BUDGET_TOP_NETLIST) --pin u_slice0/smp_valid --pin u_slice0/rb_valid
+	! $(FLAT_TIMING) $(FLAT_BUDGET_ARGS) --top-spef $(FLAT_TEST)/loaded.spef --out $(FLAT_TEST)/budget_loaded \
+	  > $(FLAT_TEST)/budget_loaded.log 2>&1
+	grep -Eq '^stream +input_late +-[0-9.]+ +u_slice0 .* FAIL$$' $(FLAT_TEST)/budget_loaded/budget.txt
+	grep -Eq '^readback +output_late +-[0-9.]+ +u_slice0 .* FAIL$$' $(FLAT_TEST)/budget_loaded/budget.txt
+	@echo "test-flat-budget: the loaded nets failed their budgets (stream input late, readback output late)"

@@ -12,16 +12,20 @@ eight times under the top level (`verden_sca`).
 
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
-| Slice | 60,847 | 67,327 | slice-r15 (synthesis of run slice-r12) |
+| Slice | 61,124 | 71,232 | slice-r16 |
 | Top, own logic | 21,222 | 35,073 | verden_sca-p10 |
 | Chip, eight slices and the top | 507,998 | 573,689 | slice-r15, verden_sca-p10 |
 
-Cells are standard cells without macros, taps and fill. The design plan
-takes the figures of runs slice-r9 and verden_sca-p6 as the planned size
-(section Levels); run slice-r15 differs from run slice-r9 by under 0.2%,
-and run verden_sca-p10 finished with 2,191 fewer cells than run
-verden_sca-p6 (fewer hold buffers). The top's figures are sign-off's
-synthesized count and the final cells without fill, decap and taps.
+Cells are standard cells without macros, taps and fill: sign-off's
+synthesized count and the final cells without fill, decap and taps. The
+design plan takes the figures of runs slice-r9 and verden_sca-p6 as the
+planned size (section Levels). Run slice-r16 synthesized 0.3% more cells
+than run slice-r9 (the per-slot clock gates of the FFT delays among them)
+and finished with 5.8% more than run slice-r15; its constraints hold the
+outputs 50 ps past the clock edge and its ECO makes two hold calls, which
+likely account for most of the difference (not counted cell by cell); run verden_sca-p10 finished with 2,191 fewer cells than run
+verden_sca-p6 (fewer hold buffers). The chip row still adds run
+slice-r15's slices.
 
 ![The routed slice, run slice-r16](runs/sca_slice-r16_final.png)
 
