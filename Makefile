@@ -171,6 +171,7 @@ tree-balance-slice: $(SLICE_STAMPS)/cts.done
 	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/sca_slice/tree_balance.tcl RUN_LOG_NAME_STEM=tree_balance \
 	  SCA_TREE_REPORT=$(SLICE_REPORTS)/tree_balance.txt
 	grep -q '^gates [0-9]' $(SLICE_REPORTS)/tree_balance.txt
+
 timing-slice: $(SLICE_STAMPS)/place.done
 	@mkdir -p $(SLICE_REPORTS)
 	for stage in $(SLICE_TIMING_STAGES); do \
