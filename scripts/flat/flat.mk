@@ -48,7 +48,9 @@ test-flat-timing: $(FLAT_DEV)/exported
 # they are the final ones.
 FLAT_BUDGET_TOP_NETLIST ?= $(PROJECT_ROOT)/build/verden_sca/results/asap7/verden_sca/base/6_final.v
 FLAT_BUDGET_TOP_SPEF ?= $(PROJECT_ROOT)/build/verden_sca/results/asap7/verden_sca/base/6_final.spef
-FLAT_BUDGET_ARGS = --budget --modes func --corners slow --top-netlist $(FLAT_BUDGET_TOP_NETLIST)
+FLAT_BUDGET_THREADS ?= 3
+FLAT_BUDGET_ARGS = --budget --modes func --corners slow --threads $(FLAT_BUDGET_THREADS) \
+  --top-netlist $(FLAT_BUDGET_TOP_NETLIST)
 
 .PHONY: test-flat-budget
 test-flat-budget:
