@@ -85,7 +85,7 @@ output budget of -50 ps means that the slice holds each output until 58 ps
 after the mean edge (50 ps and the 8 ps of hold uncertainty), which is what
 the top's capture stations need (table below).
 
-We sized the top's share on a model of one station: an ``SDFHx2`` that
+The top's share was sized on a model of one station: an ``SDFHx2`` that
 drives a ``BUFx4``, then 150 um of M5 to the slice pin and the slice's
 ``BUFx4`` port buffer. The 150 um length covers half a slice's width along the
 spine and the depth of the spine. ``make budget-slice``

@@ -110,7 +110,7 @@ In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0, and in
 ``shift`` at 1. Uncertainty is 28 ps for setup and 8 ps for hold in both modes.
 Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets
 and extracted parasitics. The SRAM views are typical only, so their arcs carry
-a further 10% derate at sign-off. We plan the SRAM paths with the kit's SS to
+a further 10% derate at sign-off. The SRAM paths are planned with the kit's SS to
 TT ratio of about 1.5 instead (325 ps access and 75 ps setup at SS), because a
 10% derate understates them. All figures that rest on these abstract SRAM views
 are estimates.
@@ -239,6 +239,6 @@ peak memories. The kit's deepest 1R1W macro has 128 words, so 512 points would
 exceed the count of nine macros per slice. The choice between 128 and 256
 points was made on the slice's cell count after a trial synthesis. At 256
 points the slice came to about 61,000 cells, most of them in the multipliers.
-A 128-point FFT would save only about 3,000 cells, so we keep 256 points. The
+A 128-point FFT would save only about 3,000 cells, so the FFT keeps 256 points. The
 saving is an estimate, because no 128-point netlist was built. The run record
 "FFT length after the first synthesis" has the figures.

@@ -26,7 +26,7 @@ stage (about 400 cells) and half of the delay lines held in flip-flops (about
 the window stay, and they are most of the unit.
 
 Neither length comes near 30,000 cells. The multipliers, which no length
-change removes, decide the size, so we keep 256 points, the plan's length,
+change removes, decide the size, so the FFT keeps 256 points, the plan's length,
 and the slice outline follows the measured area at 53% (Physical design of
 the slice). The slice stays within the specification's planned size of
 60,000 cells, which allows 90,000 in synthesis.

@@ -47,7 +47,7 @@ What it decided
   kept module boundaries had hidden from constant propagation. A synthesis
   with ``SYNTH_OPT_HIER = 1`` on a checkout of about 10:53 gave 60,925 cells
   and 12,538 um2, against 68,939 cells and 13,793 um2 without it on one of
-  about 10:56 (the two differ by 41 flip-flops of RTL change). We set
-  ``SYNTH_OPT_HIER = 1`` and shrank the outline for run 2.
+  about 10:56 (the two differ by 41 flip-flops of RTL change). Run 2 set
+  ``SYNTH_OPT_HIER = 1`` and a smaller outline.
 * Placement grew the standard-cell area by 12.6% over synthesis (scan flops,
   buffers, split ties, taps). The outline of run 2 uses that factor.

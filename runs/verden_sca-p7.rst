@@ -199,7 +199,7 @@ Trials on the slice of run slice-r12
 Run slice-r12 made the slice 149.04 um tall (153.36 um before) with the same
 pins, and its tree now reaches the registers at 255.18 to 395.40 ps at SS
 (mean 345.78 ps, clock entry 33.53 ps, so 312.2 ps of insertion against
-run slice-r9's 383.5 ps). We wrote its views from a copy of its database
+run slice-r9's 383.5 ps). Its views were written from a copy of its database
 after the tree (``4_cts.odb`` of 00:45 today) in ``build/trials/r12_cts``,
 one session for each of the slow, typical and fast corners as
 ``slice_view_session`` does, with placement parasitics and the tree built,
@@ -484,7 +484,7 @@ What went unchecked on the new slice
   reset path from ``u_core_reset_sync`` to ``u_axis_out`` across the whole
   spine. Neither the clock nor the repair closes it.
 
-For the full run we would take ``t6``'s flow as committed (strip taps with
+The full run would take ``t6``'s flow as committed (strip taps with
 the south row, strip and facing gates, balanced column chains, the bounded
 repairs), on the slice's final views and clock record, and set the strips'
 lead from global-route parasitics once the cause of the later strip clock

@@ -2,7 +2,7 @@ Physical design of the slice
 ============================
 
 The port slice ``sca_slice`` is hardened once and placed eight times under
-``verden_sca``. We build it from RTL to GDS with the ORFS flow for the asap7
+``verden_sca``. It is built from RTL to GDS with the ORFS flow for the asap7
 platform, driven by the project's ``Makefile``.
 
 The slice is a block of about 61,000 cells (60,952 synthesized in run

@@ -243,7 +243,7 @@ Pass-through span
 
 Over a slice the top has M6 (horizontal) and M7 (vertical) alone, since the
 slice's abstract blocks M1 to M5 and the grid holds M8 and M9. The 257
-pass-through bits therefore cross both rows of slices on M7. We give them a
+pass-through bits therefore cross both rows of slices on M7. They get a
 span of their own at the west end of column 2, from 0.864 um inside the
 slice's west edge (x = 380.592 um) to x = 429.936 um:
 

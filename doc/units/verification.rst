@@ -367,9 +367,9 @@ in slot 13 and inverted in slot 2 of stage 4. In the top's draw they are the
 enables of slots 2 and 5 of stage 3 held at 1. The inverted compare also
 fails the run's first part, where stage 4 drains the last frame with no
 input, and the other four need the third part (section Pauses inside the FFT
-stages). We found no behaviour
-at the ports that tells the three that remain apart from the design, so no
-test was written for them:
+stages). For the three that remain, the reasoning below finds no
+behaviour at the ports that tells them apart from the design (an argument,
+not a proof), so no test was written for them:
 
 * ``sca_burst_tracker``, the reset term of the header clock-gate enable. The
   burst SID and order behind that gate are used only for symbols that
