@@ -3,11 +3,19 @@
 # the spread of all register clock pins, and for each clock gate the arrival
 # at its clock pin and the mean at its registers against the ungated
 # registers' mean. Writes SCA_TREE_REPORT.
+# SCA_TREE_STAGE names another database (5_1_grt: its SDC and global-route
+# parasitics are read).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_1_cts_tree.odb 4_1_cts_tree.sdc
+set stage [expr {[info exists ::env(SCA_TREE_STAGE)] ? $::env(SCA_TREE_STAGE) : "4_1_cts_tree"}]
+load_design $stage.odb $stage.sdc
 source $::env(PROJECT_ROOT)/flow/sca_slice/setup.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$stage eq "5_1_grt"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set corner slow
@@ -16,7 +24,7 @@ if {$target eq ""} {
   utl::error FLW 970 "No ungated register arrival on $corner."
 }
 set report [open $::env(SCA_TREE_REPORT) w]
-puts $report [format "target %.1f ps (mean of the ungated registers at SS)" $target]
+puts $report [format "target %.1f ps (mean of the ungated registers at SS, %s)" $target $stage]
 set times {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

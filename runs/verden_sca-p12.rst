@@ -1,0 +1,60 @@
+Run verden_sca-p12: the top on run slice-r16
+============================================
+
+Run p12 builds the top from synthesis on the views of run slice-r16's final
+slice (LEF abstract, Liberty at SS, TT and FF written one corner a session
+with ``make slice-final``, and the slice's clock record of ``make
+targets-slice``), so that both levels carry the three mends on paused
+samples. The top's RTL is that of run verden_sca-p11. The stages ran with
+``make grt-top NUM_CORES=8`` (placement pinned at four threads) and ``make
+route-top NUM_CORES=11``, beside trials of the slice's clock tree at four
+threads. The ECO stage now keeps each round's route and a stamp, so that a
+stopped stage starts again from the last round finished (commit 8d79dd2),
+changes clock nets in its first round only, and repairs hold to 20 ps.
+
+Synthesis to global route
+-------------------------
+
+* Synthesis: 21,230 cells (Yosys statistics of the top module).
+* Clock tree (flow's timer, SS, placement parasitics): the slice's
+  insertion read from its clock record is 307.5 ps; the slices' clock pins
+  come at 478.6 to 508.3 ps against targets of 487.9 to 518.0 ps. The top's
+  110 clock gates were hung on the tree for 844.2 ps; the three passes of the
+  balance ended at a largest miss of 150.0, 134.7 and 144.3 ps, as the same
+  method does on the slice (runs/slice-r16.rst). After the third pass of the
+  facing gates the top registers that face each slice lay -35.6 to +30.5 ps
+  from it. The repair after the tree inserted 136 buffers on 79 nets and 4,230
+  hold buffers, and the tree database read setup -51.9 ps and hold -92.2 ps.
+* Global route: no overflow (M2 16.5%, M3 14.8%, M7 4.8% used). The repair
+  on global-route parasitics inserted 66 buffers on 50 slew violations and
+  took setup from -139.1 ps (``u_grant_column_3/u_data_gate`` enable) to
+  -9.8 ps; its hold pass inserted 732 buffers and stopped at its buffer
+  limit at -52.4 ps (``u_gather_3`` scan input, a shift path). Run p9 ended
+  this stage at setup +0.2 ps and hold -50.4 ps.
+
+Flat budget check on the global route
+-------------------------------------
+
+``make test-flat-budget`` ran on this run's global-route netlist with
+placement-estimated SPEF and run slice-r16's final netlist and SPEF in every
+copy, func at SS (``runs/verden_sca-p12-grt-budget-test.txt``). Its bad input
+failed as expected. As given, the check already fails on the top's side of
+five groups, before detailed route and ECO: grant input late -95.2 ps,
+register request input late -27.3 ps, test input late -366.6 ps and early
+-18.7 ps, register answer output late -235.2 ps and scan output late
+-344.7 ps. These figures rest on estimated wires; the final run decides.
+
+Detailed route
+--------------
+
+``make route-top NUM_CORES=11``: 15,386 violations after iteration 0
+(run p9: 11,544), then 2,847, 2,100, 101, 9, 2, 2 and none after iteration
+7, in 2 hours 39 minutes (02:08 to 04:47) beside the slice trials at four
+threads.
+
+ECO
+---
+
+``make eco-top NUM_CORES=11`` started at 04:47 on this route, with two
+rounds (the first routes from the guides, the second only the nets that it
+changes).
