@@ -112,7 +112,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ECO
 # flow/eco.tcl on the routed top, on its extraction read back for each
-# corner. check_placement needs the wrapper here too. Run verden_sca-p9 went
+# corner. check_placement needs the wrapper here too, and the port inputs
+# their hold margin (flow/verden_sca/eco_pre.tcl). Run verden_sca-p9 went
 # on without repair after detailed route and sign-off read setup -34.0 ps on
 # one endpoint, hold -56.7 ps at FF on the scan inputs of u_gather_3 (383
 # endpoints), removal -33.9 ps in shift from presetn, and 168 slew pins, the
@@ -123,19 +124,23 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # inputs). A session of its own repairs hold in the shift mode, where
 # presetn's removal is timed. The router starts from the routed wires with
 # the tree's non-default rules taken off (flow/eco.tcl).
-export SCA_ECO_PRE_TCL = $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl
+export SCA_ECO_PRE_TCL = $(PROJECT_ROOT)/flow/verden_sca/eco_pre.tcl
 export SCA_ECO_FREE_CASE = test_mode
 export SCA_ECO_SHIFT_SDC = $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
 export SCA_ECO_HOLD_BUFFER_PERCENT = 8
 export SCA_ECO_HOLD_ROUNDS = 2
 export SCA_ECO_SETUP_MARGIN = 3
-# Hold is repaired 20 ps past zero on the flow's timer. The buffers that the
-# repair inserts are timed on estimated wires until they are routed, and
-# once routed the port inputs of the south stations lost 29 ps (run
-# verden_sca-p10's port latency trial: +8 ps on the flow's timer, -21.1 ps
-# at SS on its routed extraction) and 19 ps (run verden_sca-p11's second
-# round: -10.9 ps at SS in sign-off) against an 8 ps margin.
-export SCA_ECO_HOLD_MARGIN = 20
+export SCA_ECO_HOLD_MARGIN = 8
+# The registers behind the data input ports are repaired 12 ps further
+# (flow/verden_sca/eco_pre.tcl): once routed, their hold buffers lost 29 ps
+# (run verden_sca-p10's port latency trial) and 19 ps (run verden_sca-p11)
+# against the flow's timer. A 20 ps margin on every endpoint (run
+# verden_sca-p12's first ECO session) reached the buffer limit in both hold
+# calls, 6,241 buffers, and stopped at -27.1 ps. The two uncertainties are
+# the SDC's, which a pin's own uncertainty replaces.
+export SCA_ECO_PORT_HOLD_EXTRA = 12
+export SCA_ECO_PORT_SETUP_UNCERTAINTY = 28
+export SCA_ECO_PORT_HOLD_UNCERTAINTY = 8
 export SCA_ECO_CLEAR_NDR = 1
 # The two nets of the M3 corner spacing that sign-off found at the west end
 # of the spine in run verden_sca-p9, where the router had reported none

@@ -65,7 +65,8 @@ TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/grt.config \
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/route.config
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl \
   $(PROJECT_ROOT)/flow/clock_eco.tcl $(PROJECT_ROOT)/flow/lib/clock_balance.tcl \
-  $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
+  $(PROJECT_ROOT)/flow/verden_sca/check_placement.tcl $(PROJECT_ROOT)/flow/verden_sca/eco_pre.tcl \
+  $(PROJECT_ROOT)/constraints/verden_sca_shift.sdc
 TOP_FINISH_INPUTS = $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.config $(SLICE_FINAL_VIEWS)
 
 .PHONY: slice-views synth-top floorplan-top place-top cts-top grt-top route-top eco-top finish-top
