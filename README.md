@@ -58,17 +58,31 @@ FFT delays widened the tree; these misses are the next work. Run
 slice-r15, the signed-off slice before the mends, stays as a record
 (`runs/slice-r15.rst`).
 
-The top has not been laid out on the current RTL. Its last layout, run
-verden_sca-p11 (`runs/verden_sca-p11.rst`), was built on run slice-r15,
-the slice before the three mends, so its figures below describe that
-earlier design: a sign-off run of every group passed setup, routing, DRC,
-LVS, bench, coverage, mutants and the port window, and stayed open on hold
-(-10.9 ps at SS, -17.0 ps at FF on three endpoints), one clock pin at 66.3
-ps of slew at TT, eight slew pins (worst 497.4 ps) and the record. Flat
-timing of that top with run slice-r15 held every slice port group by
-end-to-end slack; the new check of the top's side against the port
-budgets (`flat_timing.py --budget`) has not run yet, since it needs a top
-built on the current slice.
+The slice's clock gates widened its tree. A trial flow gives them a trunk
+of their own with a delay chain each (`flow/sca_slice/gate_trunk.tcl`, run
+slice-r17, `runs/slice-r17.rst`): on run slice-r16's placement at global
+route it narrows the register clock pins from 339.6-500.6 ps to
+415.1-473.2 ps at SS (1st to 99th percentile). That run is not finished,
+and no stage of the committed flow reads the script yet, since the top below
+stands on run slice-r16.
+
+The top is being laid out again on run slice-r16's views (run
+verden_sca-p12, `runs/verden_sca-p12.rst`): synthesis to detailed route ran
+with `make`, with no global-route overflow and no violation after detailed
+route; its ECO stage had not finished when this was written, so it has no
+sign-off or flat timing yet. The check of the top's side against the slice
+port budgets (`flat_timing.py --budget`) failed as it must on a bad input
+(`make test-flat-budget`, on that top's global route); on the same netlist
+as given it already fails five groups before the ECO (grant, register
+request, test, register answer and scan output; see the port budget row
+below). The last finished top, run verden_sca-p11 (`runs/verden_sca-p11.rst`),
+was built on run slice-r15, the slice before the three mends, so its figures
+below describe that earlier design: a sign-off run of every group passed
+setup, routing, DRC, LVS, bench, coverage, mutants and the port window, and
+stayed open on hold (-10.9 ps at SS, -17.0 ps at FF on three endpoints), one
+clock pin at 66.3 ps of slew at TT, eight slew pins (worst 497.4 ps) and the
+record. Flat timing of that top with run slice-r15 held every slice port
+group by end-to-end slack.
 
 ![The routed top, run verden_sca-p11](runs/verden_sca-p11_final.png)
 
@@ -92,7 +106,7 @@ typical-only SRAM views, so they are estimates.
 | Slice utilization | 53%, within one point | 54.511% on the final layout of run slice-r16 (fails); run slice-r15 53.293% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r16 165.8 ps and 431.9 ps (fail); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r16 165.8 ps and 431.9 ps (fail); trial run slice-r17 at global route (not the final layout): 1st to 99th percentile 415.1 to 473.2 ps against run slice-r16's 339.6 to 500.6 ps (`tree_balance.tcl`, runs/slice-r17.rst); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p10 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 (12 of 12 each; also runs verden_sca-p9 and slice-r14) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
@@ -104,15 +118,17 @@ typical-only SRAM views, so they are estimates.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
 | Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
 | Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r15 |
-| Top global route | no overflow | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
+| Top global route | no overflow | no overflow on the views of run slice-r16 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p12, runs/verden_sca-p12.rst |
+| | | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
 | Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
 | Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
-| Slice port budgets in all eight placements | every group met | not measured on the current RTL: the check of the top's side against the budgets (commit 8ee6bd9) needs a top built on run slice-r16. Before the mends, by end-to-end slack only, met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
-| Top detailed route | no violation | 0 after four iterations of the second round's incremental route; sign-off's routing check passes; run verden_sca-p10: 0 after six iterations of the route from the guides (run verden_sca-p9: one M3 corner spacing) | ECO rounds of run verden_sca-p11 (runs/verden_sca-p11.rst); `make eco-top`, run verden_sca-p10 |
+| Slice port budgets in all eight placements | every group met | not measured on a finished top on the current RTL. The check of the top's side against the budgets (commit 8ee6bd9) fails as it must on a bad input (`make test-flat-budget`). On run verden_sca-p12's global route (estimated wires, func at SS, runs/verden_sca-p12-grt-budget-test.txt) the top's side misses five groups: grant input late -95.2 ps, register request input late -27.3 ps, test input late -366.6 ps and early -18.7 ps, register answer output late -235.2 ps, scan output late -344.7 ps; stream, readback ready, reset and readback pass. Before the mends, by end-to-end slack only, met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
+| Top detailed route | no violation | run verden_sca-p12 (before its ECO): 0 after iteration 7 | `make route-top`, runs/verden_sca-p12.rst |
+| | | 0 after four iterations of the second round's incremental route; sign-off's routing check passes; run verden_sca-p10: 0 after six iterations of the route from the guides (run verden_sca-p9: one M3 corner spacing) | ECO rounds of run verden_sca-p11 (runs/verden_sca-p11.rst); `make eco-top`, run verden_sca-p10 |
 
 ## Tools
 
@@ -125,10 +141,13 @@ cover only what the command does not measure:
 - APB accesses through the gate-level netlists (`tests/gate_apb`), which
   stand in for the top's gate-level simulation while the command's own fails
   in its Verilator model (`signoff/pending`, `verden_sca:gatesim`)
-- flat timing across both levels (`scripts/flat`)
+- flat timing across both levels, with the top's side of every slice pin
+  against the port budgets (`scripts/flat`, `make test-flat-budget` for
+  its bad input)
 - the floorplan check in CI
 - the targets of utilization, channels, SLVT share and clock skew and
-  insertion (`scripts/targets`)
+  insertion (`scripts/targets`), and the clock balance of the slice's tree
+  by clock gate (`make tree-balance-slice`)
 - both fixed latencies on the final netlists (`tests/gate_latency`, `make
   gate-latency`)
 - combinational loops that close only across the two levels
@@ -190,11 +209,16 @@ It takes hours and fails where any step fails. The flow's stages are
 each with `-slice` or `-top`. A stage runs again only when the hash of its
 inputs changes. The `eco` stage (`flow/eco.tcl`) repairs the routed database
 on its own extraction with small margins, after reading the project's SDC
-again on the routed clock, and routes again in a session of its own: the
-slice from the guides, the top from its routed wires with the tree's
-non-default rules taken off, after a second hold repair in the shift mode.
-After the route, drivers of nets over the slew limit take the LVT flavor of
-their cell, which needs no new wire. The
+again on the routed clock, and routes again in a session of its own from the
+guides, with the tree's non-default rules taken off at the top, after a
+second hold repair in the shift mode. After the route, drivers of nets over
+the slew limit take the LVT flavor of their cell, which needs no new wire.
+The top's stage runs two rounds: the second repairs on the first round's
+extraction and routes only the nets that it changes, only the first changes
+clock nets, and each round keeps its route so that a stopped stage starts
+again from the last round finished on the same inputs. The registers behind
+the top's data input ports are repaired to 12 ps more hold than the rest
+(`flow/verden_sca/eco_pre.tcl`). The
 top is built on the routed slice's views (`build/verden_sca/slice_final`),
 so `make finish-top` builds and finishes the slice first. `build/` may be a
 link to a cache folder.
