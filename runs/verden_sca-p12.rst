@@ -5,12 +5,14 @@ Run p12 builds the top from synthesis on the views of run slice-r16's final
 slice (LEF abstract, Liberty at SS, TT and FF written one corner a session
 with ``make slice-final``, and the slice's clock record of ``make
 targets-slice``), so that both levels carry the three mends on paused
-samples. The top's RTL is that of run verden_sca-p11. The stages ran with
-``make grt-top NUM_CORES=8`` (placement pinned at four threads) and ``make
-route-top NUM_CORES=11``, beside trials of the slice's clock tree at four
-threads. The ECO stage now keeps each round's route and a stamp, so that a
-stopped stage starts again from the last round finished (commit 8d79dd2),
-changes clock nets in its first round only, and repairs hold to 20 ps.
+samples. The top's RTL is that of run verden_sca-p11. Synthesis to
+detailed route ran with the flow of commit d37d01e, with ``make grt-top
+NUM_CORES=8`` (placement pinned at four threads) and ``make route-top
+NUM_CORES=11``, beside trials of the slice's clock tree at four threads.
+The ECO stage now keeps each round's route and a stamp, so that a stopped
+stage starts again from the last round finished, and changes clock nets in
+its first round only (commit 8d79dd2); its hold margins are those of commit
+74d90ff (below).
 
 Synthesis to global route
 -------------------------
@@ -55,6 +57,30 @@ threads.
 ECO
 ---
 
-``make eco-top NUM_CORES=11`` started at 04:47 on this route, with two
-rounds (the first routes from the guides, the second only the nets that it
-changes).
+A first ``make eco-top NUM_CORES=11`` (04:47) ran with a hold margin of
+20 ps on every endpoint. Its repair session reached the hold repair's buffer
+limit in both calls (3,001 and 3,240 buffers) and stopped at -27.1 ps on the
+flow's timer; the stage was stopped during its shift session, and the margin
+went back to 8 ps with 12 ps more on the registers behind the data input
+ports only (commit of ``flow/verden_sca/eco_pre.tcl``).
+
+The stage was started again at 05:02 with the flow of commit 74d90ff (two rounds; the first routes from the
+guides, the second only the nets that it changes, and only the first
+changes clock nets). Round 1, repair session, on the route's extraction:
+
+* 1,093 register clock pins behind 1,067 data input ports took 12 ps more
+  hold uncertainty;
+* clock-pin slew step: one leaf driver moved 37.6 um to its loads; twelve
+  buffers that each drive one clock gate read 71 to 98 ps at SS and stayed
+  (FLW-0923), as in run verden_sca-p11;
+* port latency: 436 of 1,555 port registers outside the window at SS before
+  (13 at FF), none after, with 125 delay stages;
+* ``repair_design``: 85 buffers on 87 nets; setup repair to +7.1 ps;
+* hold repair: 1,968 endpoints at -67.5 ps (``u_south_station_0``) at the
+  start; call 1 inserted 3,001 buffers and reached its buffer limit at
+  -23.5 ps, call 2 inserted 1,414 and ended at -27.8 ps;
+* 7,060 cells new, moved or resized; the wires of 6,253 nets removed.
+
+The shift session reached +8.0 ps (853 cells). The route from the guides
+read 13,165 violations after iteration 0 and was still running when this
+record was written (06:30).
