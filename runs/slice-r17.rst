@@ -111,8 +111,7 @@ final ones.
 Detailed route
 --------------
 
-``make route-slice NUM_CORES=4`` started at 03:16 in the trial's work tree:
-15,520 violations after iteration 0. The trial's configuration also lets
-the slice's ECO move clock drivers over 70 ps at SS
-(``SCA_ECO_CLOCK_SLEW``), for run slice-r16's clock pin at 72.7 ps at TT.
-Not finished, not signed off.
+``make route-slice NUM_CORES=4`` ran from 03:16 in the trial's work tree: 15,520, 1,491, 713, 8, 1, 1 and 0 violations after iterations 0 to 6.
+The trial's configuration also lets the slice's ECO move clock drivers
+over 70 ps at SS (``SCA_ECO_CLOCK_SLEW``), for run slice-r16's clock pin
+at 72.7 ps at TT. The ECO stage has not run. Not finished, not signed off.

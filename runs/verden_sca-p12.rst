@@ -82,5 +82,15 @@ changes clock nets). Round 1, repair session, on the route's extraction:
 * 7,060 cells new, moved or resized; the wires of 6,253 nets removed.
 
 The shift session reached +8.0 ps (853 cells). The route from the guides
-read 13,165 violations after iteration 0 and was still running when this
-record was written (06:30).
+read 13,165, 2,397, 1,663, 72, 11, 4, 4 and no violations after iterations
+0 to 7. On its extraction (flow's timer) the flavor swap took 11 drivers
+to LVT and found 30 drivers without an LVT flavor; setup -5.4 ps, hold
+-5.6 ps. Round 1's route and stamp were kept.
+
+Round 2, on round 1's routed extraction, with no clock change: 34 slew
+buffers, 428 and 13 hold buffers in two calls, setup +3.9 ps and hold +8.0
+ps on the flow's timer, 2,008 cells new, moved or resized and the wires of
+2,722 nets removed; the shift session inserted nothing (+8.2 ps). Its
+incremental route read 2,491 violations after iteration 0 and was still
+running at 08:10, when this record was written. Finish, sign-off and flat
+timing have not run on this top.

@@ -62,15 +62,18 @@ The slice's clock gates widened its tree. A trial flow gives them a trunk
 of their own with a delay chain each (`flow/sca_slice/gate_trunk.tcl`, run
 slice-r17, `runs/slice-r17.rst`): on run slice-r16's placement at global
 route it narrows the register clock pins from 339.6-500.6 ps to
-415.1-473.2 ps at SS (1st to 99th percentile). That run is not finished,
+415.1-473.2 ps at SS (1st to 99th percentile), and it routed with no
+violation; its ECO has not run, so that run is not finished,
 and no stage of the committed flow reads the script yet, since the top below
 stands on run slice-r16.
 
 The top is being laid out again on run slice-r16's views (run
 verden_sca-p12, `runs/verden_sca-p12.rst`): synthesis to detailed route ran
 with `make`, with no global-route overflow and no violation after detailed
-route; its ECO stage had not finished when this was written, so it has no
-sign-off or flat timing yet. The check of the top's side against the slice
+route. Its ECO stage finished round 1 (route from the guides, no
+violation; setup -5.4 ps and hold -5.6 ps on the flow's timer) and was
+routing round 2 when this was written, so the top has no sign-off or flat
+timing yet. The check of the top's side against the slice
 port budgets (`flat_timing.py --budget`) failed as it must on a bad input
 (`make test-flat-budget`, on that top's global route); on the same netlist
 as given it already fails five groups before the ECO (grant, register
