@@ -94,6 +94,7 @@ SLICE_CTS_INPUTS = $(SLICE_STAMPS)/place.hash $(SLICE_STAMPS)/cts.config $(FLOW_
   $(PROJECT_ROOT)/flow/sca_slice/setup.tcl \
   $(PROJECT_ROOT)/flow/sca_slice/pre_cts.tcl \
   $(PROJECT_ROOT)/flow/sca_slice/cts.tcl \
+  $(PROJECT_ROOT)/flow/sca_slice/gate_trunk.tcl \
   $(PROJECT_ROOT)/constraints/sca_slice_common.sdc \
   $(PROJECT_ROOT)/constraints/sca_slice_flow.sdc
 SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts.hash $(SLICE_STAMPS)/grt.config \

@@ -135,5 +135,9 @@ export SCA_ECO_HOLD_MARGIN = 8
 # run slice-r16 the first stood at -12.8 ps on the scan input of
 # u_capture/u_reader/g_slot[0].content[20] for all its iterations (RSZ-0064)
 export SCA_ECO_HOLD_ROUNDS = 2
+# Clock drivers whose sinks read over 70 ps of slew at SS move towards their
+# loads before the repair: run slice-r16 signed off one clock pin at 72.7 ps
+# at TT (u_capture/u_feed/feed_sample[30], 91.2 ps at SS)
+export SCA_ECO_CLOCK_SLEW = 70
 
 # FINISH

@@ -1,12 +1,14 @@
 source $::env(PROJECT_ROOT)/flow/sca_slice/setup.tcl
 
 # SRAM CLOCKS AND CLOCK GATES
-# The SRAM clock pins join the nearest leaf, and then each of them and each
-# clock gate is hung on the tree at the latency that meets the ungated
-# registers' mean (flow/lib/clock_balance.tcl).
+# The SRAM clock pins join the nearest leaf and are hung on the register tree
+# at the latency that meets the ungated registers' mean; the clock gates leave
+# the register tree for a trunk of their own, with a delay chain at each gate
+# (flow/sca_slice/gate_trunk.tcl).
+source $::env(PROJECT_ROOT)/flow/sca_slice/gate_trunk.tcl
 sca_sram_clock_attach
 set_propagated_clock [all_clocks]
-sca_balance_tree clk slow
+sca_trunk_balance clk slow
 
 # CONSTRAINTS
 # Port budgets count from the mean register arrival, which exists only now.
