@@ -7,9 +7,9 @@ clock tree with the clock gates on a trunk of their own
 (``flow/sca_slice/gate_trunk.tcl``). It runs in a folder of its own under
 ``/var/cache`` from a work tree whose ``flow/sca_slice/cts.tcl`` calls
 ``sca_trunk_balance`` in place of ``sca_balance_tree`` and whose Makefile
-adds the script to the stage's inputs. The top of run verden_sca-p12 is
-built on run slice-r16, so this flow is not yet the project's: the script is
-committed beside the flow, and no stage reads it.
+adds the script to the stage's inputs. Commit 4fc1cbd made this the
+project's clock-tree stage, and run slice-r18 (``runs/slice-r18.rst``) builds
+the slice with it from synthesis.
 
 Cause
 -----
