@@ -92,5 +92,7 @@ buffers, 428 and 13 hold buffers in two calls, setup +3.9 ps and hold +8.0
 ps on the flow's timer, 2,008 cells new, moved or resized and the wires of
 2,722 nets removed; the shift session inserted nothing (+8.2 ps). Its
 incremental route read 2,491 violations after iteration 0 and was still
-running at 08:10, when this record was written. Finish, sign-off and flat
-timing have not run on this top.
+running at 08:10. The session ended in that route, and the build folder
+did not survive onto the next machine, so round 2's route, finish, sign-off
+and flat timing never ran on this top. The top is built again on run
+slice-r18's views as run verden_sca-p13.

@@ -58,27 +58,25 @@ FFT delays widened the tree; these misses are the next work. Run
 slice-r15, the signed-off slice before the mends, stays as a record
 (`runs/slice-r15.rst`).
 
-The slice's clock gates widened its tree. A trial flow gives them a trunk
-of their own with a delay chain each (`flow/sca_slice/gate_trunk.tcl`, run
-slice-r17, `runs/slice-r17.rst`): on run slice-r16's placement at global
-route it narrows the register clock pins from 339.6-500.6 ps to
-415.1-473.2 ps at SS (1st to 99th percentile), and it routed with no
-violation; its ECO has not run, so that run is not finished,
-and no stage of the committed flow reads the script yet, since the top below
-stands on run slice-r16.
+The slice's clock gates widened its tree. The clock-tree stage now gives
+them a trunk of their own with a delay chain each
+(`flow/sca_slice/gate_trunk.tcl`, commit 4fc1cbd; trial run slice-r17,
+`runs/slice-r17.rst`): on run slice-r16's placement at global route it
+narrows the register clock pins from 339.6-500.6 ps to 415.1-473.2 ps at SS
+(1st to 99th percentile).
 
-The top is being laid out again on run slice-r16's views (run
-verden_sca-p12, `runs/verden_sca-p12.rst`): synthesis to detailed route ran
-with `make`, with no global-route overflow and no violation after detailed
-route. Its ECO stage finished round 1 (route from the guides, no
-violation; setup -5.4 ps and hold -5.6 ps on the flow's timer) and was
-routing round 2 when this was written, so the top has no sign-off or flat
-timing yet. The check of the top's side against the slice
-port budgets (`flat_timing.py --budget`) failed as it must on a bad input
-(`make test-flat-budget`, on that top's global route); on the same netlist
-as given it already fails five groups before the ECO (grant, register
-request, test, register answer and scan output; see the port budget row
-below). The last finished top, run verden_sca-p11 (`runs/verden_sca-p11.rst`),
+The build folder of runs slice-r16 and verden_sca-p12 was not kept on this
+machine, so both levels are being built again from the committed files. The
+slice of run slice-r18 (`runs/slice-r18.rst`), the first with the gate
+trunk, is in its stages; no figure of its final layout exists yet. Run
+verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
+views, ended in its ECO stage with no finish, sign-off or flat timing: its
+detailed route had no violation and its first ECO round read setup -5.4 ps
+and hold -5.6 ps on the flow's timer. The check of the top's side against
+the slice port budgets (`flat_timing.py --budget`) failed as it must on a
+bad input (`make test-flat-budget`, on that top's global route); on the same
+netlist as given it already failed five groups (grant, register request,
+test, register answer and scan output; see the port budget row below). The last finished top, run verden_sca-p11 (`runs/verden_sca-p11.rst`),
 was built on run slice-r15, the slice before the three mends, so its figures
 below describe that earlier design: a sign-off run of every group passed
 setup, routing, DRC, LVS, bench, coverage, mutants and the port window, and
@@ -193,12 +191,12 @@ placement with the floorplan check and its two bad reports followed by
 slice's floorplan is there, `signoff run --early` on the top's netlist
 (synthesized against views of the slice floorplan), the latency test and
 the four-state reset test. It prints each step's time and ends with a line
-of passed and failed steps. In a fresh clone of commit d6b185e with an
-empty HOME it passed 8 of 8 steps in 1,868 s at `CI_THREADS=8`, while a
-slice ECO took six of the machine's 15 threads beside it (the slice's
-function lane, 1,868 s, is the longest), and in 3,027 s at `CI_THREADS=4`
-(commit f4ff66f). It has not been timed at its default of 12 threads on an
-idle machine. The aim is 20 minutes.
+of passed and failed steps. In a fresh clone of commit 4fc1cbd with an
+empty HOME it passed 8 of 8 steps in 1,802 s at its default of 12 threads,
+beside a slice run at four threads (the machine has 15); earlier, at commit
+d6b185e, 1,868 s at `CI_THREADS=8` beside a slice ECO at six threads, and
+3,027 s at `CI_THREADS=4` (commit f4ff66f). It has not been timed on an idle
+machine. The aim is 20 minutes.
 
 `make signoff` rebuilds both levels to GDS from the committed files
 (`make finish-slice finish-top`), runs both fixed latencies on the RTL and
