@@ -26,3 +26,10 @@ exactly:
   -0.00 ps, hold +13.2 ps on the flow's timer.
 * Global route (1,528 s): no overflow (M2 48.4%, M3 40.7%, M4 25.1%, M5
   9.3%); setup +0.2 ps, hold -77.4 ps after the repair, left to the ECO.
+
+Detailed route
+--------------
+
+``make route-slice NUM_CORES=14``: 15,520, 1,491, 713, 8, 1, 1 and 0
+violations after iterations 0 to 6 (the trial's figures at four threads), in
+78 minutes, peak 26.8 GB.
