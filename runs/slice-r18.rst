@@ -33,3 +33,18 @@ Detailed route
 ``make route-slice NUM_CORES=14``: 15,520, 1,491, 713, 8, 1, 1 and 0
 violations after iterations 0 to 6 (the trial's figures at four threads), in
 78 minutes, peak 26.8 GB.
+
+ECO stage
+---------
+
+``make eco-slice finish-slice NUM_CORES=14``. On the route's extraction the
+repair session read setup -17.9 ps and hold -65.8 ps. The clock-slew step
+moved two clock buffers to their loads: the trunk's cluster buffer
+``clk_gate_cluster_0`` (6 gates, 91.6 ps at SS, 16.6 um) and the leaf
+buffer ``clkbuf_3_1__f_clk`` (15 loads, 91.4 ps, 4.5 um). ``repair_design``
+inserted 6 buffers on 9 slew violations; the setup repair swapped two cells
+to LVT. The first hold call inserted 144 buffers and stopped at -56.4 ps
+(RSZ-0064), the second 59 more and reached the 8 ps margin. After the
+repair: setup +11.2 ps and hold +8.0 ps on the flow's timer, 332 cells new,
+moved or resized, 327 nets unrouted; every signal wire was then removed and
+the slice routed again from the guides.
