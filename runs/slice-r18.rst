@@ -48,3 +48,45 @@ to LVT. The first hold call inserted 144 buffers and stopped at -56.4 ps
 repair: setup +11.2 ps and hold +8.0 ps on the flow's timer, 332 cells new,
 moved or resized, 327 nets unrouted; every signal wire was then removed and
 the slice routed again from the guides.
+
+All signal nets routed again from the guides: 15,591, 1,619, 719, 9 and 0
+violations after iterations 0 to 4, about 70 minutes at 14 threads. On the
+route's extraction the flavor-swap session read setup +14.9 ps and hold
+-6.9 ps (flow's timer) and swapped one buffer to LVT for a slew pin
+(``u_capture/u_reader/place4638``). Finish wrote the final database, SPEF
+and GDS at 21:08.
+
+Targets
+-------
+
+``make targets-slice`` (``runs/slice-r18-targets.txt``), against run
+slice-r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Run slice-r16
+     - Run slice-r18
+   * - utilization (53% within one point)
+     - 54.511%
+     - 54.068% (fails)
+   * - register clock pins, min / mean / max
+     - 266.1 / 326.8 / 431.9 ps
+     - 288.4 / 349.0 / 411.5 ps
+   * - register skew (at most 60 ps)
+     - 165.8 ps
+     - 123.1 ps (fails)
+   * - insertion (at most 300 ps)
+     - 431.9 ps
+     - 411.5 ps (fails)
+   * - largest clock-pin slew
+     - 91.2 ps
+     - 66.4 ps (``u_capture/u_feed/feed_sample[30]``)
+
+No SLVT. At FF the registers read 152.7 to 242.5 ps (skew 89.9 ps). The
+earliest register at SS is ``u_capture/u_feed/feed_sample[30]``, the same
+leaf whose slew run slice-r16 missed; the latest sit behind the capture
+reader's slot gates.
+
+Picture: ``runs/sca_slice-r18_final.png``.
