@@ -146,14 +146,46 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/grt.done
 # The flow's run target ends with tee, so the stage is judged by its output:
 # the repair session stops (FLW-0997) without the first session's SPEF, and
 # the route session without the repaired database.
+#
+# The stage runs SCA_ECO_ROUNDS rounds (flow/sca_slice/config.mk), as the
+# top's does (flow/verden_sca/verden_sca.mk): each round after the first
+# reads the route of the round before it (5_4_eco_roundN.odb) and its own
+# extraction, and routes only the nets that it changed; rounds after
+# SCA_ECO_CLOCK_ROUNDS change no clock net. Each round keeps its route and a
+# stamp of the stage's input hash (eco_roundN.done), so that a stage stopped
+# between rounds starts again from the last round that finished on the same
+# inputs.
+SLICE_ECO_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_ROUNDS *= *//p' $(SLICE_CONFIG)),1)
+SLICE_ECO_CLOCK_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_CLOCK_ROUNDS *= *//p' $(SLICE_CONFIG)),$(SLICE_ECO_ROUNDS))
+eco_slice_session = SCA_ECO_STEP=$(1) $(SLICE_ORFS) $(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
 $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
-	rm -f $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_4_eco_repaired.odb
-	SCA_ECO_STEP=extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	SCA_ECO_STEP=repair $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	SCA_ECO_STEP=route $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	SCA_ECO_STEP=routed_extract $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_routed_extract
-	SCA_ECO_STEP=vt $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
-	test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc
+	start=1; \
+	for round in $$(seq 1 $(SLICE_ECO_ROUNDS)); do \
+	  if cmp -s $< $(SLICE_STAMPS)/eco_round$$round.done && test -s $(SLICE_RESULTS)/5_4_eco_round$$round.odb \
+	    -a -s $(SLICE_RESULTS)/5_4_eco_round$$round.sdc; then start=$$((round + 1)); else break; fi; \
+	done; \
+	if [ $$start -gt 1 ]; then echo "ECO stage: rounds 1 to $$((start - 1)) kept from an earlier run on the same inputs"; fi; \
+	for round in $$(seq $$start $(SLICE_ECO_ROUNDS)); do \
+	  rm -f $(SLICE_STAMPS)/eco_round$$round.done $(SLICE_RESULTS)/5_4_eco_round$$round.odb \
+	    $(SLICE_RESULTS)/5_4_eco_round$$round.sdc $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc \
+	    $(SLICE_RESULTS)/5_4_eco_repaired.odb; \
+	  if [ $$round -eq 1 ]; then settings=""; else \
+	    settings="SCA_ECO_INPUT=5_4_eco_round$$((round - 1)).odb SCA_ECO_REROUTE_ALL=0"; fi; \
+	  if [ $$round -gt $(SLICE_ECO_CLOCK_ROUNDS) ]; then \
+	    settings="$$settings SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
+	  for step in extract repair route routed_extract vt; do \
+	    if [ $$round -eq 1 ]; then stem=5_4_eco_$$step; [ $$step = repair ] && stem=5_4_eco; \
+	    else stem=5_4_eco_round$${round}_$$step; fi; \
+	    $(call eco_slice_session,$$step,$$settings,$$stem) || exit 1; \
+	  done; \
+	  test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc || exit 1; \
+	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_4_eco_round$$round.odb || exit 1; \
+	  cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_4_eco_round$$round.sdc || exit 1; \
+	  cp $< $(SLICE_STAMPS)/eco_round$$round.done || exit 1; \
+	done; \
+	last=$(SLICE_RESULTS)/5_4_eco_round$(SLICE_ECO_ROUNDS); \
+	cmp -s $$last.odb $(SLICE_RESULTS)/5_route.odb || cp $$last.odb $(SLICE_RESULTS)/5_route.odb || exit 1; \
+	cmp -s $$last.sdc $(SLICE_RESULTS)/5_route.sdc || cp $$last.sdc $(SLICE_RESULTS)/5_route.sdc || exit 1
 	cp $< $@
 
 $(SLICE_STAMPS)/finish.done: $(SLICE_STAMPS)/finish.hash $(SLICE_STAMPS)/eco.done

@@ -3,18 +3,18 @@ sca_slice,bench_axis_beats_per_cycle,1
 sca_slice,bench_cycles,8507
 sca_slice,bench_samples_per_cycle,1
 sca_slice,bench_spectrum_cycles_per_point,1
-sca_slice,cell_area_um2,10062.4
+sca_slice,cell_area_um2,9945.64
 sca_slice,core_area_um2,26302.3
 sca_slice,die_area_um2,26462.4
 sca_slice,excepted_endpoints,0
 sca_slice,exceptions,4
-sca_slice,hold_slack_ns,6e-06
+sca_slice,hold_slack_ns,-0.006891
 sca_slice,period_ns,0.941
-sca_slice,power_mw,100.359
-sca_slice,setup_slack_ns,-0.007531
+sca_slice,power_mw,99.346
+sca_slice,setup_slack_ns,0.014341
 sca_slice,synth_cells,61124
 sca_slice,timed_endpoints,39603
-sca_slice,wire_length_um,379042
+sca_slice,wire_length_um,382386
 verden_sca,bench_axis_beats_per_cycle,1
 verden_sca,bench_cycles,8507
 verden_sca,bench_samples_per_cycle,1

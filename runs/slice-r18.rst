@@ -90,3 +90,41 @@ leaf whose slew run slice-r16 missed; the latest sit behind the capture
 reader's slot gates.
 
 Picture: ``runs/sca_slice-r18_final.png``.
+
+Sign-off of ECO round 1
+-----------------------
+
+``signoff run signoff/sca_slice.toml -j 6 --record --out
+build/signoff-slice-r18`` (signoff 1.6d, 42 minutes beside the top's stages
+at eight threads; excerpt ``runs/slice-r18-signoff.txt``): SIGNOFF FAIL, 26
+groups passed (DRC, LVS, routing, IR drop, power 99.346 mW, gate-level
+simulation 24 of 24, equivalence, the RTL comparison, bench, coverage and
+mutants among them).
+
+* slack: setup +14.3 ps at SS (``rst_n`` into the enable of
+  ``u_capture/u_reader/g_slot[1].u_slot_gate``; run slice-r16: -7.5 ps);
+  hold +14.3 ps at SS and +2.5 ps at TT, -6.9 ps at FF in func and shift on 2
+  of 19,702 endpoints, from ``u_capture/u_writer/write_data[7]`` into the
+  scan input of ``u_capture/u_reader/g_slot[3].content[59]``. The flow's
+  timer read the same -6.9 ps after the route from the guides, which took
+  the repair's +8.0 ps away.
+* clocks: every item of the port window and the clock-pin slew passes; the
+  group fails only because its pending row no longer covers a failure, and
+  the row was removed.
+
+``make sram-ratio-slice`` (``runs/slice-r18-sram-ratio.txt``) passes: SRAM
+inputs +2.0 ps (bank 2's address from ``u_capture/u_reader/state[1]``),
+bank reads +171.3 ps, hold +225.9 and +74.3 ps (run slice-r16: -12.1 ps
+into the SRAM inputs). ``make scan-slice`` passed 9 of 9 on the final
+netlist.
+
+ECO round 2
+-----------
+
+The slice's ECO stage now runs two rounds as the top's does (commit of
+``SCA_ECO_ROUNDS = 2``): the second repairs on the first round's routed
+extraction, routes only the nets that it changes and changes no clock net.
+Round 1 here is the single-round stage above; its route was kept as
+``5_4_eco_round1.odb`` with the new stage's stamp, by hand, since the
+round's commands and settings are unchanged (the stage's recipe sets no
+variable that round 1 reads). Round 2 started at 22:00 at six threads.

@@ -12,7 +12,7 @@ eight times under the top level (`verden_sca`).
 
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
-| Slice | 61,124 | 71,232 | slice-r16 |
+| Slice | 61,124 | 69,937 | slice-r18 (ECO round 1) |
 | Top, own logic | 21,222 | 35,073 | verden_sca-p10 |
 | Chip, eight slices and the top | 507,998 | 573,689 | slice-r15, verden_sca-p10 |
 
@@ -27,7 +27,7 @@ likely account for most of the difference (not counted cell by cell); run verden
 verden_sca-p6 (fewer hold buffers). The chip row still adds run
 slice-r15's slices.
 
-![The routed slice, run slice-r16](runs/sca_slice-r16_final.png)
+![The routed slice, run slice-r18 (ECO round 1)](runs/sca_slice-r18_final.png)
 
 **Status: neither level is signed off on the current RTL.** Three slice
 faults on paused samples were mended after the RTL freeze (Interface
@@ -43,33 +43,31 @@ need (Slice port budgets). A review of the stream output queue found one
 minor case at reset entry (Design review, section Review of the stream
 output queue, S1), which stays open for the next top run.
 
-The slice was laid out again from synthesis on this RTL (run slice-r16,
-`runs/slice-r16.rst`). Sign-off of every group (`signoff run signoff/sca_slice.toml -j 12
---record`, excerpt `runs/slice-r16-signoff.txt`) gives SIGNOFF FAIL with
-26 groups passing, DRC, LVS, routing, IR drop, equivalence and the RTL
-comparison among them: setup misses by 7.5 ps at SS on three endpoints (a
-reset path into a clock-gate enable), hold reads +0.0 ps, 104 port
-registers fall outside the port window, and one clock pin reaches 72.7 ps
-of slew at TT. The slice's targets fail on utilization (54.511%), register
-skew (165.8 ps) and insertion (431.9 ps) at SS, and the SRAM inputs miss
-by 12.1 ps with the macros at the kit's SS to TT ratio of 1.5 (Design
-review, R10; `make sram-ratio-slice`). The new per-slot clock gates of the
-FFT delays widened the tree; these misses are the next work. Run
-slice-r15, the signed-off slice before the mends, stays as a record
-(`runs/slice-r15.rst`).
-
-The slice's clock gates widened its tree. The clock-tree stage now gives
-them a trunk of their own with a delay chain each
-(`flow/sca_slice/gate_trunk.tcl`, commit 4fc1cbd; trial run slice-r17,
-`runs/slice-r17.rst`): on run slice-r16's placement at global route it
-narrows the register clock pins from 339.6-500.6 ps to 415.1-473.2 ps at SS
-(1st to 99th percentile).
-
 The build folder of runs slice-r16 and verden_sca-p12 was not kept on this
 machine, so both levels are being built again from the committed files. The
-slice of run slice-r18 (`runs/slice-r18.rst`), the first with the gate
-trunk, is in its stages; no figure of its final layout exists yet. Run
-verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
+slice's clock-tree stage now gives its 159 clock gates a trunk of their own
+with a delay chain each (`flow/sca_slice/gate_trunk.tcl`, commit 4fc1cbd;
+trial run slice-r17, `runs/slice-r17.rst`). Run slice-r18
+(`runs/slice-r18.rst`) built the slice with it from synthesis on the current
+RTL, with one ECO round. Sign-off of every group (`signoff run
+signoff/sca_slice.toml -j 6 --record`, excerpt `runs/slice-r18-signoff.txt`)
+gives SIGNOFF FAIL with 26 groups passing, DRC, LVS, routing, IR drop,
+gate-level simulation, equivalence and the RTL comparison among them. Setup
+is met (+14.3 ps at SS; run slice-r16 missed by 7.5 ps), and the port window
+and clock-pin slew now pass. The group `clocks` fails only because its
+pending row no longer has anything to cover, and that row is gone. Hold
+misses by 6.9 ps at FF on two scan inputs of the capture reader, which the
+route from the guides took from the repair's +8.0 ps. With the macros at
+the kit's SS to TT ratio of 1.5 the SRAM paths pass (+2.0 ps into the SRAM
+inputs; `make sram-ratio-slice`). The targets still fail on utilization
+(54.068%), register skew (123.1 ps) and insertion (411.5 ps) at SS, better
+than run slice-r16's 54.511%, 165.8 ps and 431.9 ps. A second ECO round,
+which repairs on the routed extraction and routes only the nets that it
+changes (commit of `SCA_ECO_ROUNDS = 2` in the slice's configuration), was
+running when this was written, so the slice's final layout is about to
+change again and the top has not been built on it.
+
+Run verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
 views, ended in its ECO stage with no finish, sign-off or flat timing: its
 detailed route had no violation and its first ECO round read setup -5.4 ps
 and hold -5.6 ps on the flow's timer. The check of the top's side against
@@ -94,8 +92,10 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice on the current RTL, SRAM checks derated 10%: setup -7.5 ps at SS (3 endpoints, `rst_n` into a clock-gate enable of `u_spectrum/u_twiddle3`), hold +0.0 ps | `signoff run signoff/sca_slice.toml`, run slice-r16, runs/slice-r16-signoff.txt |
-| | | SRAM paths with the macros at 1.5 times typical (Design review, R10): SRAM inputs -12.1 ps (bank 3 address from `u_capture/u_reader/head[0]`), bank reads +224.0 ps | `make sram-ratio-slice`, run slice-r16, runs/slice-r16-sram-ratio.txt |
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice on the current RTL with the gate trunk, ECO round 1, SRAM checks derated 10%: setup +14.3 ps at SS; hold +14.3 ps at SS, +2.5 ps at TT, -6.9 ps at FF (2 endpoints: scan input of `u_capture/u_reader/g_slot[3].content[59]`, func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r18, runs/slice-r18-signoff.txt |
+| | | SRAM paths with the macros at 1.5 times typical (Design review, R10): SRAM inputs +2.0 ps (bank 2 address from `u_capture/u_reader/state[1]`), bank reads +171.3 ps | `make sram-ratio-slice`, run slice-r18, runs/slice-r18-sram-ratio.txt |
+| | | run slice-r16 (before the gate trunk), SRAM checks derated 10%: setup -7.5 ps at SS (3 endpoints, `rst_n` into a clock-gate enable of `u_spectrum/u_twiddle3`), hold +0.0 ps | `signoff run signoff/sca_slice.toml`, run slice-r16, runs/slice-r16-signoff.txt |
+| | | run slice-r16, SRAM paths with the macros at 1.5 times typical: SRAM inputs -12.1 ps (bank 3 address from `u_capture/u_reader/head[0]`), bank reads +224.0 ps | `make sram-ratio-slice`, run slice-r16, runs/slice-r16-sram-ratio.txt |
 | | | slice before the mends, SRAM checks not derated: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
 | | | run slice-r14 (the older ECO stage, `HB4xp67` hold buffers): setup +22.7 ps, hold +4.0 ps at FF | `signoff run signoff/sca_slice.toml`, run slice-r14, runs/slice-r14-signoff.txt |
 | | | run slice-r13, no repair on the routed slice: setup -5.5 ps, hold -8.4 ps at SS | `signoff run signoff/sca_slice.toml`, run slice-r13, runs/slice-r13-signoff.txt |
@@ -104,10 +104,10 @@ typical-only SRAM views, so they are estimates.
 | | | the same top before the ECO, on run slice-r13's views before its ECO: setup -34.0 ps, hold -56.7 ps at FF, removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
 | | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -22.0 ps (7 endpoints, the grant input `map_valid` into `u_grant_input`, then `axis_tready` and two symbol valids), hold +5.6 ps; func at FF hold -17.0 ps (scan input of `u_merge_column_0`); shift passes at SS and FF | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
 | | | run verden_sca-p10 with run slice-r15: func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
-| Slice utilization | 53%, within one point | 54.511% on the final layout of run slice-r16 (fails); run slice-r15 53.293% | `make targets-slice`, runs slice-r15 and slice-r13 (runs/slice-r15-targets.txt) |
+| Slice utilization | 53%, within one point | 54.068% on the final layout of run slice-r18, ECO round 1 (fails); run slice-r16 54.511%; run slice-r15 53.293% | `make targets-slice`, runs slice-r18 and slice-r15 (runs/slice-r18-targets.txt, runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r16 165.8 ps and 431.9 ps (fail); trial run slice-r17 at global route (not the final layout): 1st to 99th percentile 415.1 to 473.2 ps against run slice-r16's 339.6 to 500.6 ps (`tree_balance.tcl`, runs/slice-r17.rst); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r15, slice-r14, slice-r13 and slice-r12 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r18, ECO round 1: 123.1 ps and 411.5 ps (fail; runs/slice-r18-targets.txt); run slice-r16 165.8 ps and 431.9 ps (fail); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r18, slice-r16, slice-r15, slice-r14, slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p10 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 (12 of 12 each; also runs verden_sca-p9 and slice-r14) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
@@ -117,13 +117,13 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | twelve runs: 16 of 16 items at the top, 15 of 15 at the slice (the three runs on paused samples failed before the mends) | `signoff run ... --only bench`, commit 19e0c17 |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage`, commit bb557b8 |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r15 (and of run slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
-| Slice detailed route | no violation | 0 after five iterations of the ECO's route from the guides (run slice-r13's first route: 0 after seven) | `make eco-slice`, run slice-r15 |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r18, ECO round 1 (and of runs slice-r16, slice-r15 and slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
+| Slice detailed route | no violation | run slice-r18: 0 after iteration 6 of the first route and after iteration 4 of the ECO's route from the guides | `make route-slice`, `make eco-slice`, runs/slice-r18.rst |
 | Top global route | no overflow | no overflow on the views of run slice-r16 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p12, runs/verden_sca-p12.rst |
 | | | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
-| Slice IR drop, power | 1% of the supply, power on the workload | passed (97.473 mW; drop 0.87%) | `signoff run signoff/sca_slice.toml`, run slice-r15 |
-| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r15 |
+| Slice IR drop, power | 1% of the supply, power on the workload | passed (99.346 mW) | `signoff run signoff/sca_slice.toml`, run slice-r18, ECO round 1 (run slice-r15: 97.473 mW, drop 0.87%) |
+| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r18, ECO round 1 |
 | Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
 | Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
