@@ -128,3 +128,11 @@ Round 1 here is the single-round stage above; its route was kept as
 ``5_4_eco_round1.odb`` with the new stage's stamp, by hand, since the
 round's commands and settings are unchanged (the stage's recipe sets no
 variable that round 1 reads). Round 2 started at 22:00 at six threads.
+
+Round 2's repair session, on round 1's routed extraction, read setup +14.9
+ps and hold -6.9 ps; one hold call took hold to +8.1 ps with setup
+unchanged, 30 cells new, moved or resized and the wires of 41 nets removed.
+Its route is incremental, yet its iteration 0 reworks the whole slice, as
+the slice's incremental routes did in runs slice-r12 and slice-r13: at six
+threads it stood at 60% of iteration 0 with 763 violations after 27
+minutes (22:50), so the round's finish and sign-off come after this record.
