@@ -136,3 +136,4 @@ Its route is incremental, yet its iteration 0 reworks the whole slice, as
 the slice's incremental routes did in runs slice-r12 and slice-r13: at six
 threads it stood at 60% of iteration 0 with 763 violations after 27
 minutes (22:50), so the round's finish and sign-off come after this record.
+Iteration 0 ended with 1,271 violations; iteration 1 was running at 23:31.

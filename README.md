@@ -193,7 +193,9 @@ slice's floorplan is there, `signoff run --early` on the top's netlist
 the four-state reset test. It prints each step's time and ends with a line
 of passed and failed steps. In a fresh clone of commit 4fc1cbd with an
 empty HOME it passed 8 of 8 steps in 1,802 s at its default of 12 threads,
-beside a slice run at four threads (the machine has 15); earlier, at commit
+beside a slice run at four threads (the machine has 15), and at commit
+cbeddfd in 2,331 s at `CI_THREADS=8` beside a slice ECO route at six
+threads; earlier, at commit
 d6b185e, 1,868 s at `CI_THREADS=8` beside a slice ECO at six threads, and
 3,027 s at `CI_THREADS=4` (commit f4ff66f). It has not been timed on an idle
 machine. The aim is 20 minutes.
