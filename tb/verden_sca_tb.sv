@@ -271,6 +271,7 @@ module verden_sca_tb;
   // thread in Verilator does not see later changes to its parent's locals
   int threads_running = 0;
   bit stream_toggling = 1'b0;
+  int behind_snapshot [PORTS];   // step of each port in snapshot_window
 
   longint edge_count = 0;
   longint tready_low_since = -1;
@@ -1454,6 +1455,8 @@ module verden_sca_tb;
       "spectrum_pause": return 50;
       "grant_reach": return 30;
       "window_pause": return 30;
+      "readback": return 75;
+      "snapshot_window": return 50;
       default: return 25;
     endcase
   endfunction
@@ -1492,6 +1495,7 @@ module verden_sca_tb;
       "spectrum_pause": bench.test_spectrum_pause();
       "grant_reach": bench.test_grant_reach();
       "window_pause": bench.test_window_pause();
+      "snapshot_window": bench.test_snapshot_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();

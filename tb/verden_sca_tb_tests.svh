@@ -920,6 +920,10 @@
     expect_mirror(TOP_GRANT_COUNT);
     expect_mirror(TOP_PORT_ENABLE);
     expect_quiet_status(5);
+
+    // WINDOWS BEHIND SNAPSHOTS
+    // The sign-off allows twelve runs, so this part rides on the readback run
+    test_snapshot_window();
   endtask
 
   //==========================================================================
@@ -1788,4 +1792,225 @@
     for (int port = 0; port < PORTS; port++) begin
       expect_quiet_status(port);
     end
+  endtask
+
+  //==========================================================================
+  // WINDOWS BEHIND A SNAPSHOT
+  //==========================================================================
+
+  // Every port sends a lead window, then a snapshot, and a grant that arrives
+  // with the snapshot's header opens a window of 1,472 samples at age 0 behind
+  // it. A short filler window follows on each port, so that all eight ports
+  // send until the last of those windows has ended. The leads start at a frame
+  // start, and their lengths step by 16 samples from port to port and by 8
+  // from round to round, which moves the snapshots through a frame in steps of
+  // 16 cycles at the merge's share.
+  task automatic test_snapshot_window();
+    longint base [PORTS];
+    longint first_offset;
+    longint last_offset;
+    int spanning;
+
+    restart_stopped();
+    arm_all_ports(TRIGGER_ENABLE | SPECTRUM_ENABLE, 256);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, AVERAGE_SHIFT, 1);
+    end
+    align();
+    for (int port = 0; port < PORTS; port++) begin
+      base[port] = serial[port];
+      sample_mode[port] = MODE_FULL;
+    end
+    snapshots.delete();
+    lead_lengths(0);
+    for (int round = 0; round < 2; round++) begin
+      snapshot_window_round(round, base);
+    end
+
+    // SNAPSHOT FRAMES AND COUNTERS
+    // Frames start at sample indices that are multiples of 256
+    note("snapshot frames and counters");
+    check(snapshots.size() == 2 * PORTS,
+          $sformatf("snapshot_window: %0d of %0d snapshots checked", snapshots.size(), 2 * PORTS));
+    spanning = 0;
+    foreach (snapshots[index]) begin
+      first_offset = longint'(snapshots[index].first_map) + sync_serial[snapshots[index].port] -
+                     base[snapshots[index].port];
+      last_offset = longint'(snapshots[index].last_map) + sync_serial[snapshots[index].port] -
+                    base[snapshots[index].port];
+      check(first_offset % 256 == 0 && last_offset % 256 == 0 &&
+            first_offset - 256 * longint'(snapshots[index].first_frames) ==
+            last_offset - 256 * longint'(snapshots[index].last_frames),
+            $sformatf("port %0d: snapshot of type %0d counts frames %0d to %0d at sample indices %0d to %0d",
+                      snapshots[index].port, snapshots[index].kind, snapshots[index].first_frames,
+                      snapshots[index].last_frames, first_offset, last_offset));
+      if (snapshots[index].last_frames != snapshots[index].first_frames) begin
+        spanning++;
+      end
+    end
+    $display("verden_sca_tb: snapshot_window: %0d of %0d snapshots span more than one frame", spanning,
+             snapshots.size());
+    for (int port = 0; port < PORTS; port++) begin
+      expect_slice(port, OVERRUNS, 32'h0, "OVERRUNS after windows behind snapshots");
+      expect_quiet_status(port);
+    end
+  endtask
+
+  task automatic lead_lengths(int round);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CAPTURE_LENGTH, 32'(1100 + 16 * port + 8 * round));
+    end
+  endtask
+
+  task automatic snapshot_window_round(int round, longint base [PORTS]);
+    logic [31:0] start;
+    longint first;
+
+    // LEAD WINDOWS ON EVERY PORT
+    note($sformatf("round %0d: lead windows on every port", round));
+    while ((serial[0] - base[0]) % 256 != 0) begin
+      @(edge_tick);
+    end
+    start = map_time(0, serial[0]) + 16;
+    for (int port = 0; port < PORTS; port++) begin
+      behind_snapshot[port] = 0;
+      grant_raw(grant_word(port, start, 14'(port), 4'h1, 11'(round)), PLAN_CAPTURED);
+    end
+    wait_for_map(0, start + 1);
+
+    // SNAPSHOTS WAITING BEHIND THE LEAD WINDOWS
+    threads_running++;
+    fork
+      begin
+        watch_snapshot_windows(round, base);
+        threads_running--;
+      end
+    join_none
+    for (int port = 0; port < PORTS; port++) begin
+      snapshot(port, ((port + round) % 2 == 0) ? SNAPSHOT_AVERAGE : SNAPSHOT_PEAK);
+      slice_write(port, CAPTURE_LENGTH, 1472);
+      check(behind_snapshot[port] == 0,
+            $sformatf("bench: port %0d sent its snapshot before its command and length were written", port));
+    end
+
+    // FILLER WINDOWS
+    // The filler's first sample lies 3,000 samples after that of the window
+    // before it, so it opens less than 1,072 samples old and cannot overrun.
+    for (int port = 0; port < PORTS; port++) begin
+      while (behind_snapshot[port] == 0 && threads_running != 0) begin
+        @(edge_tick);
+      end
+    end
+    cycles(12);
+    for (int port = 0; port < PORTS; port++) begin
+      slice_write(port, CAPTURE_LENGTH, 400);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (expected_windows[port].size() > 0) begin
+        first = expected_windows[port][expected_windows[port].size() - 1].first_serial + 3000;
+        grant_raw(grant_word(port, map_time(port, first), 14'(port), 4'h3, 11'(round)), PLAN_CAPTURED);
+      end
+    end
+    while (threads_running != 0) begin
+      @(edge_tick);
+    end
+    if (round == 0) begin
+      lead_lengths(round + 1);
+    end
+    drain(6000, $sformatf("round %0d of windows behind snapshots", round));
+  endtask
+
+  // Grants each port's window when its snapshot header is seen, and measures
+  // the snapshot's beats and the window header's delay from its first sample
+  task automatic watch_snapshot_windows(int round, longint base [PORTS]);
+    packet_c packet;
+    packet_c snapshot_packet [PORTS];
+    packet_c window_packet [PORTS];
+    longint first [PORTS];
+    longint idle_since [PORTS];
+    longint grown_at [PORTS];
+    int words_seen [PORTS];
+    longint widest [PORTS];
+    longint worst_idle;
+    bit waiting;
+    bit started;
+    int waited;
+
+    worst_idle = 0;
+    started = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      idle_since[port] = -1;
+      snapshot_packet[port] = null;
+      window_packet[port] = null;
+      widest[port] = 0;
+    end
+    waited = 0;
+    do begin
+      @(edge_tick);
+      waited++;
+      waiting = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        packet = u_stream.open_packet[port];
+        case (behind_snapshot[port])
+          0: begin
+            if (packet != null && packet.kind != TYPE_WINDOW) begin
+              snapshot_packet[port] = packet;
+              grown_at[port] = edge_count;
+              words_seen[port] = packet.words.size();
+              grant(port, 5, 14'(port), 4'h2, PLAN_CAPTURED, 11'(round));
+              first[port] = expected_windows[port][expected_windows[port].size() - 1].first_serial;
+              behind_snapshot[port] = 1;
+              started = 1'b1;
+              $display("verden_sca_tb: round %0d port %0d: snapshot header at sample %0d of its frame", round,
+                       port, (first[port] - 5 - base[port]) % 256);
+            end
+          end
+          1: begin
+            if (packet != null && packet.kind == TYPE_WINDOW) begin
+              window_packet[port] = packet;
+              behind_snapshot[port] = 2;
+              $display("verden_sca_tb: round %0d port %0d: snapshot beats up to %0d cycles apart, window header %0d cycles after its first sample",
+                       round, port, widest[port], edge_count - history_edge[port][int'(first[port] % HISTORY)]);
+              check(widest[port] <= 16,
+                    $sformatf("port %0d: snapshot beats %0d cycles apart with all eight ports sending (round %0d)",
+                              port, widest[port], round));
+            end
+          end
+          2: begin
+            if (packet != window_packet[port]) begin
+              behind_snapshot[port] = 3;
+            end
+          end
+          default: ;
+        endcase
+        if (behind_snapshot[port] < 3) begin
+          waiting = 1'b1;
+        end
+        if (snapshot_packet[port] != null && snapshot_packet[port].words.size() != words_seen[port]) begin
+          words_seen[port] = snapshot_packet[port].words.size();
+          if (edge_count - grown_at[port] > widest[port]) begin
+            widest[port] = edge_count - grown_at[port];
+          end
+          grown_at[port] = edge_count;
+          if (words_seen[port] == 130) begin
+            snapshot_packet[port] = null;
+          end
+        end
+      end
+
+      // All eight ports must hold a packet while any of the windows is sent
+      for (int port = 0; port < PORTS; port++) begin
+        if (u_stream.open_packet[port] != null) begin
+          idle_since[port] = -1;
+        end else if (idle_since[port] < 0) begin
+          idle_since[port] = edge_count;
+        end else if (started && waiting && edge_count - idle_since[port] > worst_idle) begin
+          worst_idle = edge_count - idle_since[port];
+        end
+      end
+    end while (waiting && waited < 9000);
+    check(!waiting, $sformatf("round %0d: the windows behind snapshots did not end in 9000 cycles", round));
+    $display("verden_sca_tb: round %0d: longest time a port held no packet while the windows were sent: %0d cycles",
+             round, worst_idle);
+    check(worst_idle <= 16, $sformatf("bench: round %0d: a port held no packet for %0d cycles", round, worst_idle));
   endtask
