@@ -7,6 +7,7 @@ module tb_spectrum;
   localparam int BINS = 256;
   localparam int LATENCY_MAX = 277;  // last sample to last memory write (Spectrum arithmetic, Latency)
   localparam int PAUSE = 400;
+  localparam int WORD_WAIT_MAX = 3;  // ready cycles without a word inside a snapshot (Spectrum arithmetic, Snapshots)
 
   // CASE FILES
   reg [31:0] samples  [0:FRAMES_MAX*BINS-1];
@@ -100,6 +101,8 @@ module tb_spectrum;
   integer header_frames;
   integer trailer_frames;
   integer spanning_words;
+  integer writing_trailers;
+  integer read_word;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -108,7 +111,16 @@ module tb_spectrum;
         read_is_peak = dut.u_snapshot.read_peak;
         read_frames[word] = read_is_peak ? peak_writes[word] : average_writes[word];
         if (word == 0) header_frames = completed;
-        if (word == 127) trailer_frames = completed;
+        if (read_frames[word] > completed + 1) fail("snapshot read a word of a frame beyond the one in writing");
+
+        // The trailer also counts a frame in writing that a payload word holds
+        if (word == 127) begin
+          trailer_frames = completed;
+          for (read_word = 0; read_word < 128; read_word = read_word + 1) begin
+            if (read_frames[read_word] > trailer_frames) trailer_frames = read_frames[read_word];
+          end
+          if (trailer_frames > completed) writing_trailers = writing_trailers + 1;
+        end
       end
       if (dut.u_update.write_enable) begin
         word = dut.u_update.write_address;
@@ -162,6 +174,8 @@ module tb_spectrum;
   reg [31:0] expect_frames;
   reg [63:0] expect_word;
   reg        packet_is_peak;
+  integer    word_wait;
+  integer    word_wait_max;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -176,6 +190,19 @@ module tb_spectrum;
       held_data = packet_data;
       held_last = packet_last;
       held_type = packet_type;
+
+      // No word of a started snapshot may wait while the output could take it
+      if (position > 0 && packet_ready && !packet_valid) begin
+        word_wait = word_wait + 1;
+        if (word_wait > word_wait_max) word_wait_max = word_wait;
+        if (word_wait == WORD_WAIT_MAX + 1) begin
+          $display("  snapshot packet word %0d (header 0) not offered for %0d cycles with packet_ready high",
+                   position, word_wait);
+          fail("snapshot word waits");
+        end
+      end
+      if (packet_valid && packet_ready) word_wait = 0;
+
       if (packet_valid && packet_ready) begin
         checks = checks + 1;
         if (position == 0) packet_is_peak = (packet_type == 4'd3);
@@ -285,6 +312,9 @@ module tb_spectrum;
     position = 0;
     cycle = 0;
     spanning_words = 0;
+    writing_trailers = 0;
+    word_wait = 0;
+    word_wait_max = 0;
     packets_average = 0;
     packets_peak = 0;
     last_request_average = -1;
@@ -407,6 +437,8 @@ module tb_spectrum;
              folder, completed, checks, packets_average, packets_peak, spanning_words);
     $display("cycles from the last sample of a frame to its last memory write: %0d to %0d",
              latency_min, latency_max);
+    $display("%0d trailers count a frame in writing, snapshot words waited up to %0d cycles with packet_ready high",
+             writing_trailers, word_wait_max);
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;
