@@ -1850,9 +1850,10 @@
     end
     $display("verden_sca_tb: snapshot_window: %0d of %0d snapshots span more than one frame", spanning,
              snapshots.size());
+
+    // Window trailers carry DROPPED_GRANTS, so only OVERRUNS is read
     for (int port = 0; port < PORTS; port++) begin
       expect_slice(port, OVERRUNS, 32'h0, "OVERRUNS after windows behind snapshots");
-      expect_quiet_status(port);
     end
   endtask
 
