@@ -256,7 +256,65 @@ samples stopped, so that the bench knows each slice's sample index.
        and no record waiting, and ``LOST_RECORDS`` reads 0
 
 All twelve runs pass at both levels (``signoff run signoff/verden_sca.toml
---only bench -j 3`` and the same for ``signoff/sca_slice.toml``).
+--only bench -j 3`` and the same for ``signoff/sca_slice.toml``) on the RTL
+of commit 6341d15, whose snapshot trailer counts the frame in writing. On
+commit 3c6c506 the ``readback`` run fails at both levels (below).
+
+Windows behind a snapshot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window that opens while its port sends a snapshot waits for the snapshot's
+trailer, because a started packet is finished first. The Interface
+specification still promises a whole window of 1,472 samples that opens at
+age 0, with all eight ports sending, so no word of the snapshot may wait for
+a frame. The last part of ``readback`` checks this. It is not a run of its
+own because the sign-off allows twelve runs, but ``+test=snapshot_window``
+runs it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stimulus
+     - Checks
+   * - last part of ``readback``
+     - Core reset and ``map_sync``, entry 0 armed with repeat on every port,
+       ``PRETRIGGER`` 0, ``AVERAGE_SHIFT`` 1, trigger and spectrum enabled,
+       a sample in every cycle and ``axis_tready`` high. Two rounds, each
+       starting at a frame start with a lead window on every port, of
+       1,100 + 16p + 8r samples on port p in round r, and a snapshot
+       command behind it. When the snapshot's header is on the stream, a
+       grant opens a window of 1,472 samples at age 0 behind it. A filler
+       window of 400 samples follows, its first sample 3,000 after the
+       window's, so that every port keeps sending. The snapshots start at 16
+       points of the frame, 16 cycles apart
+     - Every window is whole and matches the ring, with ``DROPPED_GRANTS``
+       at 0 in its trailer, ``OVERRUNS`` reads 0, and the 16 snapshots pass
+       the bench's snapshot checks with frame counts that fit their MAP
+       times. The beats
+       of a snapshot come at most 16 cycles apart (two turns of the round
+       robin), and no port is without a packet for more than 16 cycles while
+       the windows are sent. Each window header's delay from the window's
+       first sample is printed
+
+On commit 6341d15 every window header follows its first sample by 514
+cycles, and the beats of every snapshot come 8 or 9 cycles apart. On commit
+3c6c506 the read of a snapshot's last word waits for the frame in writing
+whenever an earlier word already holds it. The beats of nine of the 16
+snapshots then come 18 to 169 cycles apart at their widest, and the window
+behind the longest wait (port 7, round 1) reaches the stream 639 cycles after its first sample
+and ends with the overrun bit:
+
+.. code-block:: text
+
+   BENCH FAIL at 21189.819 ns: port 7: snapshot beats 169 cycles apart with all eight ports sending (round 1)
+   BENCH FAIL at 23947.995 ns: port 7: window at MAP 0x000026b3 (1472 samples) overran
+   BENCH FAIL at 25203.300 ns: port 7 OVERRUNS after windows behind snapshots reads 0x00000001, expected 0x00000000
+
+On that commit a window overruns only when its snapshot starts in a narrow
+part of the frame. In the sweep above only the snapshot that starts 174
+samples into its frame leads to an overrun, so the check on the snapshot's
+beats is the one that fails at most points of the frame.
 
 Pauses inside the FFT stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,6 +473,15 @@ level (``--out build/bench-slice``) 33.5 s. The machine was shared with
 other jobs at a load of 11 to 14. ``window_pause`` took 2.1 s, 1.9 s and
 1.9 s of them. Every run was slower in the top's two runs than in the
 slice's, ``registers`` taking 7.1 s and 6.6 s against 3.1 s.
+
+The windows behind snapshots add about 16 us of simulated time (some 17,000
+cycles) to ``readback``. On commit 6341d15 it took 4.2 s at the top and
+4.6 s at the slice's level, against 1.2 s and 1.7 s before the part was
+added. All twelve runs together then reported 36.6 s and 39.6 s of RTL
+simulation (``signoff run ... --only bench -j 3`` at each level) at a
+machine load of 8 to 14, which leaves the slice's level close to the bench's
+40 s. Before the part, on commit 3c6c506
+at a load of about 3, the runs reported 32.4 s and 38.0 s.
 
 Scan shift
 ----------
