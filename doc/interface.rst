@@ -381,9 +381,14 @@ A complete window has ``CAPTURE_LENGTH / 2`` payload words.
 
 Spectrum snapshot (type 2 average, type 3 peak). The snapshot is a live read.
 Its words are read while the spectrum keeps being updated, so a word holds the
-value it has when it is read. The header and the trailer give the number of
-frames folded in when the first and the last payload word were read. When they
-differ, the snapshot spans those frames.
+value it has when it is read. The header counts the frames completed when the
+first payload word is read, and the trailer counts the frames up to the newest
+one that any payload word holds. The update writes a frame's words in
+bit-reversed order, so that frame can still be in writing when the last
+payload word is read, and the trailer then counts it as well. Every payload
+word holds a frame from the header's count to the trailer's, and when the two
+differ the snapshot spans those frames. No word of the packet waits for a
+frame.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +407,8 @@ differ, the snapshot spans those frames.
      - bins a and a + 128
    * - trailer
      - [31:0]
-     - frames completed when the last payload word is read
+     - frames completed when the last payload word is read, plus one when an
+       earlier payload word already holds the frame in writing
    * -
      - [63:32]
      - MAP time of the first sample of that frame
@@ -795,8 +801,8 @@ place of clock gates on the stream output's registers, whose enables follow
 here on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The stream output became a two-entry queue after
 the freeze, because ``axis_tready`` into the enables of its 274 data
-registers missed setup by 244.5 ps in run verden_sca-p8. Three slice
-changes followed from failing bench runs on paused samples:
+registers missed setup by 244.5 ps in run verden_sca-p8. Four slice
+changes followed from failing bench runs:
 
 - the FFT stages drain their held differences while the next frame's
   inputs pause (run ``spectrum_pause``)
@@ -804,6 +810,9 @@ changes followed from failing bench runs on paused samples:
   reference cycle holds none (run ``grant_reach``)
 - a window with an odd first sample ends from the packing register once its
   last sample is in (run ``window_pause``)
+- a snapshot's trailer counts the frame in writing instead of waiting for
+  its last word, so that a window behind the snapshot does not overrun (the
+  last part of run ``readback``)
 
 .. list-table::
    :header-rows: 1

@@ -343,8 +343,14 @@ Then H <= 544 and
 ``L + a <= 1519``
 
 The specification's 1,472 therefore holds with 47 samples to spare. A spectrum
-snapshot is 130 words long and gives a little more room. A window that opens
-without being blocked can be about 530 samples longer.
+snapshot is 130 words long, and none of its words waits for a frame (Spectrum
+arithmetic, section Snapshots). Its sender asks for the next word as the last one
+moves on and is granted within five cycles, so with two words held it keeps
+ahead of the share of two words every eight cycles. A snapshot in progress
+therefore holds the header back by at most 4 x 131 cycles, which gives a little
+more room than a burst record. A window opens only after the window before it
+has loaded its trailer, so no word of an earlier window is left to wait for.
+A window that opens without being blocked can be about 530 samples longer.
 
 Capture-window packet
 ---------------------

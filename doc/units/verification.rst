@@ -265,9 +265,9 @@ Windows behind a snapshot
 
 A window that opens while its port sends a snapshot waits for the snapshot's
 trailer, because a started packet is finished first. The Interface
-specification still promises a whole window of 1,472 samples that opens at
-age 0, with all eight ports sending, so no word of the snapshot may wait for
-a frame. The last part of ``readback`` checks this. It is not a run of its
+specification promises a whole window of 1,472 samples that opens at age 0,
+with all eight ports sending, so no word of the snapshot may wait for a
+frame. The last part of ``readback`` checks this. It is not a run of its
 own because the sign-off allows twelve runs, but ``+test=snapshot_window``
 runs it alone.
 
@@ -291,19 +291,18 @@ runs it alone.
      - Every window is whole and matches the ring, with ``DROPPED_GRANTS``
        at 0 in its trailer, ``OVERRUNS`` reads 0, and the 16 snapshots pass
        the bench's snapshot checks with frame counts that fit their MAP
-       times. The beats
-       of a snapshot come at most 16 cycles apart (two turns of the round
+       times. The beats of a snapshot come at most 16 cycles apart (two turns of the round
        robin), and no port is without a packet for more than 16 cycles while
        the windows are sent. Each window header's delay from the window's
        first sample is printed
 
-On commit 6341d15 every window header follows its first sample by 514
+With the snapshot trailer mend every window header follows its first sample by 514
 cycles, and the beats of every snapshot come 8 or 9 cycles apart. On commit
 3c6c506 the read of a snapshot's last word waits for the frame in writing
 whenever an earlier word already holds it. The beats of nine of the 16
 snapshots then come 18 to 169 cycles apart at their widest, and the window
-behind the longest wait (port 7, round 1) reaches the stream 639 cycles after its first sample
-and ends with the overrun bit:
+behind the longest wait (port 7, round 1) reaches the stream 639 cycles after
+its first sample and ends with the overrun bit:
 
 .. code-block:: text
 

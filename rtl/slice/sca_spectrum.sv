@@ -294,6 +294,8 @@ module sca_spectrum (
   logic [63:0] average_read_data;
   logic [63:0] peak_read_data;
   logic [31:0] frame_time_done;
+  logic [31:0] snapshot_frames;
+  logic [31:0] snapshot_time;
 
   sca_spectrum_update u_update (
     .clk                (clk),
@@ -312,6 +314,8 @@ module sca_spectrum (
     .snapshot_peak      (snapshot_peak_read),
     .snapshot_address   (snapshot_address),
     .snapshot_grant     (snapshot_grant),
+    .snapshot_frames    (snapshot_frames),
+    .snapshot_time      (snapshot_time),
     .average_read_data  (average_read_data),
     .peak_read_data     (peak_read_data),
     .frame_count        (frame_count),
@@ -327,6 +331,8 @@ module sca_spectrum (
     .snapshot_peak     (snapshot_peak),
     .frame_count       (frame_count),
     .frame_time_done   (frame_time_done),
+    .snapshot_frames   (snapshot_frames),
+    .snapshot_time     (snapshot_time),
     .read_request      (snapshot_request),
     .read_peak         (snapshot_peak_read),
     .read_address      (snapshot_address),

@@ -7,6 +7,8 @@ module sca_spectrum_snapshot (
   input  logic        snapshot_peak,
   input  logic [31:0] frame_count,
   input  logic [31:0] frame_time_done,
+  input  logic [31:0] snapshot_frames,
+  input  logic [31:0] snapshot_time,
   output logic        read_request,
   output logic        read_peak,
   output logic [6:0]  read_address,
@@ -121,7 +123,7 @@ module sca_spectrum_snapshot (
     held <= read_peak ? peak_read_data : average_read_data;
   end
 
-  // The trailer counts the frames folded in when the last word is read
+  // TRAILER
   sca_clock_gate u_trailer_gate (
     .clk         (clk),
     .enable      ((issue & (read_address == 7'd127)) | ~rst_n),
@@ -130,7 +132,7 @@ module sca_spectrum_snapshot (
   );
 
   always_ff @(posedge trailer_clk) begin
-    trailer <= {frame_time_done, frame_count};
+    trailer <= {snapshot_time, snapshot_frames};
   end
 
   // PACKET

@@ -16,6 +16,8 @@ module sca_spectrum_update (
   input  logic        snapshot_peak,
   input  logic [6:0]  snapshot_address,
   output logic        snapshot_grant,
+  output logic [31:0] snapshot_frames,
+  output logic [31:0] snapshot_time,
   output logic [63:0] average_read_data,
   output logic [63:0] peak_read_data,
   output logic [31:0] frame_count,
@@ -112,12 +114,11 @@ module sca_spectrum_update (
   logic        peak_read;
 
   // The snapshot takes a read slot the update leaves free, never the word in
-  // writing, and word 127 only once no word it has read holds an open frame.
+  // writing.
   logic snapshot_ahead;
 
   assign snapshot_grant = snapshot_request & ~update_read
-                        & ~(write_enable & (write_address == snapshot_address))
-                        & ~(snapshot_ahead & (snapshot_address == 7'd127));
+                        & ~(write_enable & (write_address == snapshot_address));
   assign read_address = update_read ? update_address : snapshot_address;
   assign average_read = update_read | (snapshot_grant & ~snapshot_peak);
   assign peak_read = update_read | (snapshot_grant & snapshot_peak);
@@ -332,12 +333,11 @@ module sca_spectrum_update (
 
   // SNAPSHOT AHEAD OF THE FRAME COUNT
   // A frame writes its words in bit-reversed order, so the snapshot can read a
-  // word that holds a frame frame_count does not include yet. The read of word
-  // 127, which takes the trailer, then waits until that frame is complete.
-  // After reset write_address is word 0 until the first write, so a read of
-  // word 0 in that time can delay the trailer by one frame without need.
+  // word that holds a frame frame_count does not include yet. The trailer
+  // then counts that frame too, instead of waiting for its last word.
   logic [6:0] snapshot_order;
   logic [6:0] write_order;
+  logic       frame_writing;
   logic       frame_open;
   logic       snapshot_newer;
 
@@ -348,7 +348,15 @@ module sca_spectrum_update (
     end
   end
 
-  assign frame_open = (record_update != record_done) & ~(write_last & ~write_enable);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_writing <= 1'b0;
+    end else if (write_enable) begin
+      frame_writing <= ~write_last;
+    end
+  end
+
+  assign frame_open = write_enable | frame_writing;
   assign snapshot_newer = frame_open & (snapshot_order <= write_order);
 
   always_ff @(posedge clk) begin
@@ -360,6 +368,9 @@ module sca_spectrum_update (
       snapshot_ahead <= 1'b1;
     end
   end
+
+  assign snapshot_frames = (&frame_count) ? frame_count : frame_count + 32'(snapshot_ahead);
+  assign snapshot_time = snapshot_ahead ? record_time[record_done] : frame_time_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
