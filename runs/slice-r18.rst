@@ -137,3 +137,12 @@ the slice's incremental routes did in runs slice-r12 and slice-r13: at six
 threads it stood at 60% of iteration 0 with 763 violations after 27
 minutes (22:50), so the round's finish and sign-off come after this record.
 Iteration 0 ended with 1,271 violations; iteration 1 was running at 23:31.
+
+End of the run
+--------------
+
+Round 2's route was stopped at the session's end, before its finish. The
+slice RTL then changed once more (snapshot trailer, commit 3f169d0), so run
+slice-r18 is not carried on: run slice-r19 builds the slice again from
+synthesis on that RTL with this run's flow (``runs/slice-r19.rst``). The
+figures above stay those of ECO round 1.

@@ -1,0 +1,36 @@
+Slice run 19: the snapshot trailer mend
+=======================================
+
+Run 19 builds the slice from synthesis on the RTL of commit 3f169d0, in
+which a snapshot's trailer counts the frame in writing instead of waiting for
+that frame's last word (Spectrum arithmetic, section Snapshots). It holds all
+four slice mends since the RTL freeze, and its flow, constraints and
+settings are those of run slice-r18 (commit 4fc1cbd and the two-round ECO
+stage). It runs as ``make`` stages: ``make grt-slice NUM_CORES=4``
+(synthesis to global route), ``make route-slice NUM_CORES=12``, ``make
+eco-slice NUM_CORES=12``, ``make finish-slice``.
+
+Synthesis to global route
+-------------------------
+
+Synthesis gives 61,453 cells (12,496.0 um2; run slice-r18: 61,124), 329
+more, most of them the trailer's count and time selection. Synthesis to
+global route took 58 minutes at four threads.
+
+* SRAM clock pins: 13 hung on the register tree at 310.0 ps, the ungated
+  registers' mean (1,419 registers); largest miss 21.0 ps after three
+  passes.
+* Trunk: 159 clock gates on 4 quadrants and 16 clusters, 3 delay stages
+  before the register tree; target 432.0 ps, largest miss 97.9, 32.4, 20.9,
+  15.5, 15.0 and 15.5 ps over six passes (run slice-r18: 24.1 ps last).
+* Repair after the tree: 7,284 hold buffers for +3.9% of area (run
+  slice-r18: 2,222 buffers for +4.0%, so smaller buffers this time);
+  setup +3.8 ps, hold +13.8 ps on the flow's timer.
+* Global route (23.6 minutes): no overflow after the extra iterations (M2
+  48.2%, M3 40.9%, M4 24.2%, M5 9.3%); setup +0.8 ps, hold -71.6 ps after
+  the repair, left to the ECO (run slice-r18: +0.2 and -77.4 ps).
+
+Detailed route
+--------------
+
+``make route-slice NUM_CORES=12`` started at 04:00.
