@@ -29,43 +29,39 @@ slice-r15's slices.
 
 ![The routed slice, run slice-r18 (ECO round 1)](runs/sca_slice-r18_final.png)
 
-**Status: neither level is signed off on the current RTL.** Three slice
-faults on paused samples were mended after the RTL freeze (Interface
-specification, section RTL freeze), each with a bench run that failed
-before the mend and passes after it: the FFT stages now drain a complete
-frame while the next frame's samples pause (`spectrum_pause`), the
-trigger's reference count refers to the newest sample in a cycle without
-one (`grant_reach`), and a window with an odd first sample ends once its
-last sample is in (`window_pause`). The slice's SRAM timing checks now
-carry the 10% derate of their delays, and the slice holds its outputs 50
-ps past the mean clock edge, the hold that the top's capture stations
-need (Slice port budgets). A review of the stream output queue found one
-minor case at reset entry (Design review, section Review of the stream
-output queue, S1), which stays open for the next top run.
+**Status: neither level is signed off on the current RTL.** Four slice
+faults were mended after the RTL freeze (Interface specification, section
+RTL freeze), each with a bench run that failed before the mend and passes
+after it: the FFT stages now drain a complete frame while the next frame's
+samples pause (`spectrum_pause`), the trigger's reference count refers to
+the newest sample in a cycle without one (`grant_reach`), a window with an
+odd first sample ends once its last sample is in (`window_pause`), and a
+snapshot's trailer counts the frame in writing instead of waiting for its
+last word, so that a window of 1,472 samples behind a snapshot no longer
+overruns (last part of `readback`, commit 3f169d0). The slice's SRAM timing
+checks carry the 10% derate of their delays, and the slice holds its
+outputs 50 ps past the mean clock edge, the hold that the top's capture
+stations need (Slice port budgets). A review of the stream output queue
+found one minor case at reset entry (Design review, section Review of the
+stream output queue, S1), which stays open for the next top run.
 
-The build folder of runs slice-r16 and verden_sca-p12 was not kept on this
-machine, so both levels are being built again from the committed files. The
-slice's clock-tree stage now gives its 159 clock gates a trunk of their own
-with a delay chain each (`flow/sca_slice/gate_trunk.tcl`, commit 4fc1cbd;
-trial run slice-r17, `runs/slice-r17.rst`). Run slice-r18
-(`runs/slice-r18.rst`) built the slice with it from synthesis on the current
-RTL, with one ECO round. Sign-off of every group (`signoff run
-signoff/sca_slice.toml -j 6 --record`, excerpt `runs/slice-r18-signoff.txt`)
-gives SIGNOFF FAIL with 26 groups passing, DRC, LVS, routing, IR drop,
-gate-level simulation, equivalence and the RTL comparison among them. Setup
-is met (+14.3 ps at SS; run slice-r16 missed by 7.5 ps), and the port window
-and clock-pin slew now pass. The group `clocks` fails only because its
-pending row no longer has anything to cover, and that row is gone. Hold
-misses by 6.9 ps at FF on two scan inputs of the capture reader, which the
-route from the guides took from the repair's +8.0 ps. With the macros at
-the kit's SS to TT ratio of 1.5 the SRAM paths pass (+2.0 ps into the SRAM
-inputs; `make sram-ratio-slice`). The targets still fail on utilization
-(54.068%), register skew (123.1 ps) and insertion (411.5 ps) at SS, better
-than run slice-r16's 54.511%, 165.8 ps and 431.9 ps. A second ECO round,
-which repairs on the routed extraction and routes only the nets that it
-changes (commit of `SCA_ECO_ROUNDS = 2` in the slice's configuration), was
-running when this was written, so the slice's final layout is about to
-change again and the top has not been built on it.
+Run slice-r19 (`runs/slice-r19.rst`) builds the slice from synthesis on the
+RTL with all four mends and the flow of run slice-r18; it had reached
+detailed routing when this was written, so no figure below is of the
+current RTL. Run slice-r18 (`runs/slice-r18.rst`), the slice with the
+first three mends and the gate trunk (`flow/sca_slice/gate_trunk.tcl`,
+commit 4fc1cbd), was signed off after its first ECO round (`signoff run
+signoff/sca_slice.toml -j 6 --record`, excerpt
+`runs/slice-r18-signoff.txt`): SIGNOFF FAIL with 26 groups passing, DRC,
+LVS, routing, IR drop, gate-level simulation, equivalence and the RTL
+comparison among them. Setup was met (+14.3 ps at SS), and the port window
+and clock-pin slew passed. Hold missed by 6.9 ps at FF on two scan inputs
+of the capture reader. With the macros at the kit's SS to TT ratio of 1.5
+the SRAM paths passed (+2.0 ps into the SRAM inputs; `make
+sram-ratio-slice`). The targets failed on utilization (54.068%), register
+skew (123.1 ps) and insertion (411.5 ps) at SS. Its second ECO round was
+stopped unfinished when the fourth mend made a new slice necessary. The
+top has not been built on the current slice.
 
 Run verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
 views, ended in its ECO stage with no finish, sign-off or flat timing: its
@@ -114,7 +110,7 @@ typical-only SRAM views, so they are estimates.
 | Samples per cycle | 1.0 | 1.0000 | bench run `workload` |
 | Spectrum cycles per point | at most 1.0 | 1.0000 | bench run `workload` |
 | Control outputs after reset | never X | none X, 26 of 26 checks | `python3 tests/reset_x/run.py` |
-| Testbench | every run passes | twelve runs: 16 of 16 items at the top, 15 of 15 at the slice (the three runs on paused samples failed before the mends) | `signoff run ... --only bench`, commit 19e0c17 |
+| Testbench | every run passes | twelve runs: 16 of 16 items at the top, 15 of 15 at the slice (the three runs on paused samples and the last part of `readback` failed before their mends) | `signoff run ... --only bench -j 2`, commit 3f169d0 |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage`, commit bb557b8 |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
 | Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r18, ECO round 1 (and of runs slice-r16, slice-r15 and slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
