@@ -33,4 +33,11 @@ global route took 58 minutes at four threads.
 Detailed route
 --------------
 
-``make route-slice NUM_CORES=12`` started at 04:00.
+``make route-slice NUM_CORES=12``: 14,755, 1,659, 747, 35, 3, 2, 2 and 0
+violations after iterations 0 to 7, in 87 minutes (beside CI at three
+threads for most of it), peak 25.9 GB.
+
+ECO stage
+---------
+
+``make eco-slice NUM_CORES=12`` started at 05:27.
