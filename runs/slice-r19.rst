@@ -40,4 +40,14 @@ threads for most of it), peak 25.9 GB.
 ECO stage
 ---------
 
-``make eco-slice NUM_CORES=12`` started at 05:27.
+``make eco-slice NUM_CORES=12`` started at 05:27. Round 1's repair session,
+on the route's extraction, read setup +2.5 ps and hold -53.8 ps. The
+clock-slew step moved three clock buffers to their loads, among them the
+capture reader's slot-1 leaf buffer
+``clkbuf_3_3__f_u_capture/u_reader/g_slot[1].slot_clk`` (8 loads, 329.7 ps
+of slew at SS, 38.5 um). ``repair_design`` found 3 slew violations and the
+setup repair swapped one cell's flavor. The first hold call inserted 6
+buffers and stopped at -15.9 ps (RSZ-0064), the second 9 more and reached
+the 8 ps margin. After the repair: setup +3.3 ps, hold +8.0 ps on the
+flow's timer, 198 cells new, moved or resized, the wires of 94 nets
+removed; the signal nets are then routed again from the guides.
