@@ -62,6 +62,25 @@ proc sca_clock_stronger_buffer {master} {
 # each from their centroid read 101 ps at SS and 70 ps at TT on those
 # registers' clock pins, where sign-off's limit at TT is 60 ps. Returns the
 # number of buffers moved or resized.
+#
+# The tree builder's dummy loads (cells whose output drives nothing) stay out
+# of the centroid and move with the buffer. In run slice-r19 a leaf buffer of
+# the capture reader's slot-1 gate went 54.8 um to its five registers while
+# its dummy load stayed behind, and the routed wire to that load read 555.8
+# ps of slew at SS.
+proc sca_clock_dummy_load {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
 proc sca_clock_slew_move {limit {min_move 3.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -72,9 +91,12 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
     }
     set driver ""
     set loads {}
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } elseif {[$iterm isInputSignal] && [sca_clock_dummy_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
@@ -122,6 +144,10 @@ proc sca_clock_slew_move {limit {min_move 3.0}} {
       [$inst getName] [$net getName] $n $slew $distance]
     $inst setLocation $cx $cy
     $inst setPlacementStatus PLACED
+    foreach dummy $dummies {
+      $dummy setLocation $cx $cy
+      $dummy setPlacementStatus PLACED
+    }
     incr moved
   }
   utl::info FLW 981 "clock slew: $moved clock buffers moved to their loads or resized."
