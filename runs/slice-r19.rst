@@ -51,3 +51,29 @@ buffers and stopped at -15.9 ps (RSZ-0064), the second 9 more and reached
 the 8 ps margin. After the repair: setup +3.3 ps, hold +8.0 ps on the
 flow's timer, 198 cells new, moved or resized, the wires of 94 nets
 removed; the signal nets are then routed again from the guides.
+
+All signal nets were then routed again from the guides: 14,733, 1,439, 800,
+13, 1, 1 and 0 violations after iterations 0 to 6, in about 55 minutes at
+12 threads. On the route's extraction the flavor-swap session read setup
++9.9 ps and hold -60.2 ps, and one pin far over the slew limit:
+
+.. code-block:: text
+
+   clkload593/A                          320.00  555.80 -235.80 (VIOLATED)
+
+``clkload593`` is the tree builder's dummy load (INVx5) on the leaf net of
+``clkbuf_3_2__f_u_capture/u_reader/g_slot[1].slot_clk``. Placement had put
+twelve of the slot-1 content registers near x = 68 um, about 40 um from the
+rest of the slot and from the gate's leaf buffers at x = 107 um. The
+clock-slew step moved that leaf buffer 54.8 um to the centroid of its
+loads, the dummy load among them, so the buffer sat beside the five
+registers and the dummy stayed 58 um away at (106.6, 36.6) um. Swapping the
+buffer to LVT left 549.2 ps, and hold at -25.3 ps.
+
+The round was stopped at 07:05 in round 2's extraction, since a clock net
+changes in round 1 only and sign-off's slew check would fail on that pin.
+The step now keeps dummy loads out of the centroid and moves them with
+their buffer (commit of this record's fix in ``flow/clock_eco.tcl``); on the
+routed slice before the ECO a trial of the step moved ``clkload593`` to
+(68.0, 9.6) um with its buffer. ``make eco-slice NUM_CORES=14`` runs the
+stage again from round 1 on the same route, from 07:06.
