@@ -73,7 +73,7 @@ buffer to LVT left 549.2 ps, and hold at -25.3 ps.
 The round was stopped at 07:05 in round 2's extraction, since a clock net
 changes in round 1 only and sign-off's slew check would fail on that pin.
 The step now keeps dummy loads out of the centroid and moves them with
-their buffer (commit of this record's fix in ``flow/clock_eco.tcl``); on the
+their buffer (``flow/clock_eco.tcl``, commit e97b518); on the
 routed slice before the ECO a trial of the step moved ``clkload593`` to
 (68.0, 9.6) um with its buffer. ``make eco-slice NUM_CORES=14`` runs the
 stage again from round 1 on the same route, from 07:06.
