@@ -20,7 +20,7 @@ slice-r12,2026-12-27,89d27ff to aa061b5,6_final (routed with 5 violations; ECO p
 verden_sca-p7,2026-12-27,ce519d7 to b01dc48,5_1_grt (trial t6 on the views of run slice-r12's tree),-78.0 after the global-route repair,not read,-121.0 after the global-route repair (730 buffers),0,not routed,not read,not counted,verden_sca-p7.rst
 slice-r13,2026-12-27,89d27ff to bb0ccb3 (synthesis of run slice-r12),6_final (ECO passed it on; signoff 1.6d),-5.5 (sign-off; SS),-5.5 (sign-off; 1 endpoint),-8.4 (sign-off; SS),0,"0 (routing, DRC on 54 of 270 windows, LVS pass)",9735 (cells; 53.268% utilization),60838 (sign-off synthesis),slice-r13.rst
 verden_sca-p8,2026-12-27,ce519d7 to 3e80ac5,"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-244.5 (partial sign-off; SS),-18400 (partial sign-off; 180 endpoints),-55.8 (partial sign-off; SS),0,0 (sign-off routing and LVS pass; DRC not run),5519.5 (cells),"32541 (finished, without fill and taps)",verden_sca-p8.rst
-verden_sca-p9,2026-12-27,88c7ce0 to dcc886b (stream output queue),"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-34.0 (partial sign-off; SS),-34.0 (partial sign-off; 1 endpoint),-56.7 (partial sign-off; FF),0,"1 (sign-off routing: M3 corner spacing; LVS pass; DRC not run)",5492.9 (cells),"32892 (finished, without fill, decap and taps)",verden_sca-p9.rst
+verden_sca-p9,2026-12-27,88c7ce0 to dcc886b (stream output queue),"6_final (ECO passed it on; partial sign-off run, signoff 1.6d)",-34.0 (partial sign-off; SS),-34.0 (partial sign-off; 1 endpoint),-56.7 (partial sign-off; FF),0,1 (sign-off routing: M3 corner spacing; LVS pass; DRC not run),5492.9 (cells),"32892 (finished, without fill, decap and taps)",verden_sca-p9.rst
 slice-r14,2026-12-28,89d27ff to 4993539 (synthesis of run slice-r12; route of run slice-r13),"6_final (ECO: repair, route from the guides, flavor swap; signoff 1.6d, SIGNOFF PASS)",+22.7 (sign-off; SS),0 (sign-off),+4.0 (sign-off; FF; +7.4 at SS),0,"0 (routing, DRC and LVS pass in sign-off)",9741 (cells; 53.291% utilization),60838 (sign-off synthesis),slice-r14.rst
 slice-r15,2026-12-28,89d27ff to f5d8783 (synthesis of run slice-r12; route of run slice-r13),"6_final (ECO with the dont-use list: repair, route from the guides; signoff 1.6d, SIGNOFF PASS)",+20.1 (sign-off; SS),0 (sign-off),+5.6 (sign-off; FF; +9.1 at SS),0,"0 (routing, DRC and LVS pass in sign-off)",9742 (cells; 53.293% utilization),60838 (sign-off synthesis),slice-r15.rst
 verden_sca-p10,2026-12-28,88c7ce0 to f8b00ac (synthesis to detailed route of run verden_sca-p9),"6_final (ECO: repair, shift hold, route from the guides, flavor swap; partial sign-off run, signoff 1.6d)",-7.3 (partial sign-off; SS),-61.6 (partial sign-off; 18 endpoints),-17.7 (partial sign-off; FF; +2.9 at SS),0,"0 (detailed route; sign-off routing, LVS and DRC pass, DRC on 570 of 2,850 windows)",5653.1 (cells),"35073 (finished, without fill, decap and taps)",verden_sca-p10.rst
@@ -31,4 +31,4 @@ slice-r16,2026-12-29,19e0c17 and 3fa0a8b (synthesis to finish; the three mends o
 verden_sca-p12,2026-12-30,d37d01e (synthesis to detailed route on run slice-r16's views; ECO stage of commit 74d90ff),"5_4_eco_round1 (ECO round 1 routed from the guides, 0 violations; stopped in round 2's route, build folder lost; not finished)",-5.4 (flow's timer after ECO round 1; SS),not measured,-5.6 (flow's timer after ECO round 1),0,"0 (detailed route, before the ECO)",not measured,21230 (Yosys statistics),verden_sca-p12.rst
 slice-r17,2026-12-30,trial work tree on commit 8d79dd2 with flow/sca_slice/gate_trunk.tcl in the clock-tree stage,"5_3_fillcell (trial from run slice-r16's placement; detailed route 0 violations after iteration 6, ECO not run)",+0.2 (flow's timer after global route; SS),not measured,-77.4 (flow's timer after global route),0,0 after detailed route,not measured,61124 (synthesis of run slice-r16),slice-r17.rst
 slice-r18,2026-12-30,19e0c17 (RTL) and 4fc1cbd (flow with the gate trunk),"6_final (ECO round 1: repair, route from the guides, flavor swap; signoff 1.6d every group, SIGNOFF FAIL on hold at FF; ECO round 2 running when recorded)",+14.3 (sign-off; SS),0 (sign-off),-6.9 (sign-off; FF; 2 endpoints; +14.3 at SS),0,"0 (ECO route; sign-off routing, DRC and LVS pass)",9945.6 (cells),61124 (sign-off synthesis),slice-r18.rst
-slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run slice-r18) and e97b518 (clock-slew step with dummy loads),"5_route (detailed route 0 violations; ECO stage running again from round 1 after the clock-slew fix; first ECO round 1 routed and dropped)",+0.8 (flow's timer after global route; SS),not measured,-71.6 (flow's timer after global route),0,0 after detailed route,not measured,61453 (Yosys statistics),slice-r19.rst
+slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run slice-r18) and e97b518 (clock-slew step with dummy loads),"5_4_eco_round1 (ECO round 1 again after the clock-slew fix, routed from the guides with 0 violations; round 2 running)",+5.6 (flow's timer after ECO round 1; SS),not measured,-5.5 (flow's timer after ECO round 1),0,0 (ECO round 1 route),not measured,61453 (Yosys statistics),slice-r19.rst

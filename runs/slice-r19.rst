@@ -77,3 +77,27 @@ their buffer (``flow/clock_eco.tcl``, commit e97b518); on the
 routed slice before the ECO a trial of the step moved ``clkload593`` to
 (68.0, 9.6) um with its buffer. ``make eco-slice NUM_CORES=14`` runs the
 stage again from round 1 on the same route, from 07:06.
+
+ECO stage again, with the fix
+-----------------------------
+
+Round 1's repair session read the same setup +2.5 ps and hold -53.8 ps. The
+clock-slew step moved the same three buffers, now to their real loads with
+the dummy loads beside them: ``clkbuf_3_3__f_u_capture/u_reader/g_slot[1].slot_clk``
+44.0 um (7 registers, 329.7 ps), ``clkbuf_3_2__f_...g_slot[1].slot_clk``
+65.7 um (5 registers, 88.7 ps) and ``clkbuf_3_7__f_clk`` 7.7 um (15 loads,
+74.9 ps). Two hold calls (6 and 9 buffers) reached the 8 ps margin; setup
++3.3 ps; 201 cells new, moved or resized, the wires of 104 nets removed.
+The route from the guides went through 14,685, 1,559, 840, 12, 1, 1 and 0
+violations in iterations 0 to 6, about 75 minutes at 14 threads.
+
+On that route's extraction the flavor-swap session read setup +5.6 ps and
+hold -5.5 ps on the flow's timer (the first attempt: +9.9 and -60.2 ps),
+with six data pins at 324 to 364 ps of slew in the capture feed and bank 0's
+inputs and no clock pin over the limit. Four cells went to LVT, which left
+one pin at 320.18 ps against 320 ps. Round 2, which repairs on this route's
+extraction and routes only the nets that it changes, started at 08:29. Its
+finish, the targets, the views and sign-off follow in the same chain
+(``make eco-slice finish-slice``, ``make targets-slice slice-final``,
+``signoff run signoff/sca_slice.toml -j 8 --record``) and were not done
+when this was written.

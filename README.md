@@ -48,9 +48,11 @@ stream output queue, S1), which stays open for the next top run.
 Run slice-r19 (`runs/slice-r19.rst`) builds the slice from synthesis on the
 RTL with all four mends and the flow of run slice-r18. Its detailed route
 ended with no violation; its first ECO round left a clock dummy load with
-555.8 ps of slew, which the clock-slew step now avoids (commit e97b518), and
-the ECO stage was running again when this was written, so no figure below
-is of the current RTL. Run slice-r18 (`runs/slice-r18.rst`), the slice with the
+555.8 ps of slew, which the clock-slew step now avoids (commit e97b518).
+Run again, round 1 ended routed with setup +5.6 ps and hold -5.5 ps on the
+flow's timer and no clock pin over the slew limit; round 2, finish and
+sign-off were running when this was written, so no sign-off figure below is
+of the current RTL. Run slice-r18 (`runs/slice-r18.rst`), the slice with the
 first three mends and the gate trunk (`flow/sca_slice/gate_trunk.tcl`,
 commit 4fc1cbd), was signed off after its first ECO round (`signoff run
 signoff/sca_slice.toml -j 6 --record`, excerpt
