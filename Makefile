@@ -102,7 +102,10 @@ SLICE_GRT_INPUTS = $(SLICE_STAMPS)/cts.hash $(SLICE_STAMPS)/grt.config \
 SLICE_ROUTE_INPUTS = $(SLICE_STAMPS)/grt.hash $(SLICE_STAMPS)/route.config
 SLICE_ECO_INPUTS = $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/eco.config $(PROJECT_ROOT)/flow/eco.tcl \
   $(PROJECT_ROOT)/flow/clock_eco.tcl $(PROJECT_ROOT)/flow/lib/clock_balance.tcl
-SLICE_FINISH_INPUTS = $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/finish.config
+# Read only by the ECO rounds after the first, whose stamps hash them with
+# the round's settings, so that a change here leaves round 1 standing
+SLICE_ECO_LATER_INPUTS = $(PROJECT_ROOT)/flow/clock_leaf.tcl
+SLICE_FINISH_INPUTS = $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/eco_later.hash $(SLICE_STAMPS)/finish.config
 
 .PHONY: cts-slice grt-slice route-slice eco-slice finish-slice
 cts-slice: $(SLICE_STAMPS)/cts.done
@@ -127,7 +130,10 @@ $(SLICE_STAMPS)/eco.hash: $(SLICE_STAMPS)/route.hash FORCE
 	$(call config_until,$(SLICE_CONFIG),FINISH)
 	$(call write_stamp,,$(SLICE_ECO_INPUTS))
 
-$(SLICE_STAMPS)/finish.hash: $(SLICE_STAMPS)/eco.hash FORCE
+$(SLICE_STAMPS)/eco_later.hash: FORCE
+	$(call write_stamp,,$(SLICE_ECO_LATER_INPUTS))
+
+$(SLICE_STAMPS)/finish.hash: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/eco_later.hash FORCE
 	$(call config_until,$(SLICE_CONFIG),END OF FILE)
 	$(call write_stamp,$(shell klayout -v),$(SLICE_FINISH_INPUTS))
 
@@ -150,18 +156,33 @@ $(SLICE_STAMPS)/route.done: $(SLICE_STAMPS)/route.hash $(SLICE_STAMPS)/grt.done
 # The stage runs SCA_ECO_ROUNDS rounds (flow/sca_slice/config.mk), as the
 # top's does (flow/verden_sca/verden_sca.mk): each round after the first
 # reads the route of the round before it (5_4_eco_roundN.odb) and its own
-# extraction, and routes only the nets that it changed; rounds after
-# SCA_ECO_CLOCK_ROUNDS change no clock net. Each round keeps its route and a
-# stamp of the stage's input hash (eco_roundN.done), so that a stage stopped
-# between rounds starts again from the last round that finished on the same
-# inputs.
+# extraction, and routes every signal net again from the guides
+# (SCA_ECO_REROUTE_ALL in the configuration), as round 1 does: in run
+# slice-r20 the incremental route of round 2, which kept the routed wires,
+# stopped twice on pins without access (DRT-1231) and ended with 2,162 metal
+# spacing violations on M1 and M2 between the clock nets, read with their
+# non-default rules, and the rails, as run slice-r13's did. Rounds after
+# SCA_ECO_CLOCK_ROUNDS change no clock net except that they move registers
+# hung on a branch net of the tree to a leaf net (flow/clock_leaf.tcl). Each
+# round keeps its route and a stamp (eco_roundN.done): round 1's is the
+# stage's input hash, a later round's hashes that with its settings and
+# SLICE_ECO_LATER_INPUTS, so that a stage stopped between rounds, or whose
+# later rounds changed, starts again from the last round that finished on
+# the same inputs.
 SLICE_ECO_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_ROUNDS *= *//p' $(SLICE_CONFIG)),1)
 SLICE_ECO_CLOCK_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_CLOCK_ROUNDS *= *//p' $(SLICE_CONFIG)),$(SLICE_ECO_ROUNDS))
 eco_slice_session = SCA_ECO_STEP=$(1) $(SLICE_ORFS) $(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
-$(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
+$(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/eco_later.hash $(SLICE_STAMPS)/route.done
+	round_settings() { \
+	  if [ $$1 -eq 1 ]; then s=""; else \
+	    s="SCA_ECO_INPUT=5_4_eco_round$$(($$1 - 1)).odb SCA_ECO_PRE_TCL=$(PROJECT_ROOT)/flow/clock_leaf.tcl"; fi; \
+	  if [ $$1 -gt $(SLICE_ECO_CLOCK_ROUNDS) ]; then s="$$s SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
+	  echo "$$s"; }; \
+	round_stamp() { if [ $$1 -eq 1 ]; then cat $<; else \
+	  { cat $<; round_settings $$1; cat $(SLICE_ECO_LATER_INPUTS); } | sha256sum; fi; }; \
 	start=1; \
 	for round in $$(seq 1 $(SLICE_ECO_ROUNDS)); do \
-	  if cmp -s $< $(SLICE_STAMPS)/eco_round$$round.done && test -s $(SLICE_RESULTS)/5_4_eco_round$$round.odb \
+	  if round_stamp $$round | cmp -s - $(SLICE_STAMPS)/eco_round$$round.done && test -s $(SLICE_RESULTS)/5_4_eco_round$$round.odb \
 	    -a -s $(SLICE_RESULTS)/5_4_eco_round$$round.sdc; then start=$$((round + 1)); else break; fi; \
 	done; \
 	if [ $$start -gt 1 ]; then echo "ECO stage: rounds 1 to $$((start - 1)) kept from an earlier run on the same inputs"; fi; \
@@ -169,10 +190,7 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
 	  rm -f $(SLICE_STAMPS)/eco_round$$round.done $(SLICE_RESULTS)/5_4_eco_round$$round.odb \
 	    $(SLICE_RESULTS)/5_4_eco_round$$round.sdc $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc \
 	    $(SLICE_RESULTS)/5_4_eco_repaired.odb; \
-	  if [ $$round -eq 1 ]; then settings=""; else \
-	    settings="SCA_ECO_INPUT=5_4_eco_round$$((round - 1)).odb SCA_ECO_REROUTE_ALL=0"; fi; \
-	  if [ $$round -gt $(SLICE_ECO_CLOCK_ROUNDS) ]; then \
-	    settings="$$settings SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
+	  settings=$$(round_settings $$round); \
 	  for step in extract repair route routed_extract vt; do \
 	    if [ $$round -eq 1 ]; then stem=5_4_eco_$$step; [ $$step = repair ] && stem=5_4_eco; \
 	    else stem=5_4_eco_round$${round}_$$step; fi; \
@@ -181,7 +199,7 @@ $(SLICE_STAMPS)/eco.done: $(SLICE_STAMPS)/eco.hash $(SLICE_STAMPS)/route.done
 	  test -s $(SLICE_RESULTS)/5_route.odb -a -s $(SLICE_RESULTS)/5_route.sdc || exit 1; \
 	  cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_4_eco_round$$round.odb || exit 1; \
 	  cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/5_4_eco_round$$round.sdc || exit 1; \
-	  cp $< $(SLICE_STAMPS)/eco_round$$round.done || exit 1; \
+	  round_stamp $$round > $(SLICE_STAMPS)/eco_round$$round.done || exit 1; \
 	done; \
 	last=$(SLICE_RESULTS)/5_4_eco_round$(SLICE_ECO_ROUNDS); \
 	cmp -s $$last.odb $(SLICE_RESULTS)/5_route.odb || cp $$last.odb $(SLICE_RESULTS)/5_route.odb || exit 1; \

@@ -185,7 +185,10 @@ export SCA_ECO_CLOCK_SLEW = 70
 # ended at its 8 ps hold margin on the flow's timer, and its routed
 # extraction read -21.1 ps at SS on the south stations' port inputs
 # (runs/verden_sca-p10-port-latency.rst). The second round repairs on that
-# extraction and routes only the nets that it changes.
+# extraction and routes every signal net again from the guides, as the first
+# does (flow/verden_sca/verden_sca.mk): run verden_sca-p12's incremental
+# round 2 read 2,491 violations after its first iteration, and run
+# slice-r20's ended with 2,162.
 export SCA_ECO_ROUNDS = 2
 # Only the first round changes clock nets (flow/verden_sca/verden_sca.mk).
 # In run verden_sca-p11 the second round's clock-pin slew step moved the

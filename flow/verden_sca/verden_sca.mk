@@ -179,23 +179,31 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
 #
 # The stage runs SCA_ECO_ROUNDS rounds (flow/verden_sca/config.mk). Each
 # round after the first reads the route of the round before it
-# (5_4_eco_roundN.odb) and its own extraction, and routes only the nets that
-# it changed; round 1 routes as SCA_ECO_REROUTE_ALL says. Rounds after
+# (5_4_eco_roundN.odb) and its own extraction; every round routes as
+# SCA_ECO_REROUTE_ALL says, from the guides (an incremental round 2 ended
+# with 2,162 spacing violations between clock nets and rails in run
+# slice-r20; see the slice's recipe in the Makefile). Rounds after
 # SCA_ECO_CLOCK_ROUNDS change no clock net: their clock-pin slew and port
 # latency steps are left out, so that the last repair times every clock on
 # its routed wires.
 #
-# Each round keeps its route (5_4_eco_roundN.odb and .sdc) and a stamp of the
-# stage's input hash (eco_roundN.done), so that a stage stopped between rounds
-# starts again from the last round that finished on the same inputs. A round
+# Each round keeps its route (5_4_eco_roundN.odb and .sdc) and a stamp
+# (eco_roundN.done): round 1's is the stage's input hash, a later round's
+# hashes that with the round's settings, so that a stage stopped between
+# rounds starts again from the last round that finished on the same inputs. A round
 # of the top takes one to two hours.
 TOP_ECO_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_ROUNDS *= *//p' $(TOP_CONFIG)),1)
 TOP_ECO_CLOCK_ROUNDS := $(or $(shell sed -n 's/^export SCA_ECO_CLOCK_ROUNDS *= *//p' $(TOP_CONFIG)),$(TOP_ECO_ROUNDS))
 eco_top_session = SCA_ECO_STEP=$(1) $(TOP_ORFS) $(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3)
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+	round_settings() { \
+	  if [ $$1 -eq 1 ]; then s=""; else s="SCA_ECO_INPUT=5_4_eco_round$$(($$1 - 1)).odb"; fi; \
+	  if [ $$1 -gt $(TOP_ECO_CLOCK_ROUNDS) ]; then s="$$s SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
+	  echo "$$s"; }; \
+	round_stamp() { if [ $$1 -eq 1 ]; then cat $<; else { cat $<; round_settings $$1; } | sha256sum; fi; }; \
 	start=1; \
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  if cmp -s $< $(TOP_STAMPS)/eco_round$$round.done && test -s $(TOP_RESULTS)/5_4_eco_round$$round.odb \
+	  if round_stamp $$round | cmp -s - $(TOP_STAMPS)/eco_round$$round.done && test -s $(TOP_RESULTS)/5_4_eco_round$$round.odb \
 	    -a -s $(TOP_RESULTS)/5_4_eco_round$$round.sdc; then start=$$((round + 1)); else break; fi; \
 	done; \
 	if [ $$start -gt 1 ]; then echo "ECO stage: rounds 1 to $$((start - 1)) kept from an earlier run on the same inputs"; fi; \
@@ -203,10 +211,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	  rm -f $(TOP_STAMPS)/eco_round$$round.done $(TOP_RESULTS)/5_4_eco_round$$round.odb \
 	    $(TOP_RESULTS)/5_4_eco_round$$round.sdc $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	    $(TOP_RESULTS)/5_4_eco_repaired.odb; \
-	  if [ $$round -eq 1 ]; then settings=""; else \
-	    settings="SCA_ECO_INPUT=5_4_eco_round$$((round - 1)).odb SCA_ECO_REROUTE_ALL=0"; fi; \
-	  if [ $$round -gt $(TOP_ECO_CLOCK_ROUNDS) ]; then \
-	    settings="$$settings SCA_ECO_CLOCK_SLEW= SCA_ECO_PORT_LATENCY="; fi; \
+	  settings=$$(round_settings $$round); \
 	  for step in extract repair shift route routed_extract vt; do \
 	    if [ $$round -eq 1 ]; then stem=5_4_eco_$$step; [ $$step = repair ] && stem=5_4_eco; \
 	    else stem=5_4_eco_round$${round}_$$step; fi; \
@@ -215,7 +220,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	  test -s $(TOP_RESULTS)/5_route.odb -a -s $(TOP_RESULTS)/5_route.sdc || exit 1; \
 	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_round$$round.odb || exit 1; \
 	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_4_eco_round$$round.sdc || exit 1; \
-	  cp $< $(TOP_STAMPS)/eco_round$$round.done || exit 1; \
+	  round_stamp $$round > $(TOP_STAMPS)/eco_round$$round.done || exit 1; \
 	done; \
 	last=$(TOP_RESULTS)/5_4_eco_round$(TOP_ECO_ROUNDS); \
 	cmp -s $$last.odb $(TOP_RESULTS)/5_route.odb || cp $$last.odb $(TOP_RESULTS)/5_route.odb || exit 1; \

@@ -218,9 +218,10 @@ again on the routed clock, and routes again in a session of its own from the
 guides, with the tree's non-default rules taken off at the top, after a
 second hold repair in the shift mode. After the route, drivers of nets over
 the slew limit take the LVT flavor of their cell, which needs no new wire.
-The top's stage runs two rounds: the second repairs on the first round's
-extraction and routes only the nets that it changes, only the first changes
-clock nets, and each round keeps its route so that a stopped stage starts
+Both levels' stages run two rounds: the second repairs on the first round's
+extraction and routes every signal net again from the guides, only the first
+changes clock nets (the slice's second round moves registers that the tree
+hung on a branch net to a leaf net, `flow/clock_leaf.tcl`), and each round keeps its route so that a stopped stage starts
 again from the last round finished on the same inputs. The registers behind
 the top's data input ports are repaired to 12 ps more hold than the rest
 (`flow/verden_sca/eco_pre.tcl`). The
