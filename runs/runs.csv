@@ -31,4 +31,5 @@ slice-r16,2026-12-29,19e0c17 and 3fa0a8b (synthesis to finish; the three mends o
 verden_sca-p12,2026-12-30,d37d01e (synthesis to detailed route on run slice-r16's views; ECO stage of commit 74d90ff),"5_4_eco_round1 (ECO round 1 routed from the guides, 0 violations; stopped in round 2's route, build folder lost; not finished)",-5.4 (flow's timer after ECO round 1; SS),not measured,-5.6 (flow's timer after ECO round 1),0,"0 (detailed route, before the ECO)",not measured,21230 (Yosys statistics),verden_sca-p12.rst
 slice-r17,2026-12-30,trial work tree on commit 8d79dd2 with flow/sca_slice/gate_trunk.tcl in the clock-tree stage,"5_3_fillcell (trial from run slice-r16's placement; detailed route 0 violations after iteration 6, ECO not run)",+0.2 (flow's timer after global route; SS),not measured,-77.4 (flow's timer after global route),0,0 after detailed route,not measured,61124 (synthesis of run slice-r16),slice-r17.rst
 slice-r18,2026-12-30,19e0c17 (RTL) and 4fc1cbd (flow with the gate trunk),"6_final (ECO round 1: repair, route from the guides, flavor swap; signoff 1.6d every group, SIGNOFF FAIL on hold at FF; ECO round 2 running when recorded)",+14.3 (sign-off; SS),0 (sign-off),-6.9 (sign-off; FF; 2 endpoints; +14.3 at SS),0,"0 (ECO route; sign-off routing, DRC and LVS pass)",9945.6 (cells),61124 (sign-off synthesis),slice-r18.rst
-slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run slice-r18) and e97b518 (clock-slew step with dummy loads),"5_4_eco_round1 (ECO round 1 again after the clock-slew fix, routed from the guides with 0 violations; round 2 running)",+5.6 (flow's timer after ECO round 1; SS),not measured,-5.5 (flow's timer after ECO round 1),0,0 (ECO round 1 route),not measured,61453 (Yosys statistics),slice-r19.rst
+slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run slice-r18) and e97b518 (clock-slew step with dummy loads),"5_4_eco_round1 (ECO round 1 again after the clock-slew fix, routed from the guides with 0 violations; round 2 started; the build folder was lost in it, so no finish)",+5.6 (flow's timer after ECO round 1; SS),not measured,-5.5 (flow's timer after ECO round 1),0,0 (ECO round 1 route),not measured,61453 (Yosys statistics),slice-r19.rst
+slice-r20,2026-12-31,"3f169d0 (RTL, as run slice-r19) and 5ce5549 (flow: ECO round 2 from the guides, flow/clock_leaf.tcl)","6_final (two ECO rounds, both routed from the guides; signoff 1.6d every group)",+3.2 (sign-off; SS),0 (sign-off),+7.7 (sign-off; FF; +18.8 at SS),0,"0 (ECO round 2 route; sign-off routing, DRC and LVS pass)",9924.9 (cells),61444 (sign-off synthesis),slice-r20.rst

@@ -1,20 +1,20 @@
 name,figure,value
 sca_slice,bench_axis_beats_per_cycle,1
-sca_slice,bench_cycles,8507
+sca_slice,bench_cycles,8326
 sca_slice,bench_samples_per_cycle,1
 sca_slice,bench_spectrum_cycles_per_point,1
-sca_slice,cell_area_um2,9945.64
+sca_slice,cell_area_um2,9925.01
 sca_slice,core_area_um2,26302.3
 sca_slice,die_area_um2,26462.4
 sca_slice,excepted_endpoints,0
 sca_slice,exceptions,4
-sca_slice,hold_slack_ns,-0.006891
+sca_slice,hold_slack_ns,0.007663
 sca_slice,period_ns,0.941
-sca_slice,power_mw,99.346
-sca_slice,setup_slack_ns,0.014341
-sca_slice,synth_cells,61124
-sca_slice,timed_endpoints,39603
-sca_slice,wire_length_um,382386
+sca_slice,power_mw,99.3596
+sca_slice,setup_slack_ns,0.003204
+sca_slice,synth_cells,61444
+sca_slice,timed_endpoints,39607
+sca_slice,wire_length_um,379309
 verden_sca,bench_axis_beats_per_cycle,1
 verden_sca,bench_cycles,8507
 verden_sca,bench_samples_per_cycle,1

@@ -101,3 +101,12 @@ finish, the targets, the views and sign-off follow in the same chain
 (``make eco-slice finish-slice``, ``make targets-slice slice-final``,
 ``signoff run signoff/sca_slice.toml -j 8 --record``) and were not done
 when this was written.
+
+End of the run
+--------------
+
+The build folder did not survive onto the next machine: the run was lost in
+ECO round 2, before finish. Run slice-r20 (``runs/slice-r20.rst``) built
+the slice again from synthesis on the same inputs (the clock-slew fix
+included) and repeated every figure above up to the detailed route, and those
+of the ECO stage run again with the fix up to the end of round 1.

@@ -12,7 +12,7 @@ eight times under the top level (`verden_sca`).
 
 | Level | Synthesized cells | Finished cells | Run |
 |---|---|---|---|
-| Slice | 61,124 | 69,937 | slice-r18 (ECO round 1) |
+| Slice | 61,444 | 69,791 | slice-r20 |
 | Top, own logic | 21,222 | 35,073 | verden_sca-p10 |
 | Chip, eight slices and the top | 507,998 | 573,689 | slice-r15, verden_sca-p10 |
 
@@ -27,45 +27,44 @@ likely account for most of the difference (not counted cell by cell); run verden
 verden_sca-p6 (fewer hold buffers). The chip row still adds run
 slice-r15's slices.
 
-![The routed slice, run slice-r18 (ECO round 1)](runs/sca_slice-r18_final.png)
+![The routed slice, run slice-r20](runs/sca_slice-r20_final.png)
 
-**Status: neither level is signed off on the current RTL.** Four slice
-faults were mended after the RTL freeze (Interface specification, section
-RTL freeze), each with a bench run that failed before the mend and passes
-after it: the FFT stages now drain a complete frame while the next frame's
-samples pause (`spectrum_pause`), the trigger's reference count refers to
-the newest sample in a cycle without one (`grant_reach`), a window with an
-odd first sample ends once its last sample is in (`window_pause`), and a
-snapshot's trailer counts the frame in writing instead of waiting for its
-last word, so that a window of 1,472 samples behind a snapshot no longer
-overruns (last part of `readback`, commit 3f169d0). The slice's SRAM timing
-checks carry the 10% derate of their delays, and the slice holds its
-outputs 50 ps past the mean clock edge, the hold that the top's capture
-stations need (Slice port budgets). A review of the stream output queue
-found one minor case at reset entry (Design review, section Review of the
-stream output queue, S1), which stays open for the next top run.
+**Status: the slice is signed off on the current RTL; the top is not.**
+Four slice faults were mended after the RTL freeze (Interface
+specification, section RTL freeze), each with a bench run that failed before
+the mend and passes after it: the FFT stages now drain a complete frame
+while the next frame's samples pause (`spectrum_pause`), the trigger's
+reference count refers to the newest sample in a cycle without one
+(`grant_reach`), a window with an odd first sample ends once its last sample
+is in (`window_pause`), and a snapshot's trailer counts the frame in writing
+instead of waiting for its last word, so that a window of 1,472 samples
+behind a snapshot no longer overruns (last part of `readback`, commit
+3f169d0). The slice's SRAM timing checks carry the 10% derate of their
+delays, and the slice holds its outputs 50 ps past the mean clock edge, the
+hold that the top's capture stations need (Slice port budgets). A review of
+the stream output queue found one minor case at reset entry (Design review,
+section Review of the stream output queue, S1), which stays open for the
+next top run.
 
-Run slice-r19 (`runs/slice-r19.rst`) builds the slice from synthesis on the
-RTL with all four mends and the flow of run slice-r18. Its detailed route
-ended with no violation; its first ECO round left a clock dummy load with
-555.8 ps of slew, which the clock-slew step now avoids (commit e97b518).
-Run again, round 1 ended routed with setup +5.6 ps and hold -5.5 ps on the
-flow's timer and no clock pin over the slew limit; round 2, finish and
-sign-off were running when this was written, so no sign-off figure below is
-of the current RTL. Run slice-r18 (`runs/slice-r18.rst`), the slice with the
-first three mends and the gate trunk (`flow/sca_slice/gate_trunk.tcl`,
-commit 4fc1cbd), was signed off after its first ECO round (`signoff run
-signoff/sca_slice.toml -j 6 --record`, excerpt
-`runs/slice-r18-signoff.txt`): SIGNOFF FAIL with 26 groups passing, DRC,
-LVS, routing, IR drop, gate-level simulation, equivalence and the RTL
-comparison among them. Setup was met (+14.3 ps at SS), and the port window
-and clock-pin slew passed. Hold missed by 6.9 ps at FF on two scan inputs
-of the capture reader. With the macros at the kit's SS to TT ratio of 1.5
-the SRAM paths passed (+2.0 ps into the SRAM inputs; `make
-sram-ratio-slice`). The targets failed on utilization (54.068%), register
-skew (123.1 ps) and insertion (411.5 ps) at SS. Its second ECO round was
-stopped unfinished when the fourth mend made a new slice necessary. The
-top has not been built on the current slice.
+Run slice-r20 (`runs/slice-r20.rst`) built the slice from synthesis on the
+RTL with all four mends (commit 3f169d0) and the flow of commit 5ce5549, in
+which the ECO's second round routes from the guides. Its sign-off reads
+SIGNOFF PASS with 28 groups passing (`signoff run signoff/sca_slice.toml
+-j 10 --record`, excerpt `runs/slice-r20-signoff.txt`).
+Setup +3.2 ps at SS (`u_capture/u_reader/head[0]` to the address of bank
+1), hold +7.7 ps at FF, in func and shift; the clock checks (port window,
+clock-pin slew) and the slew limit pass. With the macros at the kit's SS to
+TT ratio of 1.5 the same SRAM input path misses by 16.8 ps (`make
+sram-ratio-slice`, a miss; Design review, R10). Its targets meet
+utilization (53.989%) and the SLVT share (0%) and miss register skew
+(162.9 ps) and insertion (484.0 ps) at SS. The scan check passes 9 of 9 on
+its final netlist. Run slice-r19, the same inputs, was lost with its build
+folder in its ECO stage.
+
+The top has not been finished on run slice-r20, so no top, flat or
+port-budget figure below carries the four mends. Run verden_sca-p13, the top
+on run slice-r20's views, was at its detailed route when this was written
+(`runs/verden_sca-p13.rst`).
 
 Run verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
 views, ended in its ECO stage with no finish, sign-off or flat timing: its
@@ -75,7 +74,7 @@ the slice port budgets (`flat_timing.py --budget`) failed as it must on a
 bad input (`make test-flat-budget`, on that top's global route); on the same
 netlist as given it already failed five groups (grant, register request,
 test, register answer and scan output; see the port budget row below). The last finished top, run verden_sca-p11 (`runs/verden_sca-p11.rst`),
-was built on run slice-r15, the slice before the three mends, so its figures
+was built on run slice-r15, the slice before any of the four mends, so its figures
 below describe that earlier design: a sign-off run of every group passed
 setup, routing, DRC, LVS, bench, coverage, mutants and the port window, and
 stayed open on hold (-10.9 ps at SS, -17.0 ps at FF on three endpoints), one
@@ -92,8 +91,10 @@ typical-only SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice on the current RTL with the gate trunk, ECO round 1, SRAM checks derated 10%: setup +14.3 ps at SS; hold +14.3 ps at SS, +2.5 ps at TT, -6.9 ps at FF (2 endpoints: scan input of `u_capture/u_reader/g_slot[3].content[59]`, func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r18, runs/slice-r18-signoff.txt |
-| | | SRAM paths with the macros at 1.5 times typical (Design review, R10): SRAM inputs +2.0 ps (bank 2 address from `u_capture/u_reader/state[1]`), bank reads +171.3 ps | `make sram-ratio-slice`, run slice-r18, runs/slice-r18-sram-ratio.txt |
+| Core clock (SS, 0.63 V, 100 C) | 941 ps | slice on the current RTL (all four mends), two ECO rounds, SRAM checks derated 10%: setup +3.2 ps at SS (`u_capture/u_reader/head[0]` to the address of bank 1); hold +18.8 ps at SS, +13.9 ps at TT, +7.7 ps at FF (func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r20, runs/slice-r20-signoff.txt |
+| | | SRAM paths with the macros at 1.5 times typical (Design review, R10): SRAM inputs -16.8 ps (miss: bank 1 address from `u_capture/u_reader/head[0]`), bank reads +136.6 ps | `make sram-ratio-slice`, run slice-r20, runs/slice-r20-sram-ratio.txt |
+| | | run slice-r18 (first three mends) with the gate trunk, ECO round 1, SRAM checks derated 10%: setup +14.3 ps at SS; hold +14.3 ps at SS, +2.5 ps at TT, -6.9 ps at FF (2 endpoints: scan input of `u_capture/u_reader/g_slot[3].content[59]`, func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r18, runs/slice-r18-signoff.txt |
+| | | run slice-r18, SRAM paths with the macros at 1.5 times typical: SRAM inputs +2.0 ps (bank 2 address from `u_capture/u_reader/state[1]`), bank reads +171.3 ps | `make sram-ratio-slice`, run slice-r18, runs/slice-r18-sram-ratio.txt |
 | | | run slice-r16 (before the gate trunk), SRAM checks derated 10%: setup -7.5 ps at SS (3 endpoints, `rst_n` into a clock-gate enable of `u_spectrum/u_twiddle3`), hold +0.0 ps | `signoff run signoff/sca_slice.toml`, run slice-r16, runs/slice-r16-signoff.txt |
 | | | run slice-r16, SRAM paths with the macros at 1.5 times typical: SRAM inputs -12.1 ps (bank 3 address from `u_capture/u_reader/head[0]`), bank reads +224.0 ps | `make sram-ratio-slice`, run slice-r16, runs/slice-r16-sram-ratio.txt |
 | | | slice before the mends, SRAM checks not derated: setup +20.1 ps at SS; hold +9.1 ps at SS, +11.0 ps at TT, +5.6 ps at FF (met in func and shift) | `signoff run signoff/sca_slice.toml`, run slice-r15, runs/slice-r15-signoff.txt |
@@ -104,10 +105,10 @@ typical-only SRAM views, so they are estimates.
 | | | the same top before the ECO, on run slice-r13's views before its ECO: setup -34.0 ps, hold -56.7 ps at FF, removal -33.9 ps in shift | `signoff run signoff/verden_sca.toml --only ...`, run verden_sca-p9, runs/verden_sca-p9-signoff.txt |
 | | | flat, both levels' final netlists and SPEF (run slice-r15 in every copy): func at SS setup -22.0 ps (7 endpoints, the grant input `map_valid` into `u_grant_input`, then `axis_tready` and two symbol valids), hold +5.6 ps; func at FF hold -17.0 ps (scan input of `u_merge_column_0`); shift passes at SS and FF | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
 | | | run verden_sca-p10 with run slice-r15: func at SS setup -24.3 ps (25 endpoints, the grant inputs `map_valid` and `map_data`, then `axis_tready` and `u_merge_column_3`), hold +2.9 ps; func at FF hold -17.7 ps (scan inputs of `u_gather_3`); shift at FF hold -16.2 ps (the pass-through's spine hop) | `flat_timing.py --budget`, runs verden_sca-p10 and slice-r15, runs/flat-verden_sca-p10-slice-r15.txt |
-| Slice utilization | 53%, within one point | 54.068% on the final layout of run slice-r18, ECO round 1 (fails); run slice-r16 54.511%; run slice-r15 53.293% | `make targets-slice`, runs slice-r18 and slice-r15 (runs/slice-r18-targets.txt, runs/slice-r15-targets.txt) |
+| Slice utilization | 53%, within one point | 53.989% on the final layout of run slice-r20 (met); run slice-r18, ECO round 1, 54.068% (failed); run slice-r16 54.511%; run slice-r15 53.293% | `make targets-slice`, runs slice-r20, slice-r18 and slice-r15 (runs/slice-r20-targets.txt, runs/slice-r18-targets.txt, runs/slice-r15-targets.txt) |
 | Slice cells | 60,952 synthesized, 67,357 finished (plan, run slice-r9) | 62,118 placed in run 5, 56,642 of them logic | runs/slice-r5.rst |
 | Channels between slices | at most 12 um | 11.664 um | `make targets-top`, run verden_sca-p10 |
-| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r18, ECO round 1: 123.1 ps and 411.5 ps (fail; runs/slice-r18-targets.txt); run slice-r16 165.8 ps and 431.9 ps (fail); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r18, slice-r16, slice-r15, slice-r14, slice-r13 and slice-r12 |
+| Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | run slice-r20: 162.9 ps and 484.0 ps (fail: 321.1 ps at `u_spectrum/u_stage1/count[4]` to 484.0 ps at the capture reader's slot-1 content registers, whose leaf buffers the ECO's clock-slew step moved; runs/slice-r20-targets.txt); run slice-r18, ECO round 1: 123.1 ps and 411.5 ps (fail; runs/slice-r18-targets.txt); run slice-r16 165.8 ps and 431.9 ps (fail); run slice-r15 86.9 ps and 345.4 ps (fail); run slice-r14 88.4 ps and 345.6 ps, run slice-r13 85.5 ps and 343.2 ps, run slice-r12 296.4 ps and 503.2 ps | `make targets-slice`, runs slice-r18, slice-r16, slice-r15, slice-r14, slice-r13 and slice-r12 |
 | SLVT share | at most 25% per level | 0% at both levels (SLVT not loaded) on the final layouts | `make targets-slice`, `make targets-top`, runs slice-r15 and verden_sca-p10 |
 | Sample path, pin to bank | at most 7 cycles, equal on all ports | 6 and 5 edges, all eight ports, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 (12 of 12 each; also runs verden_sca-p9 and slice-r14) | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
 | Pass-through | exactly 3 cycles | 3 cycles, on the RTL and on the final netlists of runs verden_sca-p10 and slice-r15 | `python3 tests/latency/run.py`, `tests/gate_latency/run.py` |
@@ -117,13 +118,13 @@ typical-only SRAM views, so they are estimates.
 | Testbench | every run passes | twelve runs: 16 of 16 items at the top, 15 of 15 at the slice (the three runs on paused samples and the last part of `readback` failed before their mends) | `signoff run ... --only bench -j 2`, commit 3f169d0 |
 | Coverage | 90% of lines and branches | slice 99.84% and 99.70%, top 99.87% and 99.75% | `signoff run ... --only coverage`, commit bb557b8 |
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
-| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r18, ECO round 1 (and of runs slice-r16, slice-r15 and slice-r14); chip 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15 | `make scan-slice scan-top` |
-| Slice detailed route | no violation | run slice-r18: 0 after iteration 6 of the first route and after iteration 4 of the ECO's route from the guides | `make route-slice`, `make eco-slice`, runs/slice-r18.rst |
+| Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r20 (runs/slice-r20-scan.txt; also runs slice-r18, slice-r16, slice-r15 and slice-r14); chip not run on the current RTL (earlier: 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15) | `make scan-slice scan-top` |
+| Slice detailed route | no violation | run slice-r20: 0 after iteration 7 of the first route, iteration 6 of ECO round 1's and iteration 7 of ECO round 2's, both from the guides (an incremental round 2 ended with 2,162 violations and was not kept) | `make route-slice`, `make eco-slice`, runs/slice-r20.rst |
 | Top global route | no overflow | no overflow on the views of run slice-r16 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p12, runs/verden_sca-p12.rst |
 | | | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
-| Slice IR drop, power | 1% of the supply, power on the workload | passed (99.346 mW) | `signoff run signoff/sca_slice.toml`, run slice-r18, ECO round 1 (run slice-r15: 97.473 mW, drop 0.87%) |
-| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r18, ECO round 1 |
+| Slice IR drop, power | 1% of the supply, power on the workload | passed (99.36 mW) | `signoff run signoff/sca_slice.toml`, run slice-r20 (run slice-r18: 99.346 mW; run slice-r15: 97.473 mW, drop 0.87%) |
+| Slice routing, DRC, LVS | clean | passed | `signoff run signoff/sca_slice.toml`, run slice-r20 |
 | Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
 | Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
