@@ -220,7 +220,9 @@ guides, with the tree's non-default rules taken off at the top, after a
 second hold repair in the shift mode. After the route, drivers of nets over
 the slew limit take the LVT flavor of their cell, which needs no new wire.
 Both levels' stages run two rounds: the second repairs on the first round's
-extraction and routes every signal net again from the guides, only the first
+extraction and routes every signal net again from the guides (up to commit
+bedeb72 it routed only the nets that it changed, which run slice-r20 left
+with 2,162 router violations), only the first
 changes clock nets (the slice's second round moves registers that the tree
 hung on a branch net to a leaf net, `flow/clock_leaf.tcl`), and each round keeps its route so that a stopped stage starts
 again from the last round finished on the same inputs. The registers behind
