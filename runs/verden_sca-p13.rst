@@ -26,3 +26,21 @@ Synthesis to global route
 * The global route's repair was running when this was written (hold at
   -46.0 ps on the scan input of ``u_gather_3/g_entry[1].low_q[28]``, a shift
   path, after 290 iterations).
+* Global route ended at 20:10 (``make grt-top``); ``make finish-top
+  NUM_CORES=14`` (detailed route, two ECO rounds, finish) started at once.
+
+Budget check on the global route
+--------------------------------
+
+As on run p12, ``flat_timing.py --budget`` ran in func at SS on this run's
+global-route netlist with placement-estimated SPEF and run slice-r20's final
+netlist and SPEF in every copy (``make test-flat-budget`` with the netlist
+and SPEF given, ``runs/verden_sca-p13-grt-budget.txt``). The top's side
+misses seven groups before detailed route and ECO: stream input late
+-31.2 ps, grant input late -86.8 ps, register request input late -59.1 ps,
+readback ready input late -55.6 ps, test input late -349.1 ps and early
+-3.0 ps, register answer output late -166.4 ps and scan output late
+-253.2 ps; reset, readback and the other early checks pass. Run p12 on run
+slice-r16 missed five of them at this stage; stream and readback ready are
+new misses. The test stopped at its first run, so its loaded-net part did
+not run on this netlist. These figures rest on estimated wires.

@@ -364,8 +364,8 @@ The stage runs in two rounds at the top (``SCA_ECO_ROUNDS``). The hold
 that a round buys on the port inputs is timed on wires that are not yet
 routed, and on run p10's route it came out 29 ps short once routed (-21.1
 ps at SS after an 8 ps margin); the second round repairs on the first
-round's extraction and routes only the nets that it changes. Each round
-first takes the clock pins of the registers, clock gates and macros to
+round's extraction and routes every signal net again from the guides, as
+the first does. Only the first round takes the clock pins of the registers, clock gates and macros to
 70 ps at SS or less (``SCA_ECO_CLOCK_SLEW``): a leaf driver goes to the
 centroid of its loads, or takes twice the drive where it stands there
 already.

@@ -140,7 +140,9 @@ export SCA_ECO_HOLD_ROUNDS = 2
 # at TT (u_capture/u_feed/feed_sample[30], 91.2 ps at SS)
 export SCA_ECO_CLOCK_SLEW = 70
 # Two rounds; the second repairs on the first round's routed extraction,
-# routes only the nets that it changes and changes no clock net. In run
+# routes every signal net again from the guides and changes no clock net but
+# for registers hung on a branch net of the tree (flow/clock_leaf.tcl; both
+# in the Makefile's ECO recipe, run slice-r20). In run
 # slice-r18 the route from the guides took hold from the repair's +8.0 ps to
 # -6.9 ps at FF on two scan inputs (u_capture/u_reader/g_slot[3].content[59]),
 # which sign-off read the same, with nothing after it to repair them.
