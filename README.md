@@ -128,7 +128,7 @@ typical-only SRAM views, so they are estimates.
 | Top DRC, LVS | clean | DRC and LVS pass in the sign-off run of run verden_sca-p11 (DRC 7,406 s); run verden_sca-p10 passed both too (run verden_sca-p6: 15 DRC rules failed) | `signoff run signoff/verden_sca.toml`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt; runs/verden_sca-p10-drc.txt |
 | Top port registers near the mean latency | within 5% of the period at every corner (sign-off `clocks`) | run verden_sca-p11: passes at SS, TT and FF; run verden_sca-p10: 965 of 1,554 outside at SS, 38 at FF (port skew 136.1 ps) | sign-off runs of runs verden_sca-p11 and verden_sca-p10; runs/verden_sca-p10-port-latency.rst |
 | Top clock-pin slew | at most 60 ps at TT (sign-off `clocks`) | run verden_sca-p11: 1 of 8,250 pins over, `u_merge_column_0/sent_out` at 66.3 ps; run verden_sca-p10: 16 over, up to 98.8 ps | sign-off runs of runs verden_sca-p11 and verden_sca-p10 |
-| Slice port budgets in all eight placements | every group met | not measured on a finished top on the current RTL. The top's flow repairs only the end-to-end paths through the slices' timing views, which read +478 ps on the grant data and +519 ps on the register request into `u_slice4` (report_checks at SS on the clock-tree stage of a top synthesized on run slice-r18's views, placement-estimated wires), while the top's side of those pins took 342 ps and 279 ps after the slice's mean register clock, and nothing in it aims at the split of each path at the slice pin, so the misses below are expected to remain in the next top run unless the flow takes the budgets up. The check of the top's side against the budgets (commit 8ee6bd9) fails as it must on a bad input (`make test-flat-budget`). On run verden_sca-p12's global route (estimated wires, func at SS, runs/verden_sca-p12-grt-budget-test.txt) the top's side misses five groups: grant input late -95.2 ps, register request input late -27.3 ps, test input late -366.6 ps and early -18.7 ps, register answer output late -235.2 ps, scan output late -344.7 ps; stream, readback ready, reset and readback pass. Before the mends, by end-to-end slack only, met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
+| Slice port budgets in all eight placements | every group met | not measured on a finished top on the current RTL. The top's flow repairs only the end-to-end paths through the slices' timing views, which read +478 ps on the grant data and +519 ps on the register request into `u_slice4` (report_checks at SS on the clock-tree stage of a top synthesized on run slice-r18's views, placement-estimated wires), while the top's side of those pins took 342 ps and 279 ps after the slice's mean register clock, and nothing in it aims at the split of each path at the slice pin, so the misses below are expected to remain in the next top run unless the flow takes the budgets up. The check of the top's side against the budgets (commit 8ee6bd9) fails as it must on a bad input (`make test-flat-budget`). On run verden_sca-p13's global route on run slice-r20 (estimated wires, func at SS, runs/verden_sca-p13-grt-budget.txt) the top's side misses seven groups: stream input late -31.2 ps, grant input late -86.8 ps, register request input late -59.1 ps, readback ready input late -55.6 ps, test input late -349.1 ps and early -3.0 ps, register answer output late -166.4 ps, scan output late -253.2 ps; reset and readback pass. On run verden_sca-p12's global route (runs/verden_sca-p12-grt-budget-test.txt) it missed five groups: grant input late -95.2 ps, register request input late -27.3 ps, test input late -366.6 ps and early -18.7 ps, register answer output late -235.2 ps, scan output late -344.7 ps; stream, readback ready, reset and readback pass. Before the mends, by end-to-end slack only, met on every group: stream, grants, register requests and answers, readback ready, readback (hold +27.0 ps, the least), reset, test (setup +39.1 ps, the least) and scan outputs (run verden_sca-p8 missed test by 161.1 ps and scan outputs by 94.1 ps) | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
 | Top detailed route | no violation | run verden_sca-p12 (before its ECO): 0 after iteration 7 | `make route-top`, runs/verden_sca-p12.rst |
 | | | 0 after four iterations of the second round's incremental route; sign-off's routing check passes; run verden_sca-p10: 0 after six iterations of the route from the guides (run verden_sca-p9: one M3 corner spacing) | ECO rounds of run verden_sca-p11 (runs/verden_sca-p11.rst); `make eco-top`, run verden_sca-p10 |
 
