@@ -23,9 +23,12 @@ Synthesis to global route
   The hold repair after the tree found 3,659 endpoints and inserted only 42
   buffers (RSZ-0064), ending at -93.6 ps (run p12: 4,230 buffers, -92.2 ps);
   setup -18.9 ps. This was not looked into further in this run.
-* The global route's repair was running when this was written (hold at
-  -46.0 ps on the scan input of ``u_gather_3/g_entry[1].low_q[28]``, a shift
-  path, after 290 iterations).
+* Global route: no overflow (M2 16.5%, M3 14.8%, M7 4.9% used; 835,883 um).
+  The repair on global-route parasitics inserted 72 buffers on 59 slew
+  violations and 5 for setup, ending at setup -32.5 ps; its hold pass
+  inserted 737 buffers and stopped at its buffer limit (RSZ-0060) at
+  -46.0 ps (the scan input of ``u_gather_3/g_entry[1].low_q[28]``, a shift
+  path). Run p12 ended this stage at -9.8 ps and -52.4 ps.
 * Global route ended at 20:10 (``make grt-top``); ``make finish-top
   NUM_CORES=14`` (detailed route, two ECO rounds, finish) started at once.
 

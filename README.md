@@ -120,7 +120,8 @@ typical-only SRAM views, so they are estimates.
 | Mutants | 85% of 30, 70% of 20 | slice 30 of 30 and 19 of 20 (commit 19e0c17), top 30 of 30 and 18 of 20 (commit 7aa2ca3) | `signoff run ... --only mutants` |
 | Scan chains | every chain shifts | slice: 9 of 9 checks on the final netlist of run slice-r20 (runs/slice-r20-scan.txt; also runs slice-r18, slice-r16, slice-r15 and slice-r14); chip not run on the current RTL (earlier: 15 of 15 on the final netlists of runs verden_sca-p10 and slice-r15) | `make scan-slice scan-top` |
 | Slice detailed route | no violation | run slice-r20: 0 after iteration 7 of the first route, iteration 6 of ECO round 1's and iteration 7 of ECO round 2's, both from the guides (an incremental round 2 ended with 2,162 violations and was not kept) | `make route-slice`, `make eco-slice`, runs/slice-r20.rst |
-| Top global route | no overflow | no overflow on the views of run slice-r16 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p12, runs/verden_sca-p12.rst |
+| Top global route | no overflow | no overflow on the views of run slice-r20 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p13, runs/verden_sca-p13.rst |
+| | | no overflow on the views of run slice-r16 (M2 16.5%, M3 14.8% used) | `make grt-top`, run verden_sca-p12, runs/verden_sca-p12.rst |
 | | | 29 gcell overflows (M6 21, M4 5, M2 3) kept for the detailed router | `make grt-top`, run verden_sca-p6 |
 | | | no overflow on the views of run slice-r13's routed slice | `make grt-top`, run verden_sca-p9, runs/verden_sca-p9.rst |
 | Slice IR drop, power | 1% of the supply, power on the workload | passed (99.36 mW) | `signoff run signoff/sca_slice.toml`, run slice-r20 (run slice-r18: 99.346 mW; run slice-r15: 97.473 mW, drop 0.87%) |
