@@ -47,3 +47,35 @@ readback ready input late -55.6 ps, test input late -349.1 ps and early
 slice-r16 missed five of them at this stage; stream and readback ready are
 new misses. The test stopped at its first run, so its loaded-net part did
 not run on this netlist. These figures rest on estimated wires.
+
+Detailed route
+--------------
+
+``make finish-top NUM_CORES=14``, detailed route: 15,197, 2,789, 1,968, 112,
+9 and 0 violations after iterations 0 to 5, in 60 minutes (20:10 to about
+21:11; peak 16.5 GB). Run p12: 0 after iteration 7 in 2 hours 39 minutes
+beside other runs.
+
+ECO round 1
+-----------
+
+Repair session on the route's extraction (flow's timer): setup -2.2 ps,
+hold -61.4 ps before the repair.
+
+* 1,093 register clock pins behind 1,067 data input ports took 12 ps more
+  hold uncertainty;
+* clock-pin slew step: three leaf drivers moved 40.1, 61.5 and 7.3 um to
+  their loads; eleven buffers that each drive one clock gate read 70.9 to
+  121.1 ps at SS and stayed (FLW-0923), as in runs p11 and p12;
+* port latency: 1,099 of 1,555 port registers outside the window at SS
+  before (544 at FF), none after;
+* ``repair_design``: 77 buffers on 79 nets;
+* hold repair: 2,004 endpoints; call 1 inserted 3,027 buffers and reached
+  its buffer limit at -32.3 ps, call 2 inserted 1,657 and ended at
+  -18.1 ps; setup +4.5 ps;
+* 7,390 cells new, moved or resized; the wires of 6,271 nets removed.
+
+The shift session inserted 55 hold buffers and reached +8.0 ps. Round 1's
+route from the guides started at about 21:17 and was running when this was
+written; round 2, finish, sign-off, flat timing with the budget check, the
+targets, scan and the gate-level latency checks have not run on this top.

@@ -63,8 +63,11 @@ folder in its ECO stage.
 
 The top has not been finished on run slice-r20, so no top, flat or
 port-budget figure below carries the four mends. Run verden_sca-p13, the top
-on run slice-r20's views, was at its detailed route when this was written
-(`runs/verden_sca-p13.rst`).
+on run slice-r20's views (`runs/verden_sca-p13.rst`), routed with no
+violation and was in the detailed route of its first ECO round when this
+was written: it has no finish, sign-off, flat timing, targets, chip scan or
+gate-level latency run. The last finished top is run verden_sca-p11, on
+run slice-r15, which carries none of the mends.
 
 Run verden_sca-p12 (`runs/verden_sca-p12.rst`), the top on run slice-r16's
 views, ended in its ECO stage with no finish, sign-off or flat timing: its
