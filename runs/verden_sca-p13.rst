@@ -76,6 +76,22 @@ hold -61.4 ps before the repair.
 * 7,390 cells new, moved or resized; the wires of 6,271 nets removed.
 
 The shift session inserted 55 hold buffers and reached +8.0 ps. Round 1's
-route from the guides started at about 21:17 and was running when this was
-written; round 2, finish, sign-off, flat timing with the budget check, the
-targets, scan and the gate-level latency checks have not run on this top.
+route from the guides read 13,272, 2,091, 1,643, 99, 3, 3 and 0 violations
+after iterations 0 to 6 (about 21:17 to 22:10). On its extraction (flow's
+timer) setup read -64.1 ps and hold -9.1 ps, with many pins over the 320 ps
+slew limit, up to 579.8 ps at ``wire10554/A``: wire buffers and the
+pass-through's ``u_passthrough_north/data_out`` inputs, the long nets that
+run verden_sca-p11 signed off over the limit.
+
+ECO round 2
+-----------
+
+Repair on round 1's routed extraction, with no clock change: 42 buffers on
+49 nets, hold calls of 426 and 5 buffers, setup +6.7 ps and hold +8.0 ps on
+the flow's timer, with one pin still over the slew limit
+(``u_passthrough_north/data_out[12]/D``, 435.5 ps against 320 ps); 1,888
+cells new, moved or resized and the wires of 2,337 nets removed. The shift
+session changed nothing (+8.1 ps). Its route from the guides started at
+about 22:15 and was running when this was written, near the end of the
+session. Finish, sign-off, flat timing with the budget check, the targets,
+chip scan and the gate-level latency checks have not run on this top.

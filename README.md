@@ -64,8 +64,9 @@ folder in its ECO stage.
 The top has not been finished on run slice-r20, so no top, flat or
 port-budget figure below carries the four mends. Run verden_sca-p13, the top
 on run slice-r20's views (`runs/verden_sca-p13.rst`), routed with no
-violation and was in the detailed route of its first ECO round when this
-was written: it has no finish, sign-off, flat timing, targets, chip scan or
+violation and was in the detailed route of its second ECO round when this
+was written (round 2's repair read setup +6.7 ps and hold +8.0 ps on the
+flow's timer, with one pass-through pin at 435.5 ps of slew): it has no finish, sign-off, flat timing, targets, chip scan or
 gate-level latency run. The last finished top is run verden_sca-p11, on
 run slice-r15, which carries none of the mends.
 
