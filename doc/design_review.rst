@@ -62,7 +62,8 @@ flow run that covers it. Run names are those of the top-level testbench
      - A four-word reordering reader, and a merge that gathers two words of
        one port per beat and interleaves ports beat by beat.
      - ``workload`` (all eight ports, beats per cycle, no overrun within the
-       limit) and ``readback`` (one port alone)
+       limit) and ``readback`` (one port alone, and two ports in different
+       columns with no cycle of ``axis_tready`` high without a beat)
    * - R6
      - ``map_ready`` still reads 1 in the cycle reset asserts and rises before
        the slices leave reset.

@@ -798,6 +798,50 @@
   // READBACK
   //==========================================================================
 
+  // Words of the port's packet on the stream so far, 0 between packets
+  function automatic int open_words(int port);
+    if (u_stream.open_packet[port] == null) begin
+      return 0;
+    end
+    return u_stream.open_packet[port].words.size();
+  endfunction
+
+  // Counts the cycles with axis_tready high and no beat while two ports are
+  // in the middle of packets of packet_words words, and fails on any.
+  task automatic full_rate_pair(int first_port, int second_port, int packet_words);
+    string where;
+    longint begin_idle;
+    longint begin_beats;
+    longint begin_edge;
+    longint counted;
+    longint idle;
+    int waited;
+    bit both;
+    where = $sformatf("ports %0d and %0d at full rate", first_port, second_port);
+    waited = 0;
+    do begin
+      @(edge_tick);
+      waited++;
+      both = open_words(first_port) >= 16 && open_words(second_port) >= 16;
+    end while (!both && waited < 3000);
+    check(both, $sformatf("%s: the two ports never streamed together", where));
+    begin_idle = u_stream.idle_ready_cycles;
+    begin_beats = u_stream.beats;
+    begin_edge = edge_count;
+    while (both && waited < 6000) begin
+      @(edge_tick);
+      waited++;
+      both = open_words(first_port) >= 16 && open_words(first_port) < packet_words - 34 &&
+             open_words(second_port) >= 16 && open_words(second_port) < packet_words - 34;
+    end
+    counted = edge_count - begin_edge;
+    idle = u_stream.idle_ready_cycles - begin_idle;
+    $display("verden_sca_tb: %s: %0d beats in %0d cycles", where, u_stream.beats - begin_beats, counted);
+    check(counted >= 400, $sformatf("%s: only %0d cycles with both ports sending", where, counted));
+    check(idle == 0, $sformatf("%s: %0d of %0d cycles with axis_tready high carried no beat",
+                               where, idle, counted));
+  endtask
+
   task automatic test_readback();
     longint held_beats;
     string order;
@@ -879,6 +923,21 @@
       @(edge_tick);
     end
     drain(6000, "windows with the stream throttled");
+
+    // TWO PORTS AT FULL RATE
+    // With two or more ports sending, every cycle with axis_tready high
+    // carries a full beat (Interface specification, section AXI4-Stream
+    // output). Two ports in different columns read windows that lie wholly in
+    // the ring, so each slice has its words ready from the start. Cycles are
+    // counted while both packets are past their first 16 words and short of
+    // their last 34, so that neither port is starting or ending.
+    note("two ports at full rate");
+    slice_write(1, CAPTURE_LENGTH, 1024);
+    slice_write(6, CAPTURE_LENGTH, 1024);
+    grant(1, -1400);
+    grant(6, -1400);
+    full_rate_pair(1, 6, 1024 / 2 + 2);
+    drain(4000, "two ports at full rate");
 
     // ORDER OF WAITING PACKETS
     note("order of waiting packets");

@@ -163,6 +163,17 @@ Checks added for the survivors and for coverage
   half rate and windows of 512 samples that begin 100 samples back, so no
   port runs dry and none can overrun. The coverage runs below check 1,985
   and 961 beats.
+* Two ports at full rate (``readback``). With two or more ports sending,
+  every cycle with ``axis_tready`` high carries a beat (Interface
+  specification, section AXI4-Stream output). Ports 1 and 6, in columns 0
+  and 3, read windows of 1,024 samples that begin 1,400 samples back, so
+  that both slices have their words in the ring from the start, with
+  ``axis_tready`` high. From the point where both packets have sent 16
+  words until either is within 34 words of its end, no cycle may lack a
+  beat, and at least 400 cycles must be counted. On the current RTL
+  (commit 3f169d0) it counts 461 beats in 461 cycles (``signoff run
+  signoff/verden_sca.toml --only bench``). It is the only bench check of
+  a full stream with fewer than eight ports sending.
 * Record slots (``burst``). Port 0 sends one record with the stream running
   and then four behind a stopped stream, the first long enough to stay in its
   slot, in two rounds. The single record shifts the slots by one between the
@@ -198,6 +209,17 @@ change, simulated with Verilator outside the sign-off:
    * - ``sca_reset_sync`` without the test-mode bypass
      - ``resets`` fails, with ``map_ready`` rising 5 cycles after the pin in
        both modes
+
+The two-port check was seen to fail on the working copy with one line of
+``sca_top_gather`` changed, its credit's worst case adding
+``{2'b01, ~half_after}`` instead of ``{2'b00, ~half_after}``, through
+``signoff run signoff/verden_sca.toml --only bench``: ``readback`` fails
+with 695 of 1,158 cycles without a beat (463 beats), and the other eleven
+runs pass. The top unit test with stand-in slices (``python3
+tests/top/run.py --only merge``, not part of ``make ci``) fails on the same
+change in its five runs that check a full stream (``merge_two_ports``,
+``merge_two_ports_short``, ``merge_west_pair``, ``merge_east_pair`` and
+``merge_eight_ports``). The line was restored before the commit.
 
 Runs on paused samples
 ~~~~~~~~~~~~~~~~~~~~~~
