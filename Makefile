@@ -262,7 +262,19 @@ test-check-floorplan:
 	test "$$(grep -c '^FAIL' $(SLICE_REPORTS)/check_faults.txt)" -eq 9
 	@echo "check_floorplan.py failed on both bad reports as expected"
 
-ci-flow: check-slice test-check-floorplan
+# The slice's budget view for the top's flow (flow/verden_sca/budget_view.tcl)
+# on a small Liberty: the expected bounds on a good input, FLW-0963 on an
+# input with a table that it cannot read.
+.PHONY: test-budget-view
+test-budget-view:
+	@mkdir -p $(PROJECT_ROOT)/build/tests/budget_view
+	BUDGET_TEST_OUT=$(PROJECT_ROOT)/build/tests/budget_view PROJECT_ROOT=$(PROJECT_ROOT) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/tests/budget_view/run.tcl \
+	  > $(PROJECT_ROOT)/build/tests/budget_view/run.log 2>&1 || { cat $(PROJECT_ROOT)/build/tests/budget_view/run.log; exit 1; }
+	grep -q '^test-budget-view: PASS$$' $(PROJECT_ROOT)/build/tests/budget_view/run.log
+	@echo "test-budget-view: expected bounds on the good input, FLW-0963 on the bad one"
+
+ci-flow: check-slice test-check-floorplan test-budget-view
 
 # SIGN-OFF
 .PHONY: early-slice

@@ -71,7 +71,8 @@ ci-slice-early: ci-slice-flow
 # slice's stamps.
 CI_SLICE_VIEWS = $(TOP_WORK)/slice_views_floorplan
 CI_SLICE_VIEW_FILES = $(CI_SLICE_VIEWS)/sca_slice.lef $(CI_SLICE_VIEWS)/sca_slice_slow.lib \
-  $(CI_SLICE_VIEWS)/sca_slice_typical.lib $(CI_SLICE_VIEWS)/sca_slice_fast.lib
+  $(CI_SLICE_VIEWS)/sca_slice_typical.lib $(CI_SLICE_VIEWS)/sca_slice_fast.lib \
+  $(CI_SLICE_VIEWS)/sca_slice_slow_budget.lib $(CI_SLICE_VIEWS)/sca_slice_fast_budget.lib
 
 ci-top-early: ci-slice-floorplan
 	$(call ci_step,top-early,grep -q '^PASS' $(CI_OUT)/slice-floorplan.result && \
@@ -85,7 +86,7 @@ ci-reset-x: ci-latency
 
 ifeq ($(SLICE_VIEWS),$(CI_SLICE_VIEWS))
 $(CI_SLICE_VIEW_FILES) &: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl \
-  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl
+  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl $(PROJECT_ROOT)/flow/verden_sca/budget_view.tcl
 	mkdir -p $(CI_SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call slice_view_session,$$corner,$(SLICE_RESULTS)/2_floorplan.odb,,0,$(CI_SLICE_VIEWS)) || exit 1; \

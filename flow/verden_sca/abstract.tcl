@@ -40,9 +40,31 @@ if {$spef ne ""} {
 }
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
+# The budget view below takes the clock uncertainty and the late cell derate
+# from the same file.
+rename set_clock_uncertainty set_clock_uncertainty_kept
+proc set_clock_uncertainty {args} {
+  foreach side {setup hold} {
+    set at [lsearch -exact $args -$side]
+    if {$at >= 0} { set ::budget_uncertainty($side) [lindex $args [expr {$at + 1}]] }
+  }
+  uplevel 1 [list set_clock_uncertainty_kept {*}$args]
+}
+rename set_timing_derate set_timing_derate_kept
+proc set_timing_derate {args} {
+  if {[lsearch -exact $args -late] >= 0 && [lsearch -exact $args -cell_delay] >= 0
+      && [string is double -strict [lindex $args end]]} {
+    set ::budget_late_derate [lindex $args end]
+  }
+  uplevel 1 [list set_timing_derate_kept {*}$args]
+}
 source $::env(SLICE_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_unused set_driving_cell
+rename set_clock_uncertainty {}
+rename set_clock_uncertainty_kept set_clock_uncertainty
+rename set_timing_derate {}
+rename set_timing_derate_kept set_timing_derate
 
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -57,6 +79,11 @@ set_clock_latency -source 0 [all_clocks]
 # VIEWS
 file mkdir $views
 write_timing_model -library_name sca_slice_$corner $views/sca_slice_$corner.lib
+source $::env(PROJECT_ROOT)/flow/verden_sca/budget_view.tcl
+write_budget_view $views/sca_slice_$corner.lib $views/sca_slice_${corner}_budget.lib \
+  [dict create mean [mean_clock_arrival clk] period $mode_period \
+     setup_uncertainty $budget_uncertainty(setup) hold_uncertainty $budget_uncertainty(hold) \
+     derate $budget_late_derate input_max $input_max input_min $input_min output_max $output_max]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sca_slice.lef
 

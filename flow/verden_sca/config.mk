@@ -15,15 +15,20 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export SCAN_EN_FREE = 1
 
 # SLICE VIEWS
+# The flow times the slices through their budget views, in which every
+# budgeted port's arc is no looser than its slice port budget, so that the
+# top's side of each slice pin is repaired against the budget and not only
+# the whole path against the slice's slack (flow/verden_sca/budget_view.tcl).
+# Sign-off and the flat run read the slice's own views.
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/verden_sca/slice_final
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/sca_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sca_slice_slow.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/sca_slice_slow_budget.lib
 
 # CORNERS
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_slow_budget.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/sca_slice_fast_budget.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/verden_sca/rc.tcl
 
 # SYNTHESIS

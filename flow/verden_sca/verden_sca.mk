@@ -25,7 +25,8 @@ endif
 SLICE_VIEW_SOURCE = $(SLICE_RESULTS)/3_place.odb
 SLICE_FINAL = $(TOP_WORK)/slice_final
 SLICE_FINAL_VIEWS = $(SLICE_FINAL)/sca_slice.lef $(SLICE_FINAL)/sca_slice_slow.lib \
-  $(SLICE_FINAL)/sca_slice_typical.lib $(SLICE_FINAL)/sca_slice_fast.lib $(SLICE_FINAL)/sca_slice.gds
+  $(SLICE_FINAL)/sca_slice_typical.lib $(SLICE_FINAL)/sca_slice_fast.lib $(SLICE_FINAL)/sca_slice.gds \
+  $(SLICE_FINAL)/sca_slice_slow_budget.lib $(SLICE_FINAL)/sca_slice_fast_budget.lib
 SLICE_VIEW_SDC = $(PROJECT_ROOT)/constraints/sca_slice_common.sdc
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -37,8 +38,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# The flow times the slices through their budget views (flow/verden_sca/budget_view.tcl).
 TOP_VIEWS = $(SLICE_VIEWS)/sca_slice.lef $(SLICE_VIEWS)/sca_slice_slow.lib \
-  $(SLICE_VIEWS)/sca_slice_typical.lib $(SLICE_VIEWS)/sca_slice_fast.lib
+  $(SLICE_VIEWS)/sca_slice_typical.lib $(SLICE_VIEWS)/sca_slice_fast.lib \
+  $(SLICE_VIEWS)/sca_slice_slow_budget.lib $(SLICE_VIEWS)/sca_slice_fast_budget.lib
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_STAMPS)/synth.config $(TOP_VIEWS) \
   $(PROJECT_ROOT)/constraints/verden_sca_func.sdc
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(TOP_STAMPS)/floorplan.config $(FLOW_LIB) \
@@ -91,7 +94,7 @@ slice_view_session = SLICE_VIEW_CORNER=$(1) SLICE_DB=$(2) SLICE_SPEF=$(3) SLICE_
 
 ifeq ($(SLICE_VIEWS),$(TOP_WORK)/slice_views)
 $(TOP_VIEWS) &: $(SLICE_STAMPS)/place.done $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl \
-  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl
+  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl $(PROJECT_ROOT)/flow/verden_sca/budget_view.tcl
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call slice_view_session,$$corner,$(SLICE_VIEW_SOURCE),,0,$(SLICE_VIEWS)) || exit 1; \
@@ -99,7 +102,7 @@ $(TOP_VIEWS) &: $(SLICE_STAMPS)/place.done $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flo
 endif
 
 $(SLICE_FINAL_VIEWS) &: $(SLICE_STAMPS)/finish.done $(SLICE_VIEW_SDC) $(PROJECT_ROOT)/flow/verden_sca/abstract.tcl \
-  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl
+  $(PROJECT_ROOT)/flow/verden_sca/libraries.tcl $(PROJECT_ROOT)/flow/verden_sca/budget_view.tcl
 	mkdir -p $(SLICE_FINAL)
 	for corner in slow typical fast; do \
 	  $(call slice_view_session,$$corner,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,1,$(SLICE_FINAL)) || exit 1; \
