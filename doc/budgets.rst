@@ -145,9 +145,26 @@ reset, and ``scan_en`` reaches every scan enable pin. Both pass through buffer
 trees behind the port buffer. The other ports go from the port buffer to a
 single register.
 
-The top's timing reads each slice through its Liberty views, whose arcs carry
-the slice's side of every port path. The top's sign-off therefore checks the
-top's side against the slice as built. The flat run checks both sides at once.
+The top's sign-off reads each slice through its Liberty views, whose arcs
+carry the slice's side of every port path as built, and so checks whole paths.
+The top's flow reads budget views of the slice (``flow/verden_sca/budget_view.tcl``,
+written with the views by ``make slice-final``): each budgeted port's arc is
+made no looser than its budget, from the slice's mean register latency at the
+view's corner. An input's setup check then requires the pin by the late
+budget, its hold check holds it to the early budget, and an output's
+clock-to-pin delay is the latest time that the output budget lets the slice
+change it, so that the flow's repairs aim at the top's side of each pin. An
+arc tighter than its budget keeps its value. An output's arc also serves the
+early analysis, where its bound is a hold that the top always meets; the slice
+holds its outputs to the early budget by its own repair, as above. The test
+and scan out groups keep the slice's arcs but for the early budget of
+``scan_in``: on a hop between two slices the late output budget leaves the top
+300 ps after ``scan_out``, while the next slice may take 613 ps of the same
+cycle behind ``scan_in``, and the chip's ``scan_in`` pins arrive 470 ps after
+the mean edge by the top's constraints, so these two groups cannot meet their
+late budgets on every pin. ``make test-budget-view`` checks the bounds on a
+small Liberty and fails on a table that cannot be read. The flat run checks
+both sides at once.
 
 Budgets in all eight placements
 -------------------------------

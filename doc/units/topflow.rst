@@ -452,9 +452,17 @@ slice's registers.
      - port buffers and the previous slice's chain
 
 Each top register on these paths sits in its column's spine band, at most
-about half the spine height from the slice pins. The top reads the budgets
-through the slice's Liberty view, whose arcs at each pin carry the slice's own
-share, so the top's timing checks them directly.
+about half the spine height from the slice pins. Sign-off reads the slice
+through its Liberty view, whose arcs at each pin carry the slice's own share
+as built, so that it times whole paths. The top's flow reads a budget view
+instead (``flow/verden_sca/budget_view.tcl``): the same Liberty with each
+budgeted port's arc made no looser than its budget, counted from the slice's
+mean register latency at that corner, so that placement, the tree's repair
+and the ECO repair the top's side of each slice pin against the budget in all
+eight placements. The scan groups keep the slice's arcs but for the early
+budget of ``scan_in``, since their late budgets cannot both hold on a hop from
+one slice's ``scan_out`` to the next slice's ``scan_in``, and the chip's
+``scan_in`` pins arrive 470 ps after the mean edge by the top's constraints.
 
 Constraints
 -----------
@@ -542,9 +550,9 @@ a stage runs again only when the hash of its inputs changes.
    * - Target
      - Does
    * - ``slice-views``
-     - the slice's LEF and its Liberty at the slow, typical and fast corners, from the slice after its tree
+     - the slice's LEF and its Liberty at the slow, typical and fast corners, from the slice after its tree, and the budget views of each corner for the flow
    * - ``slice-final``
-     - the same views and the GDS of the routed slice, for sign-off, the GDS merge and flat timing
+     - the same views and the GDS of the routed slice, for sign-off, the GDS merge and flat timing, and the budget views for the flow
    * - ``synth-top``
      - synthesis with the slice as a black box
    * - ``floorplan-top``
