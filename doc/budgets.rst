@@ -145,6 +145,9 @@ reset, and ``scan_en`` reaches every scan enable pin. Both pass through buffer
 trees behind the port buffer. The other ports go from the port buffer to a
 single register.
 
+Budgets in the top's flow
+-------------------------
+
 The top's sign-off reads each slice through its Liberty views, whose arcs
 carry the slice's side of every port path as built, and so checks whole paths.
 The top's flow reads budget views of the slice (``flow/verden_sca/budget_view.tcl``,

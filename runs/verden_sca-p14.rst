@@ -1,0 +1,49 @@
+Run verden_sca-p14: the top on run slice-r21 with the budget views
+=================================================================
+
+Run p14 builds the top from synthesis on the views of run slice-r21 (run
+slice-r20's layout built again), with the flow of commit 947f5e5, in which
+the top's flow times the slices through their budget views
+(``flow/verden_sca/budget_view.tcl``; Slice port budgets, section Budgets
+in the top's flow). The top's RTL is that of runs verden_sca-p12 and p13. It
+runs as ``make slice-final NUM_CORES=14`` and then ``make finish-top
+NUM_CORES=14`` (placement pinned at four threads), beside the slice's
+sign-off at ``-j 5``, on a machine of 15 cores at 2.0 GHz.
+
+Views
+-----
+
+``make slice-final`` (09:55 to 09:59) wrote the slice's own views and the
+budget views of each corner. The mean register latency of the slice, read in
+each view session (midway between early and late, as the budgets count it),
+and the bounds that follow from it:
+
+====== ============ ================= ================ ===================
+Corner Mean (ps)    Input setup (ps)  Input hold (ps)  Output delay (ps)
+====== ============ ================= ================ ===================
+SS     326.8        at least 291.2    at least 318.8   at least 899.8
+TT     231.9        at least 386.1    at least 223.9   at least 809.4
+FF     177.6        at least 440.4    at least 169.6   at least 757.7
+====== ============ ================= ================ ===================
+
+1,008 tables were bounded in each view. Seven budgeted checks have no arc in
+the slice's view and so nothing to bound: setup and hold of
+``grant_data[50]`` to ``grant_data[52]``, which reach no register, and the
+clock-to-pin arc of ``rb_user[3]``.
+
+Synthesis and floorplan
+-----------------------
+
+Synthesis (09:59 to 10:00) and floorplan (to 10:02) ran on the budget views.
+The top's netlist synthesized against budget views of the slice's floorplan
+is the same file, byte for byte, as the one synthesized against the slice's
+own floorplan views (a trial in a build folder of its own, compared with
+``cmp``).
+
+Placement
+---------
+
+Global placement started at 10:02 and was running when this was written.
+No figure of the clock tree, global route, detailed route, ECO, finish,
+sign-off, flat timing, targets, chip scan or gate-level latency exists for
+this run.
