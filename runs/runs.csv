@@ -35,4 +35,4 @@ slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run sl
 slice-r20,2026-12-31,"3f169d0 (RTL, as run slice-r19) and 5ce5549 (flow: ECO round 2 from the guides, flow/clock_leaf.tcl)","6_final (two ECO rounds, both routed from the guides; signoff 1.6d every group)",+3.2 (sign-off; SS),0 (sign-off),+7.7 (sign-off; FF; +18.8 at SS),0,"0 (ECO round 2 route; sign-off routing, DRC and LVS pass)",9924.9 (cells),61444 (sign-off synthesis),slice-r20.rst
 verden_sca-p13,2026-12-31,"top RTL of run verden_sca-p12 and flow of commit 5ce5549, on run slice-r20's views","5_4_eco_round1 (ECO round 1 routed from the guides, 0 violations; round 2 repaired and was in its route when the session ended; the build folder was lost; not finished)",+6.7 (flow's timer after round 2's repair; SS),not measured,+8.0 (flow's timer after round 2's repair),0,0 (ECO round 1 route),not measured,not measured,verden_sca-p13.rst
 slice-r21,2027-01-02,"3f169d0 (RTL) and 5ce5549 (slice flow), at commit 1570157: run slice-r20 built again from its placement",6_final (two ECO rounds from the guides; every figure equal to run slice-r20's; sign-off running when recorded),+3.2 (flow's timer after ECO round 2; SS),not measured,+7.7 (flow's timer after ECO round 2),0,0 (ECO round 2 route),"9925.0 (cells, make targets-slice)","69791 (finished cells without fill, decap and taps)",slice-r21.rst
-verden_sca-p14,2027-01-02,"top RTL of runs verden_sca-p12 and p13; flow of commit 947f5e5 (budget views), on run slice-r21's views",3_place (global placement running when recorded; not finished),not measured,not measured,not measured,not measured,not measured,not measured,not measured,verden_sca-p14.rst
+verden_sca-p14,2027-01-02,"top RTL of runs verden_sca-p12 and p13; flow of commit 947f5e5 (budget views), on run slice-r21's views",4_cts (global route running when recorded; not finished),not measured,not measured,not measured,not measured,not measured,not measured,not measured,verden_sca-p14.rst

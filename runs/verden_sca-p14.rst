@@ -40,10 +40,26 @@ is the same file, byte for byte, as the one synthesized against the slice's
 own floorplan views (a trial in a build folder of its own, compared with
 ``cmp``).
 
-Placement
----------
+Placement and clock tree
+------------------------
 
-Global placement started at 10:02 and was running when this was written.
-No figure of the clock tree, global route, detailed route, ECO, finish,
-sign-off, flat timing, targets, chip scan or gate-level latency exists for
-this run.
+Global placement ran from 10:02 to 10:09 and the placement stage ended at
+10:12; the clock-tree stage ran to 10:19 (flow's timer, SS, placement
+parasitics):
+
+* the slice's insertion read from its clock record is 333.6 ps, as for run
+  verden_sca-p13; the 110 clock gates were hung on the tree for 875.0 ps
+  with a largest miss of 115.3, 142.1 and 146.5 ps over three passes;
+* the setup repair found 144 violating endpoints and stopped at -52.1 ps
+  (RSZ-0062) on ``u_register_column_1/u_answer_gate/u_icg/ENA``: a register
+  answer from ``u_slice3``, whose budget view requires the top to capture
+  it within 300 ps of the pin, reaches the enable of a clock gate, whose
+  clock comes ahead of the registers that it gates. Run verden_sca-p13,
+  without the budget views, read -18.9 ps here;
+* the hold repair found 3,502 endpoints, inserted 4,320 buffers and stopped
+  at -109.7 ps (RSZ-0064) on the scan input of ``u_gather_4/rb_ready``; run
+  verden_sca-p13 inserted 42 buffers and ended at -93.6 ps.
+
+Global route started at 10:19 and was running when this was written. No
+figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
+chip scan or gate-level latency exists for this run.

@@ -53,7 +53,7 @@ slice-r20's. Its sign-off was running when this was written.
 
 Top: no top is finished on the current RTL. Run verden_sca-p14
 (`runs/verden_sca-p14.rst`), the top on run slice-r21's views with the budget
-views in its flow (commit 947f5e5), was in placement when this was written,
+views in its flow (commit 947f5e5), was in global route when this was written,
 so the top's sign-off, flat timing with the budget check, the top's targets,
 the chip scan check and the gate-level latency runs have not run on the
 current RTL. Run verden_sca-p13, on run slice-r20's views without the budget
