@@ -34,5 +34,5 @@ slice-r18,2026-12-30,19e0c17 (RTL) and 4fc1cbd (flow with the gate trunk),"6_fin
 slice-r19,2026-12-31,3f169d0 (RTL with the snapshot trailer mend; flow of run slice-r18) and e97b518 (clock-slew step with dummy loads),"5_4_eco_round1 (ECO round 1 again after the clock-slew fix, routed from the guides with 0 violations; round 2 started; the build folder was lost in it, so no finish)",+5.6 (flow's timer after ECO round 1; SS),not measured,-5.5 (flow's timer after ECO round 1),0,0 (ECO round 1 route),not measured,61453 (Yosys statistics),slice-r19.rst
 slice-r20,2026-12-31,"3f169d0 (RTL, as run slice-r19) and 5ce5549 (flow: ECO round 2 from the guides, flow/clock_leaf.tcl)","6_final (two ECO rounds, both routed from the guides; signoff 1.6d every group)",+3.2 (sign-off; SS),0 (sign-off),+7.7 (sign-off; FF; +18.8 at SS),0,"0 (ECO round 2 route; sign-off routing, DRC and LVS pass)",9924.9 (cells),61444 (sign-off synthesis),slice-r20.rst
 verden_sca-p13,2026-12-31,"top RTL of run verden_sca-p12 and flow of commit 5ce5549, on run slice-r20's views","5_4_eco_round1 (ECO round 1 routed from the guides, 0 violations; round 2 repaired and was in its route when the session ended; the build folder was lost; not finished)",+6.7 (flow's timer after round 2's repair; SS),not measured,+8.0 (flow's timer after round 2's repair),0,0 (ECO round 1 route),not measured,not measured,verden_sca-p13.rst
-slice-r21,2027-01-02,"3f169d0 (RTL) and 5ce5549 (slice flow), at commit 1570157: run slice-r20 built again from its placement",6_final (two ECO rounds from the guides; every figure equal to run slice-r20's; sign-off running when recorded),+3.2 (flow's timer after ECO round 2; SS),not measured,+7.7 (flow's timer after ECO round 2),0,0 (ECO round 2 route),"9925.0 (cells, make targets-slice)","69791 (finished cells without fill, decap and taps)",slice-r21.rst
-verden_sca-p14,2027-01-02,"top RTL of runs verden_sca-p12 and p13; flow of commit 947f5e5 (budget views), on run slice-r21's views",4_cts (global route running when recorded; not finished),not measured,not measured,not measured,not measured,not measured,not measured,not measured,verden_sca-p14.rst
+slice-r21,2027-01-02,"3f169d0 (RTL) and 5ce5549 (slice flow), at commit 1570157: run slice-r20 built again from its placement","6_final (two ECO rounds from the guides; every figure equal to run slice-r20's; signoff 1.6d every group, SIGNOFF PASS)",+3.2 (sign-off; SS),0 (sign-off),+7.7 (sign-off; FF),0,"0 (ECO round 2 route; sign-off routing, DRC and LVS pass)","9925.0 (cells, make targets-slice)",61444 (sign-off synthesis),slice-r21.rst
+verden_sca-p14,2027-01-02,"top RTL of runs verden_sca-p12 and p13; flow of commit 947f5e5 (budget views), on run slice-r21's views",5_1_grt (no overflow; setup -56.8 ps and hold -81.5 ps on the flow's timer with the budget views; detailed route running when recorded; not finished),"-56.8 (flow's timer after global route, budget views; SS)",not measured,-81.5 (flow's timer after global route),0,not measured,not measured,not measured,verden_sca-p14.rst

@@ -58,3 +58,14 @@ register latency at SS 321.1 / 353.1 / 484.0 ps (min / mean / max), skew
 at FF 167.5 / 187.2 / 292.9 ps. The target exits with an error on the two
 failed targets, which stopped the chain before ``make slice-final``; that
 target then ran on its own from 09:55 to 09:59.
+
+Sign-off
+--------
+
+``signoff run signoff/sca_slice.toml -j 5 --record`` (signoff 1.6d, 09:59 to
+10:33, beside the top's run verden_sca-p14): ``SIGNOFF PASS sca_slice: 28
+passed`` (excerpt ``runs/slice-r21-signoff.txt``), with every recorded figure
+equal to run slice-r20's, so ``runs/signoff.csv`` did not change: setup
++3.2 ps and hold +7.7 ps, 61,444 synthesized cells, 9,925 um2 of cells,
+379,310 um of wire and 99.36 mW. The SRAM ratio and scan runs were not run
+again on this layout; run slice-r20's stand for it.

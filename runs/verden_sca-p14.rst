@@ -60,6 +60,16 @@ parasitics):
   at -109.7 ps (RSZ-0064) on the scan input of ``u_gather_4/rb_ready``; run
   verden_sca-p13 inserted 42 buffers and ended at -93.6 ps.
 
-Global route started at 10:19 and was running when this was written. No
-figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
+Global route
+------------
+
+``make grt-top`` part of the chain, 10:19 to 10:33: no overflow (M2 10.0%,
+M3 11.3%, M4 10.7%, M7 5.1% used; 745,073 um). The repair on global-route
+parasitics found 209 setup endpoints and 2,473 hold endpoints, inserted 709
+hold buffers and stopped at its buffer limit (RSZ-0060), ending at setup
+-56.8 ps and hold -81.5 ps on the flow's timer with the budget views (run
+verden_sca-p13 without them: -32.5 ps and -46.0 ps).
+
+The detailed route started at 10:33 and was running when this was written.
+No figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
 chip scan or gate-level latency exists for this run.

@@ -49,11 +49,12 @@ at SS, and the SRAM ratio run (-16.8 ps, Design review, R10).
 Run slice-r21 (`runs/slice-r21.rst`) built run slice-r20 again from its
 placement on the same inputs, since the views that the top needs had not
 survived; every figure of its chain, the targets among them, equals run
-slice-r20's. Its sign-off was running when this was written.
+slice-r20's, and its sign-off reads SIGNOFF PASS with the same figures
+(`runs/slice-r21-signoff.txt`).
 
 Top: no top is finished on the current RTL. Run verden_sca-p14
 (`runs/verden_sca-p14.rst`), the top on run slice-r21's views with the budget
-views in its flow (commit 947f5e5), was in global route when this was written,
+views in its flow (commit 947f5e5), was in detailed route when this was written,
 so the top's sign-off, flat timing with the budget check, the top's targets,
 the chip scan check and the gate-level latency runs have not run on the
 current RTL. Run verden_sca-p13, on run slice-r20's views without the budget
