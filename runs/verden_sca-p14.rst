@@ -70,6 +70,46 @@ hold buffers and stopped at its buffer limit (RSZ-0060), ending at setup
 -56.8 ps and hold -81.5 ps on the flow's timer with the budget views (run
 verden_sca-p13 without them: -32.5 ps and -46.0 ps).
 
+Budget check on the global route
+--------------------------------
+
+``flat_timing.py --budget`` ran in every mode at SS and FF on this run's
+global-route netlist with placement-estimated SPEF and run slice-r21's final
+netlist and SPEF in every copy (``runs/verden_sca-p14-grt-budget.txt``,
+10:40 to 10:53, three sessions of one thread beside the detailed route).
+These figures rest on estimated wires, before the detailed route and the
+ECO. In func at SS, the only run that run verden_sca-p13's global route had,
+the least margins against the budgets moved as follows:
+
+================== ============ ======================= ===================
+Group              Check        Run p13 (no budget view) Run p14 (budget view)
+================== ============ ======================= ===================
+stream             input late   -31.2                   -3.7
+grant              input late   -86.8                   -11.9
+register request   input late   -59.1                   0.0
+readback ready     input late   -55.6                   +7.1
+test               input early  -3.0                    +69.8
+register answer    output late  -166.4                  -22.3
+test               input late   -349.1                  -397.1
+scan out           output late  -253.2                  -251.1
+================== ============ ======================= ===================
+
+Over all four runs five groups still miss: stream input late -3.7 ps
+(``u_slice4``, func SS) and input early -2.2 ps (``u_slice5``, func FF),
+grant input late -14.3 ps (``u_slice5``, shift SS), register answer output
+late -22.3 ps (``u_slice2``, func SS), test input late and scan output late.
+The last two miss by the structure of their budgets, not by the top's
+layout: ``test`` at ``u_slice0`` is the chip's ``scan_in`` pin (-397.1 ps in
+func at SS, -3,916.7 ps in shift, where the top's constraints give the pin a
+later arrival), and ``scan_out`` at ``u_slice3`` in func is the hop into
+``u_slice4``'s ``scan_in``, behind which that slice takes its share of the
+cycle (-251.1 ps), and at ``u_slice7`` in shift the chip's ``scan_out`` pin
+(-4,264.5 ps). Whole paths in this run: func at SS setup -99.9 ps on 38
+endpoints, hold -67.0 ps; func at FF hold -57.2 ps; shift at SS and FF hold
+-32.3 and -57.2 ps, all before the ECO. ``make test-flat-budget`` on this
+netlist stopped at its first run, as on run p13's, since stream input late
+does not pass there.
+
 The detailed route started at 10:33 and was running when this was written.
 No figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
 chip scan or gate-level latency exists for this run.

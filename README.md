@@ -68,9 +68,11 @@ The top's flow times the slices through budget views of the slice
 port's arc is no looser than its budget, so that the flow repairs the top's
 side of every slice pin against the budget in all eight placements, and not
 only whole paths against the slice's slack. Sign-off and the flat run read
-the slice's own views. Before this, the top's side missed seven groups on
-run verden_sca-p13's global route (estimated wires, func at SS,
-`runs/verden_sca-p13-grt-budget.txt`). The test and scan out groups cannot
+the slice's own views. On the global route of run verden_sca-p14, the first top built so (estimated
+wires, `runs/verden_sca-p14-grt-budget.txt`), the misses of register request,
+readback ready and the test group's early budget closed, and those of stream
+(-31.2 to -3.7 ps), grant (-86.8 to -11.9 ps) and register answer (-166.4 to
+-22.3 ps) shrank against run verden_sca-p13's in func at SS. The test and scan out groups cannot
 meet their late budgets in every placement as the budgets stand (Slice port
 budgets, section Budgets in the top's flow), and the view leaves their late
 arcs as the slice built them.
@@ -98,7 +100,7 @@ built on run slice-r15, before the four slice mends.
 | | | top before the mends: setup met; hold -10.9 ps at SS, -9.5 ps at TT, -17.0 ps at FF (3 endpoints each: `sym6_data[1]` into `u_south_station_3`, scan inputs of `u_merge_column_0` and `u_grant_column_1`), the same in shift | `signoff run signoff/verden_sca.toml -j 10`, run verden_sca-p11, runs/verden_sca-p11-signoff.txt |
 | | | top and flat timing on the current slice: not measured on the current RTL: run verden_sca-p14 not finished | runs/verden_sca-p14.rst |
 | | | flat before the mends (run slice-r15 in every copy): func at SS setup -22.0 ps (7 endpoints, the grant input `map_valid` into `u_grant_input`, then `axis_tready` and two symbol valids), hold +5.6 ps; func at FF hold -17.0 ps (scan input of `u_merge_column_0`); shift passes at SS and FF | `flat_timing.py --budget`, runs verden_sca-p11 and slice-r15, runs/flat-verden_sca-p11-slice-r15.txt |
-| Slice port budgets in all eight placements | every group met | not measured on a finished top. On run verden_sca-p13's global route on run slice-r20, before the budget views (estimated wires, func at SS), the top's side missed seven groups: stream input late -31.2 ps, grant input late -86.8 ps, register request input late -59.1 ps, readback ready input late -55.6 ps, test input late -349.1 ps and early -3.0 ps, register answer output late -166.4 ps, scan output late -253.2 ps; reset and readback passed. The check fails as it must on a bad input (`make test-flat-budget`). The test and scan output groups cannot meet their late budgets on every pin as the budgets stand (Slice port budgets, section Budgets in the top's flow) | `flat_timing.py --budget` on run verden_sca-p13's global route, runs/verden_sca-p13-grt-budget.txt | |
+| Slice port budgets in all eight placements | every group met | not measured on a finished top. On run verden_sca-p14's global route, the first with the budget views in the flow (estimated wires, every mode at SS and FF), five groups miss: stream input late -3.7 ps (`u_slice4`) and early -2.2 ps (`u_slice5`, FF), grant input late -14.3 ps (`u_slice5`), register answer output late -22.3 ps (`u_slice2`, the answer reaches a clock-gate enable), test input late (the chip's `scan_in` pins into `u_slice0`, -397.1 ps in func) and scan output late (-251.1 ps in func on the hop from `u_slice3` into `u_slice4`); register request, readback ready, reset and readback pass. On run verden_sca-p13's global route, without the budget views, func at SS missed stream by 31.2 ps, grant by 86.8 ps, register request by 59.1 ps, readback ready by 55.6 ps, test early by 3.0 ps and register answer by 166.4 ps. The test and scan output groups cannot meet their late budgets on every pin as the budgets stand (Slice port budgets, section Budgets in the top's flow). The check fails as it must on a bad input (`make test-flat-budget`) | `flat_timing.py --budget` on the global routes of runs verden_sca-p14 and p13, runs/verden_sca-p14-grt-budget.txt, runs/verden_sca-p13-grt-budget.txt |
 | Slice utilization | 53%, within one point | 53.989% (met) | `make targets-slice`, run slice-r20, runs/slice-r20-targets.txt |
 | Channels between slices | at most 12 um | 11.664 um in run verden_sca-p11, before the mends; not measured on the current RTL | `make targets-top`, run verden_sca-p11, runs/verden_sca-p11-targets.txt |
 | Slice register skew and insertion at SS | at most 60 ps and 300 ps on the final layout | 162.9 ps and 484.0 ps (fail: 321.1 ps at `u_spectrum/u_stage1/count[4]` to 484.0 ps at the capture reader's slot-1 content registers, whose leaf buffers the ECO's clock-slew step moved) | `make targets-slice`, run slice-r20, runs/slice-r20-targets.txt |
