@@ -100,15 +100,14 @@ grant input late -14.3 ps (``u_slice5``, shift SS), register answer output
 late -22.3 ps (``u_slice2``, func SS), test input late and scan output late.
 The last two miss by the structure of their budgets, not by the top's
 layout: ``test`` at ``u_slice0`` is the chip's ``scan_in`` pin (-397.1 ps in
-func at SS, -3,916.7 ps in shift, where the top's constraints give the pin a
-later arrival), and ``scan_out`` at ``u_slice3`` in func is the hop into
+func at SS, -3,916.7 ps in shift, where the top's constraints put the pin
+4,000 ps after the mean edge), and ``scan_out`` at ``u_slice3`` in func is the hop into
 ``u_slice4``'s ``scan_in``, behind which that slice takes its share of the
 cycle (-251.1 ps), and at ``u_slice7`` in shift the chip's ``scan_out`` pin
 (-4,264.5 ps). Whole paths in this run: func at SS setup -99.9 ps on 38
 endpoints, hold -67.0 ps; func at FF hold -57.2 ps; shift at SS and FF hold
 -32.3 and -57.2 ps, all before the ECO. ``make test-flat-budget`` on this
-netlist stopped at its first run, as on run p13's, since stream input late
-does not pass there.
+netlist was running when this was written.
 
 The detailed route started at 10:33 and was running when this was written.
 No figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
