@@ -107,8 +107,12 @@ cycle (-251.1 ps), and at ``u_slice7`` in shift the chip's ``scan_out`` pin
 (-4,264.5 ps). Whole paths in this run: func at SS setup -99.9 ps on 38
 endpoints, hold -67.0 ps; func at FF hold -57.2 ps; shift at SS and FF hold
 -32.3 and -57.2 ps, all before the ECO. ``make test-flat-budget`` on this
-netlist was running when this was written.
+netlist (10:53 to 11:05) stopped at its first run, as on run p13's, since
+stream input late reads -3.7 ps there, so its loaded-net part did not run on
+this netlist.
 
-The detailed route started at 10:33 and was running when this was written.
+The detailed route started at 10:33 and was in its first iteration at 11:05
+(about 10,200 violations at 90% of iteration 0), running when this was
+written.
 No figure of the detailed route, ECO, finish, sign-off, flat timing, targets,
 chip scan or gate-level latency exists for this run.
