@@ -1,4 +1,4 @@
-/* Test input of flow/verden_sca/budget_view.tcl, written by hand in the form
+/* Test input of flow/verden_sca/budget_view.tcl, written directly in the form
    of write_timing_model's Liberty: one budgeted input, one scan input, one
    budgeted output, one output outside the budgets. */
 library (sca_slice_slow) {
